@@ -1,0 +1,210 @@
+============================
+Munising-MIU design review
+============================
+
+.. sectnum::
+   :suffix: .
+
+Review
+======
+
+The architecture was reviewed before design work by reviewers who had no part
+in it and were given only the specification's requirements and the
+architecture. They worked concrete cases through it, recomputed its budgets
+and reported only the faults they could show with a failing case. Those
+faults are DR-01 to DR-10. The later changes to the floorplan and to the
+tile's schedule and control were reviewed the same way, which gave DR-11 to
+DR-14. Every fault changed the design, and the sections named in the fixes are
+those of the Munising-MIU specification unless the interface specification is
+named.
+
+Each fault, its severity, its fix and the test or run that must show the fix
+are listed below. Bench runs are runs of the top-level testbench. The status
+column is updated when the covering runs have passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 30 20 7
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - DR-01
+     - A tile's root gate closes on the edge at which its last result beat
+       leaves. A dn_credit pulse set there then stays high, and the dispatcher
+       counts a credit every cycle until a third job overwrites a slot, or the
+       pulse never rises and the tile loses a slot for good. After a random
+       power-up the gate enable can stay 0 through reset, so the gated flops
+       are never reset and a stale up_valid sends a result nobody asked for.
+     - high
+     - The gate's enable flop, dn_credit and up_valid are on the tile's
+       ungated clock. Reset sets the enable, and the enable stays high while a
+       credit or up_valid is pending (section 6.2).
+     - Bench run gaps with the credit assertion in miu_dispatch. Gate-level
+       simulation from random and all-ones starts (signoff gatesim).
+     - to run
+   * - DR-02
+     - A keyframe write cut by a reset, or an unknown opcode of unknown length,
+       leaves the next copy out of frame. It takes the next header as data and
+       a later data beat as a header, for example a broadcast tile enable with
+       mask 0 that stops every copy after it.
+     - high
+     - cfg_in_sop and cfg_out_sop mark headers. A write is done only when its
+       8 beats arrive before the next header, cut packets and unknown opcodes
+       are discarded, and a data beat with no open packet is dropped
+       (interface specification, section 5).
+     - Bench run chain (write cut by reset, unknown opcode with data beats,
+       gaps, broadcast, hop counts 0 and 63, then a write that must land).
+       Bench run reset.
+     - to run
+   * - DR-03
+     - With scan_en held at 0 in func and at 1 in shift, its fall into capture
+       reaches about 85,000 scan multiplexer pins, the clock gates' test pins
+       and the SRAM write gating and is timed in neither mode.
+     - high
+     - In shift, scan_en is free with an input delay against the 100 MHz
+       clock, and its tree is built and timed (section 8.1).
+     - Sign-off timing in mode shift at SS and FF, scan_en paths reported.
+       Scan shift simulation through every chain.
+     - to run
+   * - DR-04
+     - A one-cycle rst_n pulse resets the hub at one edge and the tiles at the
+       next. A tile still running raises dn_credit at the first edge, and the
+       hub adds it to the two credits that reset restored, which gives a
+       two-slot tile three credits.
+     - medium
+     - The hub's reset is stretched to 8 cycles after rst_n rises. The tiles
+       enter reset one cycle after the hub and leave it two cycles before the
+       hub (section 6.3, interface specification, section 9).
+     - Bench run reset (pulses of one and more cycles in mid-traffic, a job
+       and a chain beat in the first cycle after reset) with the credit
+       assertion. Four-state reset simulation.
+     - to run
+   * - DR-05
+     - Two slots cannot carry three FMA pipes. A slot was held from its first
+       beat through the uplink, about 111 cycles against 96 at 48-cycle
+       frames, so a tile would take one job in about 56 cycles. With two pipes
+       the same rule left about 12 cycles of refill margin.
+     - high
+     - Results move to a two-entry result buffer, and the slot is released
+       early in the job (section 3.7, and DR-14). FMA_PIPES = 3 is chosen only
+       if its generated schedule sustains 48-cycle frames (section 10).
+     - Schedule generator report (model/schedule.py) of slot time and frame
+       rate for both values. Bench run workload.
+     - to run
+   * - DR-06
+     - If a job starts whenever its slot is full, job B can start 6 cycles into
+       job A's frame, and B's early operations then meet A's late ones on a
+       pipe or read port that the modulo table never checked. Twelve tiles at
+       one job per frame give exactly 3/16, so one missed frame already fails
+       the rate.
+     - high
+     - A busy tile runs frames of exactly II cycles and starts a job only at a
+       frame boundary, and an idle tile starts at once (section 3.6). An RTL
+       assertion checks that no unit is issued twice in a cycle.
+     - Bench run late (jobs delivered 1 and 6 cycles late against the frame).
+       No-double-issue assertion in miu_tile_seq. Bench run workload.
+     - to run
+   * - DR-07
+     - A job that waits for a lane reads its records late. An update that
+       writes record 40 before the read and record 41 after it gives a blend
+       of new 40 and old 41, which belongs to neither keyframe set, and the
+       bench cannot predict it.
+     - medium
+     - A write whose last beat reaches cfg_in at least 16 cycles before the job
+       is accepted is seen. For a later write it is free per record, and
+       software does not rewrite records in use (interface specification,
+       section 6).
+     - Bench run kforder (writes on both sides of the 16-cycle boundary, the
+       free case checked against the four allowed record combinations).
+     - to run
+   * - DR-08
+     - With the collector at the east end, the uplinks of the western tiles
+       and the downlinks crossed the SRAM cluster, which blocks M1 to M4:
+       about 1,850 wires against about 1,400 horizontal tracks. The centre
+       tiles faced the SRAMs across a 7 um gap in which their links had to
+       turn.
+     - high
+     - The collector sits beside the dispatcher at the centre. The SRAMs are
+       out of the strip in the hub column, so the strip keeps every layer, and
+       the uplinks of each lane's tiles are combined by OR. The busiest cut
+       carries 845 wires on 954 M4 and M6 tracks (section 5.6).
+     - Global route of the top with no overflow, and its congestion map.
+     - to run
+   * - DR-09
+     - The outline did not close. Six 65 um tiles and their channels needed
+       416 um on a 412 um die, and 0.12 um2 per cell undercounted the SDFH scan
+       flops, so the tile would sit at 55% and not 58%.
+     - medium
+     - Cell area is 0.137 um2 per cell with scan. The tile is 48.60 x 136.08 um
+       and the die 396.1 x 302.4 um, recomputed from measured areas at RTL
+       freeze (sections 5.2 to 5.4).
+     - Floorplan check script (tile utilization 58%). First synthesis records
+       the tile's cell area.
+     - to run
+   * - DR-10
+     - A band 90 um tall, set by the 84 um SRAMs, left the top at about 27%
+       against 52% even if all its cells were flops. Four SRAMs placed R0 or
+       MY could not share one pin channel, and their 50 ps input hold needs
+       about 5,000 buffers that the estimate left out.
+     - high
+     - The SRAMs stand in two pairs in the hub column, each pair facing its own
+       logic channel. The strip is 26.19 um, the top's utilization counts the
+       strip and the channels, and the hold buffers are in the estimate
+       (section 5.3).
+     - Floorplan check script (top utilization). Sign-off hold at FF after the
+       clock tree.
+     - to run
+   * - DR-11
+     - SRAM orientation. The fix of DR-08 and DR-10 placed the SRAMs R90 in one
+       row. In a FinFET process the gates and fins of every cell and macro run
+       in one direction, and the macro's M4 supply stripes are horizontal, so
+       an R90 SRAM is illegal and the flow rejects it.
+     - high
+     - The SRAMs are placed only R0, MY, MX or R180, upright in the hub column
+       with their pin edges facing the logic channels. The tiles are tall and
+       narrow so that the die stays near 1.3 : 1 (section 5.1).
+     - Floorplan check script (macro orientation). Global placement in CI,
+       which fails on an illegal macro.
+     - to run
+   * - DR-12
+     - Lane with all tiles disabled. A lane loaded while its three tiles are
+       all disabled holds its job for good, because no other tile may take
+       it. The job's result never returns, and once every lane holds such a
+       job the block stops.
+     - high
+     - A lane is loaded only while it is empty and at least one of its tiles
+       is enabled. It captures the enables at the load and sends the job to a
+       captured tile even if the mask changes (section 3.3).
+     - Bench run enables (mask changes in mid-traffic, one lane's tiles all
+       disabled, all tiles disabled and enabled again).
+     - to run
+   * - DR-13
+     - Result-buffer entry not reserved. A job starts while both result entries
+       hold results that wait for res_ready. When it completes it has no
+       entry, so the fixed schedule must either stall, which breaks the
+       overlapping job, or overwrite a result that was not sent.
+     - high
+     - A job reserves an entry when it starts and starts only if one is
+       unreserved. The tag is copied into the entry at the start, and the entry
+       is released after its second uplink beat (section 3.8).
+     - Bench run backpressure (res_ready low for long stretches). Bench run
+       random.
+     - to run
+   * - DR-14
+     - Slot hold and refill after a stall. With the slot held until the job's
+       last input read, about 84 cycles, the slot must be refilled within about
+       44 cycles. After a stall the three tiles of one lane restart together
+       and need 33 beats, reloads and credit returns in that window, so one
+       misses a frame, which at exactly 3/16 is never made up.
+     - high
+     - The schedule copies every input word needed late into the working
+       registers early, so each slot is released within SLOT_RELEASE cycles
+       of the start (target 24) and the refill window is about 100 cycles
+       (section 3.7).
+     - Schedule generator report (SLOT_RELEASE). Bench run backpressure
+       followed by bench run workload.
+     - to run

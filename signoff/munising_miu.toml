@@ -1,0 +1,49 @@
+# ============================================================================
+# munising_miu.toml  Sign-off configuration of the top level
+# ============================================================================
+include = "signoff/munising_miu.limits.toml"
+design  = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/munising_miu/1_synth.v"
+odb   = "build/flow/munising_miu/6_final.odb"
+gds   = "build/flow/munising_miu/6_final.gds"
+
+# ============================================================================
+# Modes
+# ============================================================================
+[[mode]]
+name = "func"
+sdc  = ["flow/sdc/munising_miu.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["flow/sdc/munising_miu.sdc"]
+
+# ============================================================================
+# Macros
+# ============================================================================
+[[macro]]
+name = "fakeram7_256x256"
+
+[[macro]]
+name = "miu_tile"
+lef  = "build/flow/miu_tile/miu_tile.lef"
+gds  = "build/flow/miu_tile/6_final.gds"
+lib  = { slow = "build/flow/miu_tile/miu_tile_SS.lib", typical = "build/flow/miu_tile/miu_tile_TT.lib", fast = "build/flow/miu_tile/miu_tile_FF.lib" }
+
+# ============================================================================
+# Scan
+# ============================================================================
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and chains stitched after synthesis"
+
+# ============================================================================
+# Power
+# ============================================================================
+[power]
+workload = "test=workload"
