@@ -12,6 +12,9 @@ against the exact value is 0.517 ulp for RCP and 0.553 ulp for RSQRT
 (tests/unit/measure_rcp.py), and y1 never leaves [0.5, 1).
 """
 
+from fractions import Fraction
+from math import floor, isqrt
+
 # ============================================================================
 # Encodings
 # ============================================================================
@@ -180,16 +183,12 @@ def fma_op(op, a, b, c, neg_p=0, neg_c=0):
 # y = A - B * offset, fitted to the secant and lowered by half the secant
 # error at the interval middle. A is Q0.20 and B is scaled so that the
 # hardware correction is (B * d) >> 10 for the 12-bit offset field d.
-SEED_ENTRIES   = 128
-SEED_A_BITS    = 20
-SEED_B_BITS    = 12
-OFFSET_BITS    = 12
+SEED_A_BITS = 20
+SEED_B_BITS = 12
 
 
 def _line(low_num, scale_den, root, slope_scale, offset_lsb):
     """Quantized (A, B) for m in [low_num, low_num + 1] / scale_den."""
-    from fractions import Fraction
-    from math import isqrt
     precision = 64
 
     def value(num, den):
@@ -202,13 +201,12 @@ def _line(low_num, scale_den, root, slope_scale, offset_lsb):
     secant_middle = value(low_num, scale_den) - slope * width / 2
     deviation = secant_middle - value(2 * low_num + 1, 2 * scale_den)
     start = value(low_num, scale_den) - deviation / 2 - slope * offset_lsb / 2
-    a = (start * (1 << SEED_A_BITS) + Fraction(1, 2)).__floor__()
-    b = (slope * slope_scale + Fraction(1, 2)).__floor__()
+    a = floor(start * (1 << SEED_A_BITS) + Fraction(1, 2))
+    b = floor(slope * slope_scale + Fraction(1, 2))
     return a, b
 
 
 def _build_seed_table():
-    from fractions import Fraction
     table = []
     for k in range(64):
         table.append(_line(64 + k, 64, False, 1 << 12, Fraction(1, 1 << 18)))
@@ -243,8 +241,9 @@ def newton_steps(mantissa, exponent, root):
     seed_a, seed_b = SEED_TABLE[index]
     y0 = seed_a - ((seed_b * offset) >> 10)
 
-    # RSQRT forms m' * y0 * y0 in two products so that y0 stays the
-    # multiplier operand of every product
+    # Formats: y0 Q0.20, u Q1.29, v Q1.49 (RSQRT) or Q1.43 (RCP), delta
+    # signed Q.34, y1 Q0.30. RSQRT forms m' * y0 * y0 in two products so
+    # that y0 stays the multiplier operand of every product.
     if root:
         u = (mantissa * y0) >> 14
         v = (u * y0) << parity
