@@ -63,7 +63,8 @@
   "spec": "doc/specification.rst",
   "model": "model/miu_model.py",
   "macros": [
-    "fakeram7_256x256"
+    "fakeram7_256x256",
+    "miu_tile"
   ],
   "platform": "asap7",
   "flow": {

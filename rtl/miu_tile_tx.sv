@@ -1,0 +1,181 @@
+// ============================================================================
+// miu_tile_tx.sv  tile result buffer and uplink transmitter
+// ============================================================================
+module miu_tile_tx
+  import miu_schedule_pkg::*;
+#(
+  parameter int FMA_PIPES = 2
+) (
+  input  logic                clk,
+  input  logic                gated_clk,
+  input  logic                rst,
+
+  input  logic                reserve,
+  output logic                entry_free,
+  output logic                entry_index,
+  output logic                entry_reserved,
+
+  input  logic [UNITS*32-1:0] unit_result,
+  input  logic [UNITS-1:0]    field_write,
+  input  logic [UNITS*3-1:0]  field,
+  input  logic [UNITS-1:0]    field_entry,
+  input  logic                tag_write,
+  input  logic                tag_entry,
+  input  logic [23:0]         tag,
+  input  logic                complete,
+  input  logic                complete_entry,
+
+  input  logic                up_grant,
+  output logic                up_valid,
+  output logic [127:0]        up_data
+);
+
+  // ==========================================================================
+  // Result buffer
+  // ==========================================================================
+  // Field f of entry e holds result bits FIELD_LSB[f] upward. The hit field
+  // is bit 29 of the CMPLE result, which is 1.0 or +0.0.
+  localparam int HIT_BIT = 29;
+
+  function automatic int field_lsb(int index);
+    case (index)
+      FIELD_TNEAR: return 32;
+      FIELD_HIT:   return 24;
+      FIELD_OX:    return 64;
+      FIELD_OY:    return 96;
+      FIELD_OZ:    return 128;
+      FIELD_DX:    return 160;
+      FIELD_DY:    return 192;
+      default:     return 224;
+    endcase
+  endfunction
+
+  function automatic int field_width(int index);
+    return (index == FIELD_HIT) ? 1 : 32;
+  endfunction
+
+  logic [255:0] result_word [2];
+  logic [23:0]  tag_q [2];
+
+  for (genvar e = 0; e < 2; e++) begin : g_entry
+    logic [FIELDS-1:0][31:0] value;
+
+    for (genvar f = 0; f < FIELDS; f++) begin : g_field
+      localparam logic [UNITS-1:0] WRITERS = field_writers(FMA_PIPES, f);
+      localparam int FIRST = lowest_unit(WRITERS);
+      localparam int WIDTH = field_width(f);
+      localparam int SOURCE_LSB = (WIDTH == 1) ? HIT_BIT : 0;
+      logic             enable;
+      logic [WIDTH-1:0] data;
+      logic [WIDTH-1:0] stored;
+
+      always_comb begin
+        enable = 1'b0;
+        data   = unit_result[FIRST*32 + SOURCE_LSB +: WIDTH];
+        for (int u = 0; u < UNITS; u++) begin
+          if (WRITERS[u] && field_write[u] && field[u*3 +: 3] == 3'(f) && field_entry[u] == e[0]) begin
+            enable = 1'b1;
+            data   = unit_result[u*32 + SOURCE_LSB +: WIDTH];
+          end
+        end
+      end
+
+      always_ff @(posedge gated_clk) begin
+        if (enable) begin
+          stored <= data;
+        end
+      end
+
+      assign value[f] = 32'(stored);
+    end
+
+    always_ff @(posedge gated_clk) begin
+      if (tag_write && tag_entry == e[0]) begin
+        tag_q[e] <= tag;
+      end
+    end
+
+    always_comb begin
+      result_word[e] = '0;
+      result_word[e][23:0] = tag_q[e];
+      for (int f = 0; f < FIELDS; f++) begin
+        for (int b = 0; b < field_width(f); b++) begin
+          result_word[e][field_lsb(f) + b] = value[f][b];
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Entry state and uplink
+  // ==========================================================================
+  // Entries are reserved, completed, granted and freed in job order. The
+  // entry is freed when its second beat loads the output register.
+  logic [1:0]   reserved_q;
+  logic [1:0]   complete_q;
+  logic [1:0]   complete_next;
+  logic         alloc_q;
+  logic         send_q;
+  logic         second_q;
+  logic         second_entry_q;
+  logic         up_valid_q;
+  logic [127:0] up_data_q;
+
+  assign entry_free     = !reserved_q[alloc_q];
+  assign entry_index    = alloc_q;
+  assign entry_reserved = |reserved_q;
+
+  always_comb begin
+    complete_next = complete_q;
+    if (complete) begin
+      complete_next[complete_entry] = 1'b1;
+    end
+    if (up_grant) begin
+      complete_next[send_q] = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reserved_q <= 2'b00;
+      complete_q <= 2'b00;
+      alloc_q    <= 1'b0;
+      send_q     <= 1'b0;
+      second_q   <= 1'b0;
+      up_valid_q <= 1'b0;
+      up_data_q  <= '0;
+    end else begin
+      complete_q <= complete_next;
+      up_valid_q <= |complete_next;
+      if (reserve) begin
+        reserved_q[alloc_q] <= 1'b1;
+        alloc_q <= ~alloc_q;
+      end
+      if (up_grant) begin
+        up_data_q      <= result_word[send_q][127:0];
+        second_q       <= 1'b1;
+        second_entry_q <= send_q;
+        send_q         <= ~send_q;
+      end else if (second_q) begin
+        up_data_q                  <= result_word[second_entry_q][255:128];
+        second_q                   <= 1'b0;
+        reserved_q[second_entry_q] <= 1'b0;
+      end else begin
+        up_data_q <= '0;
+      end
+    end
+  end
+
+  assign up_valid = up_valid_q;
+  assign up_data  = up_data_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!(reserve && reserved_q[alloc_q]));
+      assert (!(up_grant && !complete_q[send_q]));
+      assert (!(up_grant && second_q));
+      assert (!(complete && !reserved_q[complete_entry]));
+    end
+  end
+
+endmodule

@@ -1,0 +1,869 @@
+#!/usr/bin/env python3
+# ============================================================================
+# make_cases.py  Testbench vectors from the reference model
+# ============================================================================
+"""Writes tests/cases/NAME.script.hex, NAME.jobs.hex and NAME.results.hex for
+every run of tb/munising_miu_tb.sv. The script is a list of 256-bit
+commands that the bench plays cycle by cycle. Expected results come from
+model.miu_model, with the keyframe store and the configuration decoder
+followed through every chain beat and reset of the script.
+
+    python3 tests/make_cases.py            write every run
+    python3 tests/make_cases.py --check    fail if a committed file differs
+"""
+
+import argparse
+import math
+import os
+import random
+import sys
+from dataclasses import replace
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+sys.path.insert(0, ROOT)
+
+from model import miu_model as miu  # noqa: E402
+
+CASES = os.path.join(ROOT, 'tests', 'cases')
+
+# ============================================================================
+# Script format (tb/munising_miu_tb.sv reads the same fields)
+# ============================================================================
+OP_END      = 0
+OP_JOB      = 1
+OP_JOBS     = 2
+OP_BEAT     = 3
+OP_IDLE     = 4
+OP_ACCEPTED = 5
+OP_DRAIN    = 6
+OP_READY    = 7
+OP_RESET    = 8
+OP_BLOCKED  = 9
+OP_MARK     = 10
+OP_HEADER   = 15
+
+MARK_STEADY_START = 1
+MARK_STEADY_END   = 2
+MARK_IDLE_START   = 3
+MARK_IDLE_END     = 4
+MARK_LATENCY      = 5
+
+READY_HIGH   = 0
+READY_RANDOM = 1
+READY_LOW    = 2
+
+FLAG_SOP      = 1
+FLAG_FORWARD  = 2
+FLAG_OUT_SOP  = 4
+FLAG_ABSOLUTE = 8
+
+NO_REF       = 0xFFFF
+MAX_JOBS     = 4096
+ORDER_CYCLES = 16
+FRAME        = 64
+HUB_RESET    = 9
+
+
+def command(op, a=0, b=0, ref0=NO_REF, ref1=NO_REF, flags=0, data_in=0, data_out=0):
+    return ((op << 248) | (a << 224) | (b << 192) | (ref0 << 176) | (ref1 << 160) |
+            (flags << 152) | (data_in << 64) | data_out)
+
+
+class RecordPair:
+    """Stands in for the store when a job's two records are given directly."""
+
+    def __init__(self, first, second):
+        self.records = (first, second)
+
+    def read(self, address):
+        return self.records
+
+
+# ============================================================================
+# Run builder
+# ============================================================================
+class Run:
+    """One bench run: its script, its jobs and their expected results.
+
+    self.now counts the cycles that have surely passed at the current point
+    of the script, so a job that reads a record is known to be accepted at
+    least now - write cycles after the write's last beat."""
+
+    def __init__(self, name, seed, alternatives=1, junk=True):
+        self.name = name
+        self.random = random.Random(seed)
+        self.alternatives = alternatives
+        self.junk = junk
+        self.store = miu.KeyframeStore()
+        self.written = set()
+        self.decoder = miu.ChainDecoder()
+        self.mask = miu.MASK_AFTER_RESET
+        self.lines = []
+        self.jobs = {}
+        self.results = {}
+        self.flight = []
+        self.last_write = {}
+        self.next_index = 0
+        self.now = 0
+        self.waits = 0
+        self.last_beat = -100
+
+    # script lines ------------------------------------------------------------
+    def _line(self, op, **fields):
+        self.lines.append(dict(op=op, **fields))
+        return len(self.lines)
+
+    def idle(self, cycles):
+        if cycles > 0:
+            self._line(OP_IDLE, b=cycles)
+            self.now += cycles
+
+    def ready(self, mode, percent=100):
+        self._line(OP_READY, a=mode, b=percent)
+
+    def mark(self, which):
+        self._line(OP_MARK, a=which)
+
+    def accepted(self, timeout=None):
+        timeout = timeout or 2000 + FRAME * len(self.flight)
+        self._line(OP_ACCEPTED, b=timeout)
+        self.waits += timeout
+
+    def blocked(self, cycles, timeout=2000):
+        self._line(OP_BLOCKED, a=cycles, b=timeout)
+        self.now += cycles
+        self.waits += timeout
+
+    def drain(self, timeout=None):
+        if self.flight and self.mask == 0:
+            raise ValueError('%s: drain with every tile disabled' % self.name)
+        timeout = timeout or 3000 + FRAME * len(self.flight)
+        self._line(OP_DRAIN, b=timeout)
+        self.waits += 2 * timeout
+        for entry in self.flight:
+            self._finish_job(entry)
+        self.flight = []
+
+    def reset(self, cycles):
+        # Beats within four cycles of the reset would be cut in the chain
+        # registers, which the decoder model does not follow.
+        self.idle(self.last_beat + 5 - self.now)
+        self._line(OP_RESET, b=cycles)
+        self.now += cycles + HUB_RESET
+        self.decoder.reset()
+        self.mask = miu.MASK_AFTER_RESET
+
+    # chain -------------------------------------------------------------------
+    def beat(self, sop, data, gap=0):
+        forwarded, actions = self.decoder.beat(sop, data)
+        flags = FLAG_SOP if sop else 0
+        data_out = 0
+        if forwarded is not None:
+            flags |= FLAG_FORWARD | (FLAG_OUT_SOP if forwarded[0] else 0)
+            data_out = forwarded[1]
+        line = self._line(OP_BEAT, b=gap, flags=flags, data_in=data, data_out=data_out)
+        cycle = self.now + gap
+        self.now = cycle + 1
+        self.last_beat = cycle
+        for kind, address, value in actions:
+            if kind == 'write':
+                self._write(address, value, line, cycle)
+            elif kind == 'mask':
+                self.mask = value
+        return line
+
+    def packet(self, beats, gaps=None):
+        gaps = gaps or [0] * len(beats)
+        for (sop, data), gap in zip(beats, gaps):
+            self.beat(sop, data, gap)
+
+    def write(self, address, record, hop=0, broadcast=False, gaps=None):
+        self.packet(miu.keyframe_write_packet(address, record, hop, broadcast), gaps)
+
+    def enable(self, mask, hop=0, broadcast=False):
+        self.packet(miu.tile_enable_packet(mask, hop, broadcast))
+
+    def load(self, records):
+        for address in sorted(records):
+            self.write(address, records[address])
+        self.idle(ORDER_CYCLES + 4)
+
+    def _write(self, address, record, line, cycle):
+        old = self.store.record(address) if address in self.written else None
+        self.store.write(address, record)
+        self.written.add(address)
+        event = {'line': line, 'cycle': cycle, 'old': old, 'new': record}
+        self.last_write[address] = event
+        for entry in self.flight:
+            for r, read in enumerate(entry['addresses']):
+                if read == address:
+                    self._relate(entry, r, event)
+
+    # jobs --------------------------------------------------------------------
+    def _relate(self, entry, r, event):
+        if self.alternatives == 1:
+            raise ValueError('%s: job %d reads keyframe %d while it is rewritten'
+                             % (self.name, entry['index'], entry['addresses'][r]))
+        if entry['refs'][r] != NO_REF or event['old'] is None:
+            raise ValueError('%s: job %d has no single old and new value of keyframe %d'
+                             % (self.name, entry['index'], entry['addresses'][r]))
+        entry['refs'][r] = event['line']
+        entry['records'][r] = (event['old'], event['new'])
+
+    def _enter(self, job, delay, keep_tag):
+        if keep_tag:
+            index = job.tag & (MAX_JOBS - 1)
+        else:
+            index = self.next_index
+            job = replace(job, tag=(self.random.getrandbits(12) << 12) | index)
+        if index in self.jobs or index >= MAX_JOBS:
+            raise ValueError('%s: job index %d taken' % (self.name, index))
+        if not keep_tag:
+            self.next_index = index + 1
+        word = miu.pack_job(job)
+        place = miu.keyframe_index(job)
+        addresses = (place.address0, place.address1)
+        for address in addresses:
+            if address not in self.written:
+                raise ValueError('%s: job %d reads keyframe %d, never written' % (self.name, index, address))
+        self.jobs[index] = word
+        entry = {'index': index, 'word': word, 'addresses': addresses, 'refs': [NO_REF, NO_REF],
+                 'records': [(self.store.record(a),) * 2 for a in addresses]}
+        start = self.now + delay
+        for r, address in enumerate(addresses):
+            event = self.last_write[address]
+            if start - event['cycle'] < ORDER_CYCLES:
+                self._relate(entry, r, event)
+        self.flight.append(entry)
+        return entry
+
+    def job(self, job, delay=0, absolute=False, keep_tag=False):
+        entry = self._enter(job, delay, keep_tag)
+        entry['line'] = self._line(OP_JOB, a=entry['index'], b=delay,
+                                   flags=FLAG_ABSOLUTE if absolute else 0)
+        return entry['index']
+
+    def job_list(self, jobs):
+        """Jobs presented back to back, as one command where none of them
+        may see a recent keyframe write."""
+        first = self.next_index
+        entries = [self._enter(job, 0, False) for job in jobs]
+        if all(entry['refs'] == [NO_REF, NO_REF] for entry in entries):
+            self._line(OP_JOBS, a=first, b=len(jobs))
+            return
+        for entry in entries:
+            entry['line'] = self._line(OP_JOB, a=entry['index'], b=0)
+
+    def _finish_job(self, entry):
+        results = []
+        for combination in range(self.alternatives):
+            first = entry['records'][0][combination & 1]
+            second = entry['records'][1][(combination >> 1) & 1]
+            results.append(miu.job_result(entry['word'], RecordPair(first, second)))
+        self.results[entry['index']] = results
+        if 'line' in entry:
+            self.lines[entry['line'] - 1]['ref0'] = entry['refs'][0]
+            self.lines[entry['line'] - 1]['ref1'] = entry['refs'][1]
+
+    # output ------------------------------------------------------------------
+    def words(self):
+        if self.flight:
+            raise ValueError('%s: script ends with jobs in flight' % self.name)
+        count = max(self.jobs) + 1 if self.jobs else 0
+        watchdog = self.now + self.waits + 5000
+        header = command(OP_HEADER, a=count, b=watchdog, ref0=self.alternatives, ref1=int(self.junk))
+        body = [command(**line) for line in self.lines] + [command(OP_END)]
+        return [header] + body
+
+    def files(self):
+        script = self.words()
+        jobs = [(index, [self.jobs[index]]) for index in sorted(self.jobs)]
+        results = [(index * self.alternatives, self.results[index]) for index in sorted(self.jobs)]
+        return {self.name + '.script.hex': ('Bench script', 64, [(0, script)]),
+                self.name + '.jobs.hex': ('Job words', 96, jobs),
+                self.name + '.results.hex': ('Expected results', 64, results)}
+
+
+def hex_file(name, title, digits, blocks):
+    rule = '// ' + '=' * 76
+    lines = [rule, '// %s  %s, generated by tests/make_cases.py' % (name, title), rule]
+    address = 0
+    for start, words in blocks:
+        if start != address:
+            lines.append('@%x' % start)
+        lines += ['%0*x' % (digits, word) for word in words]
+        address = start + len(words)
+    return '\n'.join(lines) + '\n'
+
+
+# ============================================================================
+# Keyframes and rays
+# ============================================================================
+def bits(value):
+    return miu.f32(value)
+
+
+def random_frame(rng, previous=None):
+    if previous is None:
+        frame = {'scale': [rng.uniform(0.5, 2.0) * (-1.0 if rng.random() < 0.05 else 1.0) for _ in range(3)],
+                 'quat': [rng.gauss(0.0, 1.0) for _ in range(4)],
+                 'trans': [rng.uniform(-10.0, 10.0) for _ in range(3)],
+                 'low': [-rng.uniform(0.5, 3.0) for _ in range(3)],
+                 'high': [rng.uniform(0.5, 3.0) for _ in range(3)]}
+    else:
+        frame = {'scale': [v * rng.uniform(0.8, 1.25) for v in previous['scale']],
+                 'quat': [v + rng.gauss(0.0, 0.3) for v in previous['quat']],
+                 'trans': [v + rng.gauss(0.0, 1.0) for v in previous['trans']],
+                 'low': [v * rng.uniform(0.8, 1.25) for v in previous['low']],
+                 'high': [v * rng.uniform(0.8, 1.25) for v in previous['high']]}
+    return frame
+
+
+def frame_record(frame):
+    return miu.pack_record(miu.keyframe(scale=tuple(frame['scale']), quat=tuple(frame['quat']),
+                                        translation=tuple(frame['trans']), box_min=tuple(frame['low']),
+                                        box_max=tuple(frame['high'])))
+
+
+class Instance:
+    def __init__(self, rng, base, count):
+        self.base = base
+        self.count = count
+        self.frames = []
+        for _ in range(count):
+            self.frames.append(random_frame(rng, self.frames[-1] if self.frames else None))
+        self.start = rng.uniform(-50.0, 50.0)
+        self.interval = rng.uniform(0.05, 4.0)
+
+    def records(self):
+        return {(self.base + k) % 512: frame_record(frame) for k, frame in enumerate(self.frames)}
+
+    def addresses(self):
+        return {(self.base + k) % 512 for k in range(self.count)}
+
+
+def instances(rng, bases_and_counts):
+    return [Instance(rng, base, count) for base, count in bases_and_counts]
+
+
+def all_records(group):
+    records = {}
+    for instance in group:
+        records.update(instance.records())
+    return records
+
+
+def ray_job(rng, instance, position=None):
+    """A ray aimed near the instance at a time inside or just outside its keyframes."""
+    if position is None:
+        position = rng.uniform(-0.3, instance.count - 0.7)
+    frame = instance.frames[min(max(int(position), 0), instance.count - 1)]
+    target = [t + rng.gauss(0.0, 2.0) for t in frame['trans']]
+    heading = [rng.gauss(0.0, 1.0) for _ in range(3)]
+    length = math.sqrt(sum(h * h for h in heading)) or 1.0
+    heading = [h / length for h in heading]
+    distance = rng.uniform(4.0, 25.0)
+    origin = tuple(t - h * distance for t, h in zip(target, heading))
+    speed = rng.uniform(0.25, 4.0)
+    direction = [h * speed for h in heading]
+    if rng.random() < 0.05:
+        direction[rng.randrange(3)] = rng.choice((0.0, miu.NEG_ZERO))
+    tmax = rng.uniform(1.0, 40.0) if rng.random() < 0.7 else 1e30
+    time = instance.start + position * instance.interval
+    return miu.job_fields(origin=origin, direction=tuple(direction), tmax=tmax, time=time,
+                          start=instance.start, inverse_interval=bits(1.0 / instance.interval),
+                          base=instance.base, count=instance.count,
+                          reserved=rng.getrandbits(21))
+
+
+def pair_job(rng, base, fraction=0.375):
+    """A job that blends keyframes base and base + 1 with the given fraction."""
+    start = rng.uniform(-8.0, 8.0)
+    return miu.job_fields(origin=(rng.uniform(-6.0, -3.0), rng.uniform(-0.5, 0.5), rng.uniform(-0.5, 0.5)),
+                          direction=(1.0, rng.uniform(-0.1, 0.1), rng.uniform(-0.1, 0.1)),
+                          tmax=50.0, time=start + fraction * 2.0, start=start, inverse_interval=0.5,
+                          base=base, count=2, reserved=rng.getrandbits(21))
+
+
+def plain_record(rng):
+    frame = random_frame(rng)
+    frame['trans'] = [rng.uniform(-1.0, 1.0) for _ in range(3)]
+    return frame_record(frame)
+
+
+def mix(rng, group, count):
+    return [ray_job(rng, rng.choice(group)) for _ in range(count)]
+
+
+# ============================================================================
+# Runs
+# ============================================================================
+def run_workload():
+    run = Run('workload', 11, junk=False)
+    rng = run.random
+    layout = [(508, 8), (20, 16), (40, 12), (60, 8), (80, 6), (100, 4), (110, 2), (120, 3),
+              (140, 16), (170, 12), (200, 8), (230, 6), (260, 4), (300, 2), (350, 9), (400, 5)]
+    group = instances(rng, layout)
+    run.reset(4)
+    run.load(all_records(group))
+
+    run.ready(READY_RANDOM, 97)
+    run.job_list(mix(rng, group, 880))
+    run.idle(12 * FRAME)
+    run.mark(MARK_STEADY_START)
+    run.idle(48 * FRAME)
+    run.mark(MARK_STEADY_END)
+    run.accepted(6000)
+    run.ready(READY_HIGH)
+    run.drain()
+
+    run.idle(FRAME)
+    run.mark(MARK_IDLE_START)
+    run.idle(16 * FRAME)
+    run.mark(MARK_IDLE_END)
+    return run
+
+
+def run_latency():
+    run = Run('latency', 12)
+    rng = run.random
+    group = instances(rng, [(0, 8), (9, 8)])
+    run.reset(4)
+    run.load(all_records(group))
+    run.ready(READY_HIGH)
+
+    for tile in range(12):
+        run.enable(1 << tile)
+        run.idle(8)
+        run.job(ray_job(rng, rng.choice(group)))
+        run.drain(1000)
+
+    run.enable(0xFFF)
+    for _ in range(6):
+        run.idle(rng.choice((1, 5, 30, 100, 200)))
+        run.job(ray_job(rng, rng.choice(group)))
+        run.drain(1000)
+    run.mark(MARK_LATENCY)
+    return run
+
+
+def run_backpressure():
+    run = Run('backpressure', 13)
+    rng = run.random
+    group = instances(rng, [(0, 8), (8, 8), (16, 12), (28, 4)])
+    run.reset(4)
+    run.load(all_records(group))
+
+    run.ready(READY_RANDOM, 50)
+    run.job_list(mix(rng, group, 420))
+    run.idle(600)
+
+    # long stall fills every result buffer, slot and lane
+    run.ready(READY_LOW)
+    run.blocked(200)
+    run.idle(300)
+    run.ready(READY_HIGH)
+    run.idle(400)
+
+    run.ready(READY_RANDOM, 20)
+    run.idle(500)
+    for stall in (150, 350, 240):
+        run.ready(READY_LOW)
+        run.idle(stall)
+        run.ready(READY_RANDOM, 70)
+        run.idle(300)
+    run.accepted()
+    run.ready(READY_HIGH)
+    run.drain()
+    return run
+
+
+def run_reset():
+    run = Run('reset', 14)
+    rng = run.random
+    group = instances(rng, [(0, 8), (8, 8), (16, 16)])
+    extra = {address: plain_record(rng) for address in range(40, 46)}
+    run.reset(4)
+    run.load(all_records(group))
+    run.load(extra)
+    run.ready(READY_RANDOM, 80)
+    run.job_list(mix(rng, group, 60))
+    run.idle(250)
+
+    # one-cycle pulse that cuts a keyframe write, then a job and a header
+    # in the first cycle after the hub leaves reset
+    run.packet(miu.keyframe_write_packet(40, plain_record(rng))[:4])
+    run.reset(1)
+    run.job(ray_job(rng, group[0]), absolute=True)
+    run.write(42, plain_record(rng))
+    run.idle(20)
+    for _ in range(3):
+        run.job(pair_job(rng, 40))
+        run.job(pair_job(rng, 42))
+    run.idle(200)
+
+    # results held at the port, beats without a header after reset
+    run.ready(READY_LOW)
+    run.job_list(mix(rng, group, 40))
+    run.idle(250)
+    run.reset(5)
+    run.ready(READY_RANDOM, 80)
+    for _ in range(3):
+        run.beat(0, rng.getrandbits(64))
+    run.enable(0x000, hop=4)
+    run.job_list(mix(rng, group, 40))
+    run.idle(300)
+
+    # long reset with every tile disabled, which reset must undo
+    run.enable(0x000)
+    run.job_list(mix(rng, group, 30))
+    run.blocked(30)
+    run.reset(24)
+    run.job(ray_job(rng, group[2]), absolute=True)
+    run.write(44, plain_record(rng), hop=5, broadcast=True)
+    run.ready(READY_HIGH)
+    run.idle(20)
+    run.job(pair_job(rng, 44))
+    run.accepted()
+    run.drain()
+    return run
+
+
+def run_gaps():
+    run = Run('gaps', 15)
+    rng = run.random
+    group = instances(rng, [(0, 8), (8, 8)])
+    run.reset(4)
+    run.load(all_records(group))
+    run.ready(READY_HIGH)
+
+    # one tile, each job a few cycles after the last result left
+    run.enable(1 << 5)
+    run.idle(20)
+    for gap in (0, 1, 2, 3, 4, 6, 8, 12, 16, 24, 32, 64):
+        run.job(ray_job(rng, rng.choice(group)), delay=gap, absolute=True)
+        run.drain(1000)
+
+    # every tile, gaps counted from the last acceptance
+    run.enable(0xFFF)
+    for _ in range(24):
+        gap = rng.choice((0, 1, 2, 5, 10, 20, 50, 64, 100, 150, 300))
+        run.job(ray_job(rng, rng.choice(group)), delay=gap)
+    run.drain()
+
+    # pairs into one tile
+    run.enable(1 << 10)
+    for gap in (0, 3, 17, 63, 65, 130):
+        run.idle(rng.randrange(0, 60))
+        run.job(ray_job(rng, rng.choice(group)))
+        run.job(ray_job(rng, rng.choice(group)), delay=gap)
+        run.drain(1000)
+    run.enable(0xFFF)
+    return run
+
+
+def run_late():
+    run = Run('late', 16)
+    rng = run.random
+    group = instances(rng, [(0, 8), (8, 8)])
+    run.reset(4)
+    run.load(all_records(group))
+    run.ready(READY_HIGH)
+
+    # One tile of each lane is enabled, so a burst of four jobs gives each
+    # of them one. Burst k leaves 64 k + phase cycles after burst 0, and the
+    # tile, busy from burst 0 on, receives its job at that phase of its
+    # frame, less the fixed delay of its first start.
+    near = list(range(14)) + [rng.randrange(14, FRAME) for _ in range(4)]
+    for mask, phases in ((0x249, list(range(FRAME))), (0x492, near), (0x924, near)):
+        phases = rng.sample(phases, len(phases))
+        run.enable(mask)
+        run.idle(20)
+        for k, phase in enumerate([0] + phases):
+            for _ in range(4):
+                run.job(ray_job(rng, rng.choice(group)), delay=FRAME * k + phase, absolute=True)
+        run.drain(2000 + 4 * FRAME * len(phases))
+        run.now += FRAME * len(phases)
+    run.enable(0xFFF)
+    return run
+
+
+def ignored_bits(rng, opcode):
+    """Random values in the header bits that a packet of this opcode ignores."""
+    noise = (rng.getrandbits(1) << 7) | (rng.getrandbits(11) << 21) | (rng.getrandbits(20) << 44)
+    if opcode == miu.OPCODE_KEYFRAME_WRITE:
+        noise |= rng.getrandbits(12) << 32
+    elif opcode == miu.OPCODE_TILE_ENABLE:
+        noise |= rng.getrandbits(9) << 12
+    return noise
+
+
+def noisy(rng, beats):
+    header = beats[0][1]
+    return [(1, header | ignored_bits(rng, miu.parse_header(header)['opcode']))] + beats[1:]
+
+
+def run_chain():
+    run = Run('chain', 17)
+    rng = run.random
+    run.reset(4)
+
+    # data beats with no packet open after reset
+    for _ in range(3):
+        run.beat(0, rng.getrandbits(64), gap=rng.randrange(3))
+    run.load({address: plain_record(rng) for address in range(0, 50)})
+    run.ready(READY_HIGH)
+
+    def check(*bases):
+        run.idle(ORDER_CYCLES + 4)
+        for base in bases:
+            run.job(pair_job(rng, base))
+        run.drain(1000)
+
+    # keyframe write cut by a reset, its tail then arrives with no header
+    run.packet(miu.keyframe_write_packet(30, plain_record(rng))[:5])
+    run.reset(1)
+    for _ in range(4):
+        run.beat(0, rng.getrandbits(64))
+    run.write(31, plain_record(rng), gaps=[rng.randrange(4) for _ in range(9)])
+    check(30)
+
+    # keyframe write cut by the next header
+    run.packet(miu.keyframe_write_packet(32, plain_record(rng))[:6])
+    run.write(33, plain_record(rng))
+    check(32)
+
+    # unknown opcodes with data beats, some shaped like headers
+    for opcode in (0, 3, 4, 7, 15):
+        decoy = miu.chain_header(miu.OPCODE_KEYFRAME_WRITE, address=34)
+        data = [rng.getrandbits(64), decoy] + [rng.getrandbits(64) for _ in range(rng.randrange(8))]
+        run.packet(miu.chain_packet(opcode, address=34, data=data))
+    run.packet(miu.chain_packet(5, hop=2, address=34, data=[rng.getrandbits(64) for _ in range(3)]))
+    run.packet(miu.chain_packet(9, broadcast=True, address=34, data=[rng.getrandbits(64) for _ in range(2)]))
+    run.write(35, plain_record(rng))
+    check(34)
+
+    # gaps inside a packet
+    run.write(36, plain_record(rng), gaps=[5] + [rng.randrange(1, 13) for _ in range(8)])
+    check(36)
+
+    # broadcast, hop 1, hop 63, hop 0
+    run.write(38, plain_record(rng), hop=7, broadcast=True)
+    run.write(40, plain_record(rng), hop=1)
+    run.write(41, plain_record(rng), hop=63)
+    run.write(42, plain_record(rng), hop=0, broadcast=True)
+    run.write(44, plain_record(rng), hop=0)
+    check(38, 40, 42, 44)
+
+    # header bits that the opcode does not use
+    run.packet(noisy(rng, miu.keyframe_write_packet(47, plain_record(rng))))
+    run.packet(noisy(rng, miu.keyframe_write_packet(1, plain_record(rng), hop=3)))
+    run.packet(noisy(rng, miu.tile_enable_packet(0x000, hop=1)))
+    run.packet(noisy(rng, miu.tile_enable_packet(0xFFF)))
+    check(46)
+
+    # beats after a complete write are ignored
+    run.write(45, plain_record(rng))
+    for _ in range(3):
+        run.beat(0, rng.getrandbits(64))
+    run.write(48, plain_record(rng), hop=2)
+    check(45)
+
+    # tile enables, consumed and forwarded
+    run.enable(0x001)
+    for _ in range(2):
+        run.beat(0, rng.getrandbits(64))
+    check(0, 2, 4, 6)
+    run.enable(0x000, hop=3)
+    check(8, 10, 12, 14)
+    run.enable(0x000, hop=63)
+    run.enable(0xFFF, hop=9, broadcast=True)
+    run.idle(4)
+    run.job_list([pair_job(rng, base) for base in range(16, 28)])
+    run.drain()
+    return run
+
+
+def run_kforder():
+    run = Run('kforder', 18, alternatives=4)
+    rng = run.random
+    pairs = [(100 + 2 * t) % 512 for t in range(40)] + [511]
+    filler = instances(rng, [(0, 8), (8, 8)])
+    run.reset(4)
+    run.load(all_records(filler))
+    run.load({address: plain_record(rng) for base in pairs for address in (base, (base + 1) % 512)})
+    run.ready(READY_HIGH)
+    run.idle(ORDER_CYCLES + 4)
+
+    # Idle block: the job is sent d cycles after the last beat of the second
+    # write, and the first write ends 9 + gap cycles before that.
+    trials = [(distance, (0, 7)[k % 2]) for k, distance in enumerate(range(-12, 21))]
+    trials.append((8, 0))
+    for k, (distance, gap) in enumerate(trials):
+        base = pairs[k] if k < len(trials) - 1 else 511
+        second_end = 17 + gap
+        run.job(pair_job(rng, base), delay=second_end + distance, absolute=True)
+        run.write(base, plain_record(rng))
+        run.write((base + 1) % 512, plain_record(rng), gaps=[gap] + [0] * 8)
+        run.idle(max(4, distance + 4))
+        if k % 8 == 7:
+            run.drain(1000)
+    run.drain(1000)
+
+    # Loaded block: the job waits behind others, so its records are read
+    # well after it is accepted.
+    for k, wait in enumerate((0, 30, 60, 90, 120, 150, 200)):
+        base = pairs[len(trials) - 1 + k]
+        run.job_list(mix(rng, filler, 36))
+        run.job(pair_job(rng, base))
+        run.idle(wait)
+        run.write(base, plain_record(rng))
+        run.write((base + 1) % 512, plain_record(rng))
+        run.drain()
+    return run
+
+
+def run_enables():
+    run = Run('enables', 19)
+    rng = run.random
+    group = instances(rng, [(0, 8), (8, 8), (16, 8)])
+    run.reset(4)
+    run.load(all_records(group))
+    run.ready(READY_RANDOM, 90)
+
+    for mask in (0xFFE, 0xF7F, 0xFF8, 0xFC7, 0xE3F, 0x1FF, 0x924, 0x001, 0x800, 0xFFF):
+        run.job_list(mix(rng, group, 36))
+        run.enable(mask)
+        run.idle(200)
+
+    # every tile off: the block fills and job_ready stays low
+    run.job_list(mix(rng, group, 40))
+    run.enable(0x000)
+    run.blocked(150, 3000)
+    run.idle(200)
+    run.enable(0xFFF)
+    run.accepted(10000)
+    run.ready(READY_HIGH)
+    run.drain()
+
+    # from idle with every tile off, then a broadcast enable
+    run.enable(0x000)
+    run.idle(10)
+    run.job_list(mix(rng, group, 30))
+    run.blocked(100)
+    run.enable(0xFFF, hop=5, broadcast=True)
+    run.drain()
+    return run
+
+
+def run_special():
+    run = Run('special', 20)
+    rng = run.random
+    cases = miu.special_cases()
+    records = {}
+    for _, _, used in cases:
+        records.update({address: miu.pack_record(record) for address, record in used.items()})
+    run.reset(4)
+    run.load(records)
+    run.ready(READY_HIGH)
+    run.idle(ORDER_CYCLES + 4)
+
+    for _, job, _ in cases:
+        if job.tag:
+            run.job(job, keep_tag=True)
+        else:
+            run.job(job, delay=rng.choice((0, 0, 1, 3)))
+    run.drain()
+    for _, job, _ in cases:
+        if not job.tag:
+            run.job(job, delay=rng.choice((0, 2, 6)))
+    run.drain()
+    return run
+
+
+def run_random():
+    run = Run('random', 21)
+    rng = run.random
+    sets = [instances(rng, [(508, 6), (2, 8), (10, 12), (22, 10)]),
+            instances(rng, [(64, 8), (72, 12), (84, 8), (92, 4)])]
+    run.reset(4)
+    run.load(all_records(sets[0]))
+    run.load(all_records(sets[1]))
+    run.idle(ORDER_CYCLES + 4)
+
+    masks = (0xFFF, 0xFFF, 0xFF8, 0x1FF, 0x924, 0xAAA, 0x0F0, 0x00F, 0x801)
+    for phase in range(5):
+        reading = sets[phase % 2]
+        writing = sets[(phase + 1) % 2]
+        run.ready(READY_RANDOM, rng.choice((60, 90, 100)))
+        for _ in range(rng.randrange(60, 100)):
+            gap = 0 if rng.random() < 0.8 else rng.choice((1, 2, 5, 12, 30, 80, 200))
+            run.job(ray_job(rng, rng.choice(reading)), delay=gap)
+
+        # rewrites, enables and stalls while the jobs flow
+        for step in range(8):
+            choice = rng.randrange(4)
+            if choice == 0:
+                instance = rng.choice(writing)
+                k = rng.randrange(instance.count)
+                frame = random_frame(rng, instance.frames[k])
+                instance.frames[k] = frame
+                gaps = [rng.choice((0, 0, 0, 1, 4)) for _ in range(9)]
+                run.write((instance.base + k) % 512, frame_record(frame),
+                          broadcast=rng.random() < 0.3, gaps=gaps)
+            elif choice == 1:
+                run.enable(rng.choice(masks), broadcast=rng.random() < 0.3)
+            elif choice == 2:
+                run.packet(miu.tile_enable_packet(rng.getrandbits(12), hop=rng.randrange(1, 64)))
+            else:
+                run.ready(READY_LOW)
+                run.idle(rng.randrange(20, 300))
+                run.ready(READY_RANDOM, rng.choice((30, 60, 90)))
+            run.idle(rng.randrange(0, 150))
+        run.enable(0xFFF)
+        run.accepted()
+        run.ready(READY_HIGH)
+        run.drain()
+        run.idle(ORDER_CYCLES + 4)
+    return run
+
+
+RUNS = (run_workload, run_latency, run_backpressure, run_reset, run_gaps, run_late,
+        run_chain, run_kforder, run_enables, run_special, run_random)
+
+
+# ============================================================================
+# Main
+# ============================================================================
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument('--check', action='store_true', help='compare with the committed files')
+    parser.add_argument('--only', nargs='*', help='names of the runs to write')
+    args = parser.parse_args()
+
+    stale = []
+    os.makedirs(CASES, exist_ok=True)
+    for build in RUNS:
+        name = build.__name__[4:]
+        if args.only and name not in args.only:
+            continue
+        run = build()
+        for file_name, (title, digits, blocks) in run.files().items():
+            text = hex_file(file_name, title, digits, blocks)
+            path = os.path.join(CASES, file_name)
+            if args.check:
+                if not os.path.exists(path) or open(path).read() != text:
+                    stale.append(file_name)
+                continue
+            with open(path, 'w') as handle:
+                handle.write(text)
+        print('%-13s %5d jobs %6d script lines  about %d cycles'
+              % (name, len(run.jobs), len(run.lines), run.now))
+    if stale:
+        print('out of date: ' + ' '.join(stale))
+        return 1
+    return 0
+
+
+if __name__ == '__main__':
+    sys.exit(main())

@@ -1,0 +1,204 @@
+// ============================================================================
+// miu_tile_bench.sv  tile smoke bench with hub and collector models
+// ============================================================================
+module miu_tile_bench #(
+  parameter int FMA_PIPES = 2
+);
+
+  localparam int MAX_JOBS = 1024;
+  localparam int BEATS    = 11;
+
+  // ==========================================================================
+  // Clock, reset, settings
+  // ==========================================================================
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  int   cycle = 0;
+
+  always #1 clk = ~clk;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  int jobs;
+  int gap_max;
+  int grant_max;
+  int timeout;
+  string vectors;
+
+  logic [127:0] beat_memory [MAX_JOBS * BEATS];
+  logic [255:0] expected [MAX_JOBS];
+
+  initial begin
+    if (!$value$plusargs("vectors=%s", vectors)) $fatal(1, "no +vectors");
+    if (!$value$plusargs("jobs=%d", jobs)) $fatal(1, "no +jobs");
+    if (!$value$plusargs("gap=%d", gap_max)) gap_max = 0;
+    if (!$value$plusargs("grant=%d", grant_max)) grant_max = 0;
+    if (!$value$plusargs("timeout=%d", timeout)) timeout = 200000;
+    $readmemh({vectors, "/beats.hex"}, beat_memory);
+    $readmemh({vectors, "/results.hex"}, expected);
+    repeat (8) @(posedge clk);
+    rst_n <= 1'b1;
+  end
+
+  // ==========================================================================
+  // Device
+  // ==========================================================================
+  logic         dn_valid = 1'b0;
+  logic [127:0] dn_data = '0;
+  logic         dn_credit;
+  logic         up_valid;
+  logic [127:0] up_data;
+  logic         up_grant = 1'b0;
+  logic [15:0]  scan_out;
+
+  miu_tile #(
+    .FMA_PIPES (FMA_PIPES)
+  ) dut (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .dn_valid  (dn_valid),
+    .dn_data   (dn_data),
+    .dn_credit (dn_credit),
+    .up_valid  (up_valid),
+    .up_data   (up_data),
+    .up_grant  (up_grant),
+    .scan_en   (1'b0),
+    .scan_in   (16'h0000),
+    .scan_out  (scan_out)
+  );
+
+  // ==========================================================================
+  // Hub side: credits and beats
+  // ==========================================================================
+  int credit = 2;
+  int next_job = 0;
+  int beat = 0;
+  int wait_left = 0;
+  logic sending = 1'b0;
+  int last_beat_cycle [MAX_JOBS];
+
+  always @(posedge clk) begin
+    int after;
+    logic take;
+    if (rst_n) begin
+      take = 1'b0;
+      after = credit + (dn_credit ? 1 : 0);
+      if (sending && beat < BEATS - 1) begin
+        beat <= beat + 1;
+        dn_data <= beat_memory[next_job * BEATS + beat + 1];
+        if (beat + 1 == BEATS - 1) last_beat_cycle[next_job] = cycle + 1;
+      end else begin
+        int job;
+        int idle;
+        job = next_job;
+        idle = wait_left;
+        if (sending) begin
+          job = next_job + 1;
+          idle = (gap_max > 0) ? $urandom_range(gap_max, 0) : 0;
+        end
+        if (idle == 0 && job < jobs && after > 0) begin
+          take = 1'b1;
+          sending <= 1'b1;
+          beat <= 0;
+          dn_valid <= 1'b1;
+          dn_data <= beat_memory[job * BEATS];
+        end else begin
+          sending <= 1'b0;
+          dn_valid <= 1'b0;
+          dn_data <= '0;
+          wait_left <= (idle > 0) ? idle - 1 : 0;
+        end
+        next_job <= job;
+      end
+      credit <= after - (take ? 1 : 0);
+      if (after > 2) $error("credit count %0d above two", after);
+    end
+  end
+
+  // ==========================================================================
+  // Collector side: link register, grants, beats
+  // ==========================================================================
+  logic         link_valid = 1'b0;
+  logic         granted_1 = 1'b0;
+  logic         granted_2 = 1'b0;
+  int           last_grant = -10;
+  int           hold = -1;
+  logic [127:0] low_beat;
+  int           received = 0;
+  int           errors = 0;
+  logic         seen [MAX_JOBS];
+  int           first_valid_cycle = -1;
+  int           first_second_beat = -1;
+
+  always @(posedge clk) begin
+    link_valid <= up_valid;
+    granted_1 <= up_grant;
+    granted_2 <= granted_1;
+    up_grant <= 1'b0;
+    if (rst_n) begin
+      if (up_valid && first_valid_cycle < 0) first_valid_cycle = cycle;
+
+      // the tile's updated up_valid has passed the link register two cycles after a grant
+      if (link_valid && !up_grant && cycle >= last_grant + 2) begin
+        if (hold < 0) hold = (grant_max > 0) ? $urandom_range(grant_max, 0) : 0;
+        if (hold == 0) begin
+          up_grant <= 1'b1;
+          last_grant = cycle + 1;
+          hold = -1;
+        end else begin
+          hold = hold - 1;
+        end
+      end
+
+      if (granted_1) begin
+        low_beat = up_data;
+      end else if (granted_2) begin
+        logic [255:0] word;
+        int tag;
+        word = {up_data, low_beat};
+        tag = int'(word[23:0]);
+        if (first_second_beat < 0) first_second_beat = cycle;
+        if (tag >= jobs || seen[tag]) begin
+          $display("FAIL result with tag %0d unexpected", tag);
+          errors++;
+        end else begin
+          seen[tag] = 1'b1;
+          received++;
+          if (word !== expected[tag]) begin
+            $display("FAIL tag %0d got %064x", tag, word);
+            $display("FAIL tag %0d exp %064x", tag, expected[tag]);
+            errors++;
+          end
+        end
+      end else if (up_data !== '0) begin
+        $display("FAIL up_data not zero while idle: %032x", up_data);
+        errors++;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // End of run
+  // ==========================================================================
+  initial begin
+    int start_cycle;
+    wait (rst_n);
+    start_cycle = cycle;
+    while (received < jobs && cycle < start_cycle + timeout) @(posedge clk);
+    repeat (4) @(posedge clk);
+    if (received < jobs) begin
+      $display("FAIL %0d of %0d results after %0d cycles", received, jobs, cycle - start_cycle);
+      errors++;
+    end
+    $display("FIGURE last_beat_to_up_valid %0d", first_valid_cycle - last_beat_cycle[0]);
+    $display("FIGURE last_beat_to_second_beat %0d", first_second_beat - last_beat_cycle[0]);
+    $display("FIGURE cycles %0d", cycle - start_cycle);
+    $display("FIGURE jobs_per_kcycle %.3f", 1000.0 * jobs / (cycle - start_cycle));
+    if (errors == 0) $display("PASS %0d jobs", jobs);
+    else $display("FAIL %0d errors", errors);
+    $finish;
+  end
+
+endmodule
