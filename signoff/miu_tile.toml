@@ -22,6 +22,55 @@ name = "shift"
 sdc  = ["flow/sdc/miu_tile.sdc"]
 
 # ============================================================================
+# Port budgets
+# ============================================================================
+# Every link port meets a register at the hub, so each side takes about half
+# of the cycle. The reset comes from one hub flop that drives all twelve tiles.
+[[timing.port]]
+name      = "dn_*"
+input_ns  = [0.0, 0.600]
+output_ns = [0.0, 0.600]
+
+[[timing.port]]
+name      = "up_*"
+input_ns  = [0.0, 0.600]
+output_ns = [0.0, 0.600]
+
+[[timing.port]]
+name      = "rst_n"
+input_ns  = [0.0, 0.450]
+
+[[timing.port]]
+name      = "scan_in*"
+modes     = ["func"]
+input_ns  = [0.0, 0.600]
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["func"]
+output_ns = [0.0, 0.600]
+
+[[timing.port]]
+name      = "scan_in*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.000]
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["shift"]
+output_ns = [0.0, 4.000]
+
+[[timing.port]]
+name      = "scan_en"
+modes     = ["shift"]
+input_ns  = [0.0, 3.000]
+
+[[timing.port]]
+name      = "*"
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 10
+
+# ============================================================================
 # Scan
 # ============================================================================
 [[inserted]]
