@@ -57,7 +57,6 @@ PORTS = 10
 ONE = 0x3F800000
 NEGATIVE_ZERO = 0x80000000
 INPUT_WORDS = 41
-TAG_WORD = 40
 
 # result fields: id, name, least significant bit, width
 FIELDS = [
@@ -98,7 +97,6 @@ class Node:
         self.time = None
         self.pipe = None
         self.swap = False
-        self.reads = []
 
     @property
     def latency(self):
@@ -162,21 +160,6 @@ def load_graph(ops):
     if fields != list(range(len(FIELDS))):
         raise ScheduleError("graph must write every result field once, writes %s" % fields)
     return nodes, producer
-
-
-def latest_start(nodes, producer, horizon):
-    consumers = defaultdict(list)
-    for node in nodes:
-        for source in node.sources:
-            if source in producer:
-                consumers[producer[source]].append(node)
-    latest = {}
-    for node in reversed(nodes):
-        bound = horizon
-        for consumer in consumers[node]:
-            bound = min(bound, latest[consumer])
-        latest[node] = bound - node.latency
-    return latest
 
 
 def earliest_start(nodes, producer):
@@ -397,14 +380,16 @@ class Annealer:
                 fma[a] -= 1
                 fma[b] += 1
             cost = 10.0 * delta
-            if weight:
+            if weight and delta > 0:
+                cost = math.inf
+            elif weight:
                 touched = [i] + self.preds[i]
                 before = sum(self.lifetime(j) for j in touched)
                 time[i] = new
                 after = sum(self.lifetime(j) for j in touched)
                 time[i] = old
                 cost += weight * (after - before)
-            if cost <= 0 or rng.random() < math.exp(-cost / temperature):
+            if cost <= 0 or (cost < math.inf and rng.random() < math.exp(-cost / temperature)):
                 time[i] = new
                 overflow += delta
             elif self.rcp[i]:
@@ -466,6 +451,10 @@ def schedule(base, pipes, slot_targets=SLOT_TARGETS, length_limit=LENGTH_LIMIT):
                 high = middle
         return found
 
+    # input reads stay in the job's first frame
+    slot_targets = [target for target in slot_targets if target <= interval]
+    if not slot_targets:
+        raise ScheduleError("no slot target within the %d-cycle frame" % interval)
     best = None
     for target in slot_targets:
         deadline = target - 1
@@ -566,24 +555,21 @@ def max_live(nodes, interval):
     return max(counts) if counts else 0
 
 
-def operand_uses(node, pipe, swap, register):
-    """(port index, source id) pairs for one placement of a node."""
-    uses = []
+def port_numbers(node, pipe, swap):
+    """Read port of each source of a node placed on a pipe."""
     if node.unit == "rcp":
-        ports = "x"
-    else:
-        ports = list(PORTS_OF[node.opcode])
-        if swap:
-            first, second = SWAP_OF[node.opcode]
-            i, j = ports.index(first), ports.index(second)
-            ports[i], ports[j] = ports[j], ports[i]
-    for port, source in zip(ports, node.sources):
-        if node.unit == "rcp":
-            number = RCP_PORT
-        else:
-            number = 3 * pipe + PORT_NUMBER[port]
-        uses.append((number, source_id(source, register)))
-    return uses
+        return [RCP_PORT]
+    ports = list(PORTS_OF[node.opcode])
+    if swap:
+        first, second = SWAP_OF[node.opcode]
+        i, j = ports.index(first), ports.index(second)
+        ports[i], ports[j] = ports[j], ports[i]
+    return [3 * pipe + PORT_NUMBER[port] for port in ports]
+
+
+def operand_uses(node, pipe, swap, register):
+    return [(port, source_id(source, register))
+            for port, source in zip(port_numbers(node, pipe, swap), node.sources)]
 
 
 def source_id(source, register):
@@ -690,61 +676,37 @@ def optimise_ports(config, register):
     return network
 
 
-def allocate(config, arcs, network=None):
-    order = sorted(arcs, key=lambda name: (arcs[name][0], name))
+def allocate(config, arcs, steer=False):
+    """Circular-arc first fit; with steer, prefer registers the reading ports already select."""
     producers = {n.value: n for n in config.nodes}
     readers = defaultdict(list)
-    for node in config.nodes:
-        for index, source in enumerate(node.sources):
-            readers[source].append(node)
+    for node in config.nodes if steer else ():
+        pipe = node.pipe if node.unit == "fma" else 0
+        for port, source in zip(port_numbers(node, pipe, node.swap), node.sources):
+            readers[source].append(port)
     occupancy = []
     register = {}
-    trial = Network()
-    for name in order:
+    port_sources = defaultdict(set)
+    writers = defaultdict(set)
+    for name in sorted(arcs, key=lambda name: (arcs[name][0], name)):
         mask = arcs[name][1]
+        unit = unit_of(producers[name], producers[name].pipe)
         free = [r for r, used in enumerate(occupancy) if not used & mask]
         if not free:
             occupancy.append(0)
             free = [len(occupancy) - 1]
-        if network is None or len(free) == 1:
-            choice = free[0]
-        else:
-            best = None
-            for candidate in free:
-                cost = 0
-                for reader in readers[name]:
-                    pipe = reader.pipe if reader.unit == "fma" else 0
-                    port_of = {}
-                    for port, source in operand_uses(reader, pipe, reader.swap, {name: candidate,
-                                                                                   **register_stub(reader, name)}):
-                        port_of.setdefault(port, source)
-                    for port, source in port_of.items():
-                        if source == (1, candidate) and source not in trial.ports[port]:
-                            cost += 1
-                unit = unit_of(producers[name], producers[name].pipe or 0)
-                if unit not in trial.writers[("r", candidate)]:
-                    cost += 1
-                if best is None or cost < best[0]:
-                    best = (cost, candidate)
-            choice = best[1]
+        choice = free[0]
+        if steer:
+            def cost(candidate):
+                added = sum(1 for port in set(readers[name]) if candidate not in port_sources[port])
+                return added + (unit not in writers[candidate])
+            choice = min(free, key=lambda candidate: (cost(candidate), candidate))
         occupancy[choice] |= mask
         register[name] = choice
-        if network is not None:
-            producer = producers[name]
-            trial.writers[("r", choice)][unit_of(producer, producer.pipe or 0)] += 1
-            for reader in readers[name]:
-                pipe = reader.pipe if reader.unit == "fma" else 0
-                for port, source in operand_uses(reader, pipe, reader.swap,
-                                                 {name: choice, **register_stub(reader, name)}):
-                    if source == (1, choice):
-                        trial.ports[port][source] += 1
+        writers[choice].add(unit)
+        for port in readers[name]:
+            port_sources[port].add(choice)
     return register, len(occupancy)
-
-
-def register_stub(reader, name):
-    # other register sources of the reader are not known yet; give them ids that never match
-    return {s: -1 - i for i, s in enumerate(reader.sources)
-            if s != name and not is_input(s) and not is_constant(s)}
 
 
 def assign(config):
@@ -754,7 +716,7 @@ def assign(config):
     network = optimise_ports(config, register)
     best = (count, network.cost(), register, [(n.pipe, n.swap) for n in config.nodes])
     for _ in range(4):
-        register, count = allocate(config, arcs, network)
+        register, count = allocate(config, arcs, steer=True)
         network = optimise_ports(config, register)
         score = (count, network.cost())
         if score < best[:2]:
@@ -1300,7 +1262,15 @@ def check_table(current, base):
             return expressions.constant(value)
         if value >= registers:
             errors.append("working register %d beyond %d" % (value, registers))
-        return work.get(value, expressions.intern(("undefined", value)))
+        if value not in work:
+            errors.append("job cycle %d reads working register %d before any write"
+                          % (job_cycle, value))
+            return expressions.intern(("undefined", value))
+        held, owner = work[value]
+        if owner != job:
+            errors.append("job cycle %d reads working register %d while it holds a value of "
+                          "another job (started %+d frames apart)" % (job_cycle, value, owner - job))
+        return held
 
     for time in range((jobs + stages) * interval):
         cycle = time % interval
@@ -1352,7 +1322,7 @@ def check_table(current, base):
             if work_valid:
                 if index in written:
                     errors.append("cycle %d: working register %d written twice" % (time, index))
-                written[index] = value
+                written[index] = (value, job)
             if field_valid:
                 if (job, field) in fields or job in completed:
                     errors.append("job %d: result field %d written twice or late" % (job, field))
@@ -1417,13 +1387,15 @@ def report(configs):
 
 
 def rates(config, jobs=64):
-    """Steady-state start times under the start rule and the result-entry reservation."""
+    """Steady-state job starts under the start rule and the result-entry reservation."""
     interval = config.interval
     length = config.job_length
     starts = [0]
     for index in range(1, jobs):
         previous = starts[-1]
-        free = starts[-2] + length + ENTRY_TURNAROUND if index >= 2 else 0
+        free = 0
+        if index >= RESULT_ENTRIES:
+            free = starts[index - RESULT_ENTRIES] + length + ENTRY_TURNAROUND
         done = previous + length - 1
         decision = None
         frame = 1

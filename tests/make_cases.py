@@ -2,15 +2,10 @@
 # ============================================================================
 # make_cases.py  Testbench vectors from the reference model
 # ============================================================================
-"""Writes tests/cases/NAME.script.hex, NAME.jobs.hex and NAME.results.hex for
-every run of tb/munising_miu_tb.sv. The script is a list of 256-bit
-commands that the bench plays cycle by cycle. Expected results come from
-model.miu_model, with the keyframe store and the configuration decoder
-followed through every chain beat and reset of the script.
-
-    python3 tests/make_cases.py            write every run
-    python3 tests/make_cases.py --check    fail if a committed file differs
-"""
+"""Vectors for tb/munising_miu_tb.sv: for each run a script of commands that
+the bench plays cycle by cycle, the job words and the results that
+model.miu_model expects, with the keyframe store and the configuration
+decoder followed through every beat and reset of the script."""
 
 import argparse
 import math
@@ -64,6 +59,11 @@ FRAME        = 64
 HUB_RESET    = 9
 
 
+# A command word holds op in bits 255:248, a in 247:224, b in 223:192, the
+# two record references in 191:176 and 175:160, flags in 159:152, and a
+# chain beat in 127:64 with its forwarded form in 63:0. JOB takes the job
+# index in a and its delay in b, JOBS the first index and a count, BEAT the
+# idle cycles before it, and every wait its time-out.
 def command(op, a=0, b=0, ref0=NO_REF, ref1=NO_REF, flags=0, data_in=0, data_out=0):
     return ((op << 248) | (a << 224) | (b << 192) | (ref0 << 176) | (ref1 << 160) |
             (flags << 152) | (data_in << 64) | data_out)
@@ -108,7 +108,7 @@ class Run:
         self.waits = 0
         self.last_beat = -100
 
-    # script lines ------------------------------------------------------------
+    # script lines
     def _line(self, op, **fields):
         self.lines.append(dict(op=op, **fields))
         return len(self.lines)
@@ -153,7 +153,7 @@ class Run:
         self.decoder.reset()
         self.mask = miu.MASK_AFTER_RESET
 
-    # chain -------------------------------------------------------------------
+    # chain
     def beat(self, sop, data, gap=0):
         forwarded, actions = self.decoder.beat(sop, data)
         flags = FLAG_SOP if sop else 0
@@ -199,7 +199,7 @@ class Run:
                 if read == address:
                     self._relate(entry, r, event)
 
-    # jobs --------------------------------------------------------------------
+    # jobs
     def _relate(self, entry, r, event):
         if self.alternatives == 1:
             raise ValueError('%s: job %d reads keyframe %d while it is rewritten'
@@ -265,7 +265,7 @@ class Run:
             self.lines[entry['line'] - 1]['ref0'] = entry['refs'][0]
             self.lines[entry['line'] - 1]['ref1'] = entry['refs'][1]
 
-    # output ------------------------------------------------------------------
+    # output
     def words(self):
         if self.flight:
             raise ValueError('%s: script ends with jobs in flight' % self.name)
@@ -836,7 +836,7 @@ RUNS = (run_workload, run_latency, run_backpressure, run_reset, run_gaps, run_la
 # Main
 # ============================================================================
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser = argparse.ArgumentParser(description='Write the testbench vectors in tests/cases.')
     parser.add_argument('--check', action='store_true', help='compare with the committed files')
     parser.add_argument('--only', nargs='*', help='names of the runs to write')
     args = parser.parse_args()

@@ -85,7 +85,7 @@ def run(binary, work, arguments, patterns):
             raise BenchError('unparsed line from %s: %r' % (os.path.basename(binary), line))
     if done is None:
         raise BenchError('%s ended without DONE' % binary)
-    return records, done
+    return records
 
 
 def write_hex(path, words, digits):
@@ -223,7 +223,7 @@ def cfg_bench(rtl_dir, seed):
     patterns = {'out': r'^OUT (\d+) ([01]) ([0-9a-f]{16})$',
                 'write': r'^WRITE (\d+) (\d+) ([0-9a-f]{128})$',
                 'mask': r'^MASK (\d+) ([0-9a-f]{3})$'}
-    records, _ = run(binary, work, ['+stimulus=%s' % stimulus, '+cycles=%d' % len(words)], patterns)
+    records = run(binary, work, ['+stimulus=%s' % stimulus, '+cycles=%d' % len(words)], patterns)
     got_out = [(int(c), int(s), int(d, 16)) for c, s, d in records['out']]
     got_write = [(int(c), int(a), int(d, 16)) for c, a, d in records['write']]
     got_mask = [(int(c), int(m, 16)) for c, m in records['mask']]
@@ -254,6 +254,8 @@ def short(item):
 # Keyframe index unit
 # ============================================================================
 INDEX_LATENCY = 11
+FRONT_LATENCY = 16
+BACK_LATENCY  = 6
 
 
 def index_bench(rtl_dir, seed):
@@ -285,7 +287,7 @@ def index_bench(rtl_dir, seed):
     patterns = {'accept': r'^ACCEPT (\d+) (\d+)$',
                 'head': r'^HEAD (\d+) ([0-9a-f]{6}) ([0-9a-f]{8}) ([0-9a-f]{2}) ([0-9a-f]{2}) ([01]) '
                         r'([0-9a-f]{56})$'}
-    records, _ = run(binary, work, ['+script=%s' % script_file, '+jobs=%s' % job_file,
+    records = run(binary, work, ['+script=%s' % script_file, '+jobs=%s' % job_file,
                                     '+cycles=%d' % len(script), '+job_count=%d' % len(jobs),
                                     '+busy_count=%d' % busy], patterns)
     accepts = {int(j): int(c) for c, j in records['accept']}
@@ -449,7 +451,7 @@ def hub_bench(rtl_dir, seed):
                 'result': r'^RESULT (\d+) ([0-9a-f]{64})$',
                 'chain': r'^CHAIN (\d+) ([01]) ([0-9a-f]{16})$',
                 'state': r'^STATE (\d+) ([01]) ([01]) ([01]) ([01]) ([01])$'}
-    records, _ = run(binary, work, ['+script=%s' % script_file, '+jobs=%s' % job_file,
+    records = run(binary, work, ['+script=%s' % script_file, '+jobs=%s' % job_file,
                                     '+cycles=%d' % len(script.words), '+job_count=%d' % len(jobs)],
                      patterns)
     return check_hub(script, store, jobs, records)
@@ -636,6 +638,9 @@ def check_hub(script, store, jobs, records):
     tag = jobs[lone].tag
     first_beat, tile = next((c, t) for c, t, sent in sends if sent == tag)
     rise = next(c for c in sorted(upvalid) if c > first_beat and (upvalid[c] >> tile) & 1)
+    if (first_beat - accept_cycle, results[tag] - rise) != (FRONT_LATENCY, BACK_LATENCY):
+        raise BenchError('hub: lone job took %d cycles to beat 0 and %d from up_valid to res_valid'
+                         % (first_beat - accept_cycle, results[tag] - rise))
     return ('hub: %d cycles, %d jobs accepted, %d sent, %d results, %d resets checked; lone job: '
             'accept to beat 0 %d cycles, up_valid to res_valid %d cycles, accept to result %d cycles; '
             '%d jobs accepted after every tile was disabled'

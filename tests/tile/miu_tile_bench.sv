@@ -187,17 +187,21 @@ module miu_tile_bench #(
     wait (rst_n);
     start_cycle = cycle;
     while (received < jobs && cycle < start_cycle + timeout) @(posedge clk);
-    repeat (4) @(posedge clk);
+    repeat (8) @(posedge clk);
+    if (dut.gate_enable !== 1'b0) begin
+      $display("FAIL root clock gate open while the tile is idle");
+      errors++;
+    end
     if (received < jobs) begin
       $display("FAIL %0d of %0d results after %0d cycles", received, jobs, cycle - start_cycle);
       errors++;
     end
-    $display("FIGURE last_beat_to_up_valid %0d", first_valid_cycle - last_beat_cycle[0]);
-    $display("FIGURE last_beat_to_second_beat %0d", first_second_beat - last_beat_cycle[0]);
-    $display("FIGURE cycles %0d", cycle - start_cycle);
-    $display("FIGURE jobs_per_kcycle %.3f", 1000.0 * jobs / (cycle - start_cycle));
-    if (errors == 0) $display("PASS %0d jobs", jobs);
-    else $display("FAIL %0d errors", errors);
+    $display("MEASURE last_beat_to_up_valid %0d", first_valid_cycle - last_beat_cycle[0]);
+    $display("MEASURE last_beat_to_second_beat %0d", first_second_beat - last_beat_cycle[0]);
+    $display("MEASURE cycles %0d", cycle - start_cycle);
+    $display("MEASURE jobs_per_kcycle %.3f", 1000.0 * jobs / (cycle - start_cycle));
+    if (errors != 0) $fatal(1, "FAIL %0d errors", errors);
+    $display("PASS %0d jobs", jobs);
     $finish;
   end
 

@@ -96,7 +96,7 @@ def main():
                 failed += 1
                 continue
             code, text = result
-            figures = dict(re.findall(r"^FIGURE (\w+) (\S+)$", text, re.M))
+            figures = dict(re.findall(r"^MEASURE (\w+) (\S+)$", text, re.M))
             good = (code == 0 and re.search(r"^PASS %d jobs$" % jobs, text, re.M)
                     and not re.search(r"FAIL|%Error|Assertion failed", text))
             status = "PASS" if good else "FAIL"
