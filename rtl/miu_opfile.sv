@@ -34,8 +34,6 @@ module miu_opfile
   // ==========================================================================
   // Input slots
   // ==========================================================================
-  // Word w of a job arrives in beat w / 4, bits 32 * (w % 4) upward. The
-  // tag word keeps only its 24 used bits.
   logic [31:0] slot_word [2][INPUT_WORDS];
   logic [31:0] input_word [INPUT_WORDS];
 
@@ -96,8 +94,7 @@ module miu_opfile
   // ==========================================================================
   // Operand muxes
   // ==========================================================================
-  // Each port is built over the sources the schedule reads through it, in
-  // the order of the port's source list.
+  // Each port muxes only the sources that the schedule reads through it.
   logic [PORTS-1:0][31:0]            port_value;
   logic [PORTS-1:0][SELECT_BITS-1:0] port_select;
 

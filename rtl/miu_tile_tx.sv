@@ -33,8 +33,8 @@ module miu_tile_tx
   // ==========================================================================
   // Result buffer
   // ==========================================================================
-  // Field f of entry e holds result bits FIELD_LSB[f] upward. The hit field
-  // is bit 29 of the CMPLE result, which is 1.0 or +0.0.
+  // The hit flag is taken from bit 29 of the CMPLE result, because that
+  // result is either 1.0 or +0.0.
   localparam int HIT_BIT = 29;
 
   function automatic int field_lsb(int index);

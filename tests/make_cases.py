@@ -756,27 +756,84 @@ def run_enables():
     return run
 
 
+def nearby(word, rng, span):
+    """A finite FP32 pattern a few units in the last place from word."""
+    step = rng.randrange(1, span + 1) * rng.choice((-1, 1))
+    moved = (word & 0x7FFFFFFF) + step
+    return (word & 0x80000000) | min(max(moved, 0x00800000), 0x7F7FFFFF)
+
+
+def random_word(rng, low=100, high=154):
+    return (rng.getrandbits(1) << 31) | (rng.randrange(low, high + 1) << 23) | rng.getrandbits(23)
+
+
+def stress_cases(rng, first, count):
+    """Jobs whose operands cancel or round at the edges of the FMA datapath:
+    an origin a few units from the translation, keyframes a few units apart,
+    subtractions whose smaller operand leaves sticky bits, powers of two and
+    their neighbours, and random patterns over a wide exponent range."""
+    fractions = (0x35800000, 0x3F7FFFFF, 0x3F000000, 0x00800000, 0x3F800000)
+    cases = []
+    for k in range(count):
+        kind = k % 5
+        words0 = [random_word(rng, 120, 130) for _ in range(16)]
+        words0[0:3] = [bits(rng.uniform(0.5, 2.0)) for _ in range(3)]
+        if kind == 0:
+            words1 = [nearby(w, rng, 8) for w in words0]
+            words1[7:10] = words0[7:10]
+        elif kind == 1:
+            words1 = [nearby(w, rng, 3) for w in words0]
+        elif kind == 2:
+            words1 = [(w & 0x807FFFFF) | (min(((w >> 23) & 0xFF) + rng.randrange(24, 41), 254) << 23)
+                      if rng.random() < 0.5 else (w & 0x807FFFFF) | (max(((w >> 23) & 0xFF) - rng.randrange(24, 41), 1) << 23)
+                      for w in words0]
+        elif kind == 3:
+            words0 = [(rng.getrandbits(1) << 31) | (rng.randrange(118, 136) << 23) for _ in range(16)]
+            words1 = [nearby(w, rng, 1) if rng.random() < 0.5 else w for w in words0]
+        else:
+            words1 = [random_word(rng) for _ in range(16)]
+        records = {}
+        for r, words in enumerate((words0, words1)):
+            record = sum(w << (32 * i) for i, w in enumerate(words))
+            records[first + 2 * k + r] = miu.unpack_record(record)
+        translation = words0[7:10]
+        origin = tuple(nearby(t, rng, 1 << rng.randrange(1, 16)) for t in translation) if kind == 0 \
+            else tuple(random_word(rng, 124, 132) for _ in range(3))
+        direction = tuple(random_word(rng, 118, 130) for _ in range(3))
+        fraction = rng.choice(fractions) if rng.random() < 0.6 else rng.randrange(0x33800000, 0x3F800000)
+        job = miu.job_fields(origin=origin, direction=direction, tmax=rng.choice((50.0, miu.POS_INF)),
+                             time=fraction, start=0.0, inverse_interval=1.0, base=first + 2 * k, count=2,
+                             reserved=rng.getrandbits(21))
+        cases.append((job, records))
+    return cases
+
+
 def run_special():
     run = Run('special', 20)
     rng = run.random
-    cases = miu.special_cases()
+    cases = [(job, records) for _, job, records in miu.special_cases()]
+    cases += stress_cases(rng, 400, 30)
     records = {}
-    for _, _, used in cases:
-        records.update({address: miu.pack_record(record) for address, record in used.items()})
+    for _, used in cases:
+        for address, record in used.items():
+            if records.setdefault(address, record) != record:
+                raise ValueError('special: two cases need keyframe %d' % address)
     run.reset(4)
-    run.load(records)
+    run.load({address: miu.pack_record(record) for address, record in records.items()})
     run.ready(READY_HIGH)
-    run.idle(ORDER_CYCLES + 4)
 
-    for _, job, _ in cases:
-        if job.tag:
-            run.job(job, keep_tag=True)
-        else:
-            run.job(job, delay=rng.choice((0, 0, 1, 3)))
-    run.drain()
-    for _, job, _ in cases:
-        if not job.tag:
-            run.job(job, delay=rng.choice((0, 2, 6)))
+    # Each pass sends every case once, back to back. The tiles take jobs in
+    # a fixed rotation under full load, so a pass length with no factor in
+    # common with 12 moves every case to another tile in each of 12 passes.
+    jobs = [job for job, _ in cases]
+    while math.gcd(len(jobs), 12) != 1:
+        jobs.append(replace(jobs[0], tag=0))
+    for rotation in range(12):
+        for job in jobs:
+            if job.tag and rotation == 0:
+                run.job(job, keep_tag=True)
+            else:
+                run.job(replace(job, tag=0))
     run.drain()
     return run
 

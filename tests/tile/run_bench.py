@@ -25,7 +25,7 @@ SOURCES = [
     "rtl/miu_opfile.sv",
     "rtl/miu_tile_tx.sv",
     "rtl/miu_tile.sv",
-    "tests/fixtures/ICGx1_ASAP7_75t_L.sv",
+    "tests/tile/ICGx1_ASAP7_75t_L.sv",
     "tests/tile/miu_tile_bench.sv",
 ]
 
