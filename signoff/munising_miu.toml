@@ -34,6 +34,51 @@ gds  = "build/flow/miu_tile/6_final.gds"
 lib  = { slow = "build/flow/miu_tile/miu_tile_SS.lib", typical = "build/flow/miu_tile/miu_tile_TT.lib", fast = "build/flow/miu_tile/miu_tile_FF.lib" }
 
 # ============================================================================
+# Port budgets beyond the specification's
+# ============================================================================
+# Shift mode keeps the functional budgets on the data ports. The reset comes
+# from the traversal side like the jobs, and the scan ports of the shift clock
+# keep a third of its period on each side.
+[[timing.port]]
+name      = "job_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.555]
+output_ns = [0.0, 0.555]
+
+[[timing.port]]
+name      = "res_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.500]
+output_ns = [0.0, 0.500]
+
+[[timing.port]]
+name      = "cfg_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.390]
+output_ns = [0.0, 0.390]
+
+[[timing.port]]
+name      = "rst_n"
+input_ns  = [0.0, 0.555]
+
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.333]
+output_ns = [0.0, 0.333]
+
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["shift"]
+input_ns  = [0.0, 3.000]
+output_ns = [0.0, 3.000]
+
+[[timing.port]]
+name      = "scan_en"
+modes     = ["shift"]
+input_ns  = [0.0, 2.000]
+
+# ============================================================================
 # Scan
 # ============================================================================
 [[inserted]]

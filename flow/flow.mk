@@ -1,0 +1,113 @@
+# ============================================================================
+# flow.mk  Physical flow targets for the tile, the top and miu_fma
+# ============================================================================
+# Targets are BLOCK-STAGE, for example miu_tile-place. Each stage runs only
+# when the hash of its inputs and settings differs from its stamp.
+
+FLOW_DIR     := flow
+FLOW_BUILD   := build/flow
+FLOW_THREADS ?= 4
+FLOW_BLOCKS  := miu_fma miu_tile munising_miu
+FLOW_STAGE   := python3 $(FLOW_DIR)/lib/stage.py
+FLOW_ORFS    ?= $(FLOW_HOME)
+FLOW_OPENROAD = openroad -exit -no_init -threads $(FLOW_THREADS)
+FLOW_LIBRARY := $(FLOW_DIR)/lib/platform.tcl $(FLOW_DIR)/lib/design.tcl $(FLOW_DIR)/lib/report.tcl
+
+include $(FLOW_BLOCKS:%=$(FLOW_DIR)/%/config.mk)
+
+# ----------------------------------------------------------------------------
+# Settings handed to the tools
+# ----------------------------------------------------------------------------
+flow_common = 'FLOW_HOME=$(FLOW_ORFS)' 'FLOW_DIR=$(FLOW_DIR)' 'FLOW_OUT=$(FLOW_BUILD)/$(1)' \
+              'FLOW_TOP=$($(1)_TOP)' 'FLOW_BLOCK_DIR=$(FLOW_DIR)/$(1)' 'FLOW_SDC=$($(1)_SDC)' \
+              'FLOW_VT=$($(1)_VT)' 'FLOW_MACRO_LEFS=$($(1)_MACRO_LEFS)' \
+              'FLOW_MACRO_LIBS_SS=$($(1)_MACRO_LIBS_SS)' 'FLOW_MACRO_LIBS_TT=$($(1)_MACRO_LIBS_TT)' \
+              'FLOW_MACRO_LIBS_FF=$($(1)_MACRO_LIBS_FF)' 'SIGNOFF_MODE=func'
+
+flow_synth = 'FLOW_HOME=$(FLOW_ORFS)' 'FLOW_OUT=$(FLOW_BUILD)/$(1)' 'FLOW_TOP=$($(1)_TOP)' \
+             'FLOW_RTL=$($(1)_RTL)' 'FLOW_KEEP=$($(1)_KEEP)' 'FLOW_BLACKBOXES=$($(1)_BLACKBOXES)' \
+             'FLOW_MACRO_LIBS=$($(1)_SYNTH_LIBS)' 'FLOW_SYNTH_VT=$($(1)_SYNTH_VT)' \
+             'FLOW_ABC_SCRIPT=$(FLOW_DIR)/lib/abc_delay.script' 'FLOW_ABC_DELAY=$($(1)_ABC_DELAY)' \
+             'FLOW_GATE_MIN=$($(1)_GATE_MIN)' 'FLOW_BOOTH=$($(1)_BOOTH)'
+
+# The platform's config.mk is an input of every stage, so a missing or
+# changed platform stops or reruns the flow.
+flow_run = $(FLOW_STAGE) --name $(1)-$(2) --stamp $(FLOW_BUILD)/$(1)/$(2).stamp \
+           --log $(FLOW_BUILD)/$(1)/$(2).log --platform $(FLOW_ORFS)/platforms/asap7/config.mk
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+%-synth:
+	@mkdir -p $(FLOW_BUILD)/$*
+	@$(call flow_run,$*,synth) \
+	  --inputs $($*_RTL) $(FLOW_DIR)/lib/synth.tcl $(FLOW_DIR)/lib/abc_delay.script $($*_SYNTH_LIBS) \
+	  --env $(call flow_synth,$*) \
+	  --outputs $(FLOW_BUILD)/$*/1_synth.v \
+	  -- yosys -c $(FLOW_DIR)/lib/synth.tcl
+
+# ----------------------------------------------------------------------------
+# Floorplan and power grid
+# ----------------------------------------------------------------------------
+%-floorplan: %-synth
+	@$(call flow_run,$*,floorplan) \
+	  --inputs $(FLOW_BUILD)/$*/1_synth.v $($*_SDC) $(FLOW_LIBRARY) $(FLOW_DIR)/lib/floorplan.tcl \
+	           $(FLOW_DIR)/lib/scan.tcl $(FLOW_DIR)/$*/floorplan.tcl $($*_MACRO_LEFS) $($*_MACRO_LIBS_SS) \
+	  --env $(call flow_common,$*) 'FLOW_CORNERS=SS' 'FLOW_SCAN=$($*_SCAN)' \
+	  --outputs $(FLOW_BUILD)/$*/2_1_floorplan.odb \
+	  -- $(FLOW_OPENROAD) $(FLOW_DIR)/lib/floorplan.tcl
+
+%-pdn: %-floorplan
+	@$(call flow_run,$*,pdn) \
+	  --inputs $(FLOW_BUILD)/$*/2_1_floorplan.odb $(FLOW_LIBRARY) $(FLOW_DIR)/lib/pdn.tcl $(FLOW_DIR)/$*/pdn.tcl \
+	  --env $(call flow_common,$*) 'FLOW_CORNERS=SS' \
+	  --outputs $(FLOW_BUILD)/$*/2_2_pdn.odb \
+	  -- $(FLOW_OPENROAD) $(FLOW_DIR)/lib/pdn.tcl
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+%-place_global: %-pdn
+	@$(call flow_run,$*,place_global) \
+	  --inputs $(FLOW_BUILD)/$*/2_2_pdn.odb $($*_SDC) $(FLOW_LIBRARY) $(FLOW_DIR)/lib/place_global.tcl \
+	  --env $(call flow_common,$*) 'FLOW_CORNERS=SS' 'FLOW_PLACE_DENSITY=$($*_PLACE_DENSITY)' \
+	  --outputs $(FLOW_BUILD)/$*/3_1_place_global.odb \
+	  -- $(FLOW_OPENROAD) $(FLOW_DIR)/lib/place_global.tcl
+
+%-place_resize: %-place_global
+	@$(call flow_run,$*,place_resize) \
+	  --inputs $(FLOW_BUILD)/$*/3_1_place_global.odb $($*_SDC) $(FLOW_LIBRARY) $(FLOW_DIR)/lib/place_resize.tcl \
+	  --env $(call flow_common,$*) 'FLOW_CORNERS=SS' 'FLOW_MAX_UTIL=$($*_MAX_UTIL)' \
+	  --outputs $(FLOW_BUILD)/$*/3_2_place_resized.odb \
+	  -- $(FLOW_OPENROAD) $(FLOW_DIR)/lib/place_resize.tcl
+
+%-place: %-place_resize
+	@$(call flow_run,$*,place) \
+	  --inputs $(FLOW_BUILD)/$*/3_2_place_resized.odb $($*_SDC) $(FLOW_LIBRARY) $(FLOW_DIR)/lib/place_detail.tcl \
+	  --env $(call flow_common,$*) 'FLOW_CORNERS=SS' 'FLOW_MAX_UTIL=$($*_MAX_UTIL)' \
+	  --outputs $(FLOW_BUILD)/$*/3_3_place.odb \
+	  -- $(FLOW_OPENROAD) $(FLOW_DIR)/lib/place_detail.tcl
+
+# ----------------------------------------------------------------------------
+# Abstract for the level above
+# ----------------------------------------------------------------------------
+# One openroad session per corner, so that no model mixes corners.
+%-abstract: %-place
+	@$(call flow_run,$*,abstract) \
+	  --inputs $(FLOW_BUILD)/$*/3_3_place.odb $($*_SDC) $(FLOW_LIBRARY) $(FLOW_DIR)/lib/abstract.tcl \
+	  --env $(call flow_common,$*) 'FLOW_ABSTRACT_SOURCE=3_3_place' \
+	  --outputs $(FLOW_BUILD)/$*/$($*_TOP).lef $(foreach corner,SS TT FF,$(FLOW_BUILD)/$*/$($*_TOP)_$(corner).lib) \
+	  -- sh -c 'for corner in SS TT FF; do FLOW_CORNERS=$$corner $(FLOW_OPENROAD) $(FLOW_DIR)/lib/abstract.tcl || exit 1; done'
+
+# ----------------------------------------------------------------------------
+# Groups
+# ----------------------------------------------------------------------------
+# The top is placed on the tile's abstract.
+munising_miu-floorplan: miu_tile-abstract
+
+flow: munising_miu-place
+
+flow-clean:
+	rm -rf $(FLOW_BUILD)/miu_fma $(FLOW_BUILD)/miu_tile $(FLOW_BUILD)/munising_miu
+
+.PHONY: flow flow-clean

@@ -1,0 +1,26 @@
+# ============================================================================
+# config.mk  miu_tile settings by stage
+# ============================================================================
+
+# Synthesis
+miu_tile_TOP           := miu_tile
+miu_tile_RTL           := $(sort $(wildcard rtl/*_pkg.sv)) rtl/miu_tile.sv rtl/miu_tile_rx.sv rtl/miu_opfile.sv \
+                          rtl/miu_fma.sv rtl/miu_rcp.sv rtl/miu_tile_seq.sv rtl/miu_tile_tx.sv rtl/miu_clock_gate.sv
+miu_tile_KEEP          := miu_tile_rx miu_opfile miu_fma miu_rcp miu_tile_seq miu_tile_tx miu_clock_gate
+miu_tile_BLACKBOXES    :=
+miu_tile_SYNTH_VT      := LVT
+miu_tile_ABC_DELAY     := 850
+miu_tile_GATE_MIN      := 8
+miu_tile_BOOTH         := 0
+miu_tile_SYNTH_LIBS    :=
+
+# Floorplan
+miu_tile_SDC           := flow/sdc/miu_tile.sdc
+miu_tile_SCAN          := 1
+miu_tile_MACRO_LEFS    :=
+miu_tile_MACRO_LIBS_SS :=
+
+# Placement
+miu_tile_VT            := LVT SLVT
+miu_tile_PLACE_DENSITY := 0.68
+miu_tile_MAX_UTIL      := 75

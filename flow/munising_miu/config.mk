@@ -1,0 +1,31 @@
+# ============================================================================
+# config.mk  munising_miu settings by stage
+# ============================================================================
+
+# Synthesis
+munising_miu_TOP           := munising_miu
+# The tile stays a black box, but the frontend still resolves its submodules,
+# so the tile's sources are read too.
+munising_miu_RTL           := $(miu_tile_RTL) rtl/munising_miu.sv rtl/miu_job_in.sv rtl/miu_kf_index.sv \
+                              rtl/miu_kf_store.sv rtl/miu_sram_256x256.sv rtl/miu_cfg_decoder.sv \
+                              rtl/miu_dispatch.sv rtl/miu_collect.sv rtl/miu_reset_ctrl.sv
+munising_miu_KEEP          :=
+munising_miu_BLACKBOXES    := miu_tile
+munising_miu_SYNTH_VT      := LVT
+munising_miu_ABC_DELAY     := 850
+munising_miu_GATE_MIN      := 8
+munising_miu_BOOTH         := 0
+munising_miu_SYNTH_LIBS    := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_256x256.lib
+
+# Floorplan
+munising_miu_SDC           := flow/sdc/munising_miu.sdc
+munising_miu_SCAN          := 1
+munising_miu_MACRO_LEFS    := $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x256.lef build/flow/miu_tile/miu_tile.lef
+munising_miu_MACRO_LIBS_SS := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_256x256.lib build/flow/miu_tile/miu_tile_SS.lib
+munising_miu_MACRO_LIBS_TT := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_256x256.lib build/flow/miu_tile/miu_tile_TT.lib
+munising_miu_MACRO_LIBS_FF := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_256x256.lib build/flow/miu_tile/miu_tile_FF.lib
+
+# Placement
+munising_miu_VT            := LVT SLVT
+munising_miu_PLACE_DENSITY := 0.62
+munising_miu_MAX_UTIL      := 95
