@@ -22,6 +22,13 @@ name = "shift"
 sdc  = ["flow/sdc/miu_tile.sdc"]
 
 # ============================================================================
+# Macros
+# ============================================================================
+# The tile holds no SRAM, but its bench is the top's, whose keyframe store does.
+[[macro]]
+name = "fakeram7_256x256"
+
+# ============================================================================
 # Port budgets
 # ============================================================================
 # Every link port meets a register at the hub, so each side takes about half
