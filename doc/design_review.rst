@@ -8,23 +8,24 @@ Munising-MIU design review
 Review
 ======
 
-The architecture was reviewed before design work by reviewers who had no part
-in it and were given only the specification's requirements and the
-architecture. They worked concrete cases through it, recomputed its budgets
-and reported only the faults they could show with a failing case. Those
-faults are DR-01 to DR-10. The later changes to the floorplan and to the
-tile's schedule and control were reviewed the same way, which gave DR-11 to
-DR-14. Every fault changed the design, and the sections named in the fixes are
+The architecture was reviewed against the specification's requirements before
+design work, and a fault was reported only when a concrete case showed it
+failing. Faults DR-01 to DR-10 come from the review of the architecture, and
+DR-11 to DR-14 from the review of the floorplan and of the tile's schedule and
+control. Every fault changed the design. The sections named in the fixes are
 those of the Munising-MIU specification unless the interface specification is
 named.
 
-Each fault, its severity, its fix and the test or run that must show the fix
-are listed below. Bench runs are runs of the top-level testbench. The status
-column is updated when the covering runs have passed.
+Each fault, its severity, its fix, the runs that must show the fix and their
+status are listed below. Bench runs are runs of the top-level testbench. A
+bench run marked passed passed on the RTL of commit 1a28b5c with the credit
+assertion in miu_dispatch and the no-double-issue assertion in miu_tile_seq
+active, and neither assertion fired. A run marked to run has not been run
+yet, and the stage that will run it is named.
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 30 7 30 20 7
+   :widths: 6 26 7 26 17 18
 
    * - ID
      - Failing case
@@ -40,12 +41,13 @@ column is updated when the covering runs have passed.
        power-up the gate enable can stay 0 through reset, so the gated flops
        are never reset and a stale up_valid sends a result nobody asked for.
      - high
-     - The gate's enable flop, dn_credit and up_valid are on the tile's
-       ungated clock. Reset sets the enable, and the enable stays high while a
-       credit or up_valid is pending (section 6.2).
+     - The gate's enable flop, the slot state, dn_credit and the uplink
+       handshake flops are on the tile's ungated clock. Reset sets the enable,
+       and the enable stays high while a downlink beat arrives, a slot is busy
+       or a result entry is reserved (section 6.2).
      - Bench run gaps with the credit assertion in miu_dispatch. Gate-level
        simulation from random and all-ones starts (signoff gatesim).
-     - to run
+     - Bench run gaps passed. Gate-level simulation to run, after layout.
    * - DR-02
      - A keyframe write cut by a reset, or an unknown opcode of unknown length,
        leaves the next copy out of frame. It takes the next header as data and
@@ -59,7 +61,7 @@ column is updated when the covering runs have passed.
      - Bench run chain (write cut by reset, unknown opcode with data beats,
        gaps, broadcast, hop counts 0 and 63, then a write that must land).
        Bench run reset.
-     - to run
+     - Passed.
    * - DR-03
      - With scan_en held at 0 in func and at 1 in shift, its fall into capture
        reaches about 85,000 scan multiplexer pins, the clock gates' test pins
@@ -69,7 +71,8 @@ column is updated when the covering runs have passed.
        clock, and its tree is built and timed (section 8.1).
      - Sign-off timing in mode shift at SS and FF, scan_en paths reported.
        Scan shift simulation through every chain.
-     - to run
+     - To run. Shift timing at sign-off after the clock tree and routing,
+       scan shift simulation after the chains are stitched in layout.
    * - DR-04
      - A one-cycle rst_n pulse resets the hub at one edge and the tiles at the
        next. A tile still running raises dn_credit at the first edge, and the
@@ -82,7 +85,8 @@ column is updated when the covering runs have passed.
      - Bench run reset (pulses of one and more cycles in mid-traffic, a job
        and a chain beat in the first cycle after reset) with the credit
        assertion. Four-state reset simulation.
-     - to run
+     - Bench run reset passed. Four-state reset simulation to run, with the
+       gate-level simulation after layout.
    * - DR-05
      - Two slots cannot carry three FMA pipes. A slot was held from its first
        beat through the uplink, about 111 cycles against 96 at 48-cycle
@@ -94,7 +98,9 @@ column is updated when the covering runs have passed.
        if its generated schedule sustains 48-cycle frames (section 10).
      - Schedule generator report (model/schedule.py) of slot time and frame
        rate for both values. Bench run workload.
-     - to run
+     - Passed. The report gives 187.5 jobs per 1000 cycles for two pipes and
+       168.5 for three, whose jobs span three frames, so FMA_PIPES is 2. The
+       workload run sustains 187.5.
    * - DR-06
      - If a job starts whenever its slot is full, job B can start 6 cycles into
        job A's frame, and B's early operations then meet A's late ones on a
@@ -107,7 +113,7 @@ column is updated when the covering runs have passed.
        assertion checks that no unit is issued twice in a cycle.
      - Bench run late (jobs delivered 1 and 6 cycles late against the frame).
        No-double-issue assertion in miu_tile_seq. Bench run workload.
-     - to run
+     - Passed.
    * - DR-07
      - A job that waits for a lane reads its records late. An update that
        writes record 40 before the read and record 41 after it gives a blend
@@ -120,7 +126,7 @@ column is updated when the covering runs have passed.
        section 6).
      - Bench run kforder (writes on both sides of the 16-cycle boundary, the
        free case checked against the four allowed record combinations).
-     - to run
+     - Passed.
    * - DR-08
      - With the collector at the east end, the uplinks of the western tiles
        and the downlinks crossed the SRAM cluster, which blocks M1 to M4:
@@ -128,48 +134,56 @@ column is updated when the covering runs have passed.
        tiles faced the SRAMs across a 7 um gap in which their links had to
        turn.
      - high
-     - The collector sits beside the dispatcher at the centre. The SRAMs are
-       out of the strip in the hub column, so the strip keeps every layer, and
-       the uplinks of each lane's tiles are combined by OR. The busiest cut
-       carries 845 wires on 954 M4 and M6 tracks (section 5.6).
+     - The collector and the dispatcher are placed in the strip. The SRAMs
+       are out of the strip in the SRAM column, so the strip keeps every layer,
+       and the uplinks of each lane's tiles share one bus through the
+       collector's select. The busiest cut carries 845 link and control wires
+       on 947 M4 and M6 tracks (section 5.6).
      - Global route of the top with no overflow, and its congestion map.
-     - to run
+     - To run, at the top's global route. The scan wiring from the north
+       pins can add 192 wires at the cut (section 5.6).
    * - DR-09
      - The outline did not close. Six 65 um tiles and their channels needed
        416 um on a 412 um die, and 0.12 um2 per cell undercounted the SDFH scan
        flops, so the tile would sit at 55% and not 58%.
      - medium
-     - Cell area is 0.137 um2 per cell with scan. The tile is 48.60 x 136.08 um
-       and the die 396.1 x 302.4 um, recomputed from measured areas at RTL
-       freeze (sections 5.2 to 5.4).
+     - The tile's outline is computed from its synthesized cell area with
+       SDFH flops at 58%, and the die from the tile, the SRAM column and the
+       strip. Both are recomputed from measured areas at RTL freeze (sections
+       5.2 to 5.4).
      - Floorplan check script (tile utilization 58%). First synthesis records
        the tile's cell area.
-     - to run
+     - Passed. 5,841 um2 give a 61.668 x 167.400 um tile at 58.0% and a
+       478.5 x 368.8 um die. The check script's utilization rule passes the
+       placed tile at 59.4%.
    * - DR-10
      - A band 90 um tall, set by the 84 um SRAMs, left the top at about 27%
        against 52% even if all its cells were flops. Four SRAMs placed R0 or
        MY could not share one pin channel, and their 50 ps input hold needs
        about 5,000 buffers that the estimate left out.
      - high
-     - The SRAMs stand in two pairs in the hub column, each pair facing its own
-       logic channel. The strip is 26.19 um, the top's utilization counts the
-       strip and the channels, and the hold buffers are in the estimate
-       (section 5.3).
+     - The SRAMs stand in two pairs in the SRAM column, each pair facing its
+       own logic channel. The strip is 26.0 um, and the SRAM hold buffers are
+       repaired after the clock tree (section 5.3).
      - Floorplan check script (top utilization). Sign-off hold at FF after the
        clock tree.
-     - to run
+     - Open. The check script fails the top's utilization, 21.8% at global
+       placement and 22.0% placed against 52%, because the SRAM column beyond
+       the SRAMs is placeable. Hold at FF to run, after the clock tree.
    * - DR-11
      - SRAM orientation. The fix of DR-08 and DR-10 placed the SRAMs R90 in one
        row. In a FinFET process the gates and fins of every cell and macro run
        in one direction, and the macro's M4 supply stripes are horizontal, so
        an R90 SRAM is illegal and the flow rejects it.
      - high
-     - The SRAMs are placed only R0, MY, MX or R180, upright in the hub column
-       with their pin edges facing the logic channels. The tiles are tall and
-       narrow so that the die stays near 1.3 : 1 (section 5.1).
+     - The SRAMs are placed only R0, MY, MX or R180, upright in the SRAM
+       column with their pin edges facing the logic channels. The tiles are
+       tall and narrow so that the die stays near 1.3 : 1 (section 5.1).
      - Floorplan check script (macro orientation). Global placement in CI,
        which fails on an illegal macro.
-     - to run
+     - Passed. On the top's global placement the check script finds no SRAM
+       outside R0, MY, MX and R180, every north tile R0 and every south tile
+       MX. The top's global placement completed in all three placement runs.
    * - DR-12
      - Lane with all tiles disabled. A lane loaded while its three tiles are
        all disabled holds its job for good, because no other tile may take
@@ -181,7 +195,7 @@ column is updated when the covering runs have passed.
        captured tile even if the mask changes (section 3.3).
      - Bench run enables (mask changes in mid-traffic, one lane's tiles all
        disabled, all tiles disabled and enabled again).
-     - to run
+     - Passed.
    * - DR-13
      - Result-buffer entry not reserved. A job starts while both result entries
        hold results that wait for res_ready. When it completes it has no
@@ -190,10 +204,11 @@ column is updated when the covering runs have passed.
      - high
      - A job reserves an entry when it starts and starts only if one is
        unreserved. The tag is copied into the entry at the start, and the entry
-       is released after its second uplink beat (section 3.8).
+       is released when its second uplink beat loads the tile's output
+       register (section 3.8).
      - Bench run backpressure (res_ready low for long stretches). Bench run
        random.
-     - to run
+     - Passed.
    * - DR-14
      - Slot hold and refill after a stall. With the slot held until the job's
        last input read, about 84 cycles, the slot must be refilled within about
@@ -202,9 +217,10 @@ column is updated when the covering runs have passed.
        misses a frame, which at exactly 3/16 is never made up.
      - high
      - The schedule copies every input word needed late into the working
-       registers early, so each slot is released within SLOT_RELEASE cycles
-       of the start (target 24) and the refill window is about 100 cycles
+       registers, so each slot is released within SLOT_RELEASE cycles of the
+       start. SLOT_RELEASE is 48, the earliest target that keeps JOB_LENGTH
+       within the latency budget, which leaves an 80-cycle refill window
        (section 3.7).
      - Schedule generator report (SLOT_RELEASE). Bench run backpressure
        followed by bench run workload.
-     - to run
+     - Passed. The report gives SLOT_RELEASE 48 and an 80-cycle window.

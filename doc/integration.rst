@@ -9,10 +9,10 @@ Macro
 =====
 
 Munising-MIU is delivered as one hard macro, ``munising_miu``, which the GPU
-places 64 times, once per ray-tracing core. The estimated outline is 396.1 x
-302.4 um. It is derived from the cell estimates and is fixed from measured
-areas at RTL freeze. The macro routes on M1 to M7 and leaves M8 and M9 to the
-chip.
+places 64 times, once per ray-tracing core. The outline of the current
+floorplan is 478.548 x 368.820 um (1.30 : 1). It follows from the tile's
+measured area and is fixed from the measured areas at RTL freeze. The macro
+routes on M1 to M7 and leaves M8 and M9 to the chip.
 
 Pins
 ====
@@ -22,23 +22,24 @@ The pins are placed by edge as listed below.
 =====  ==============================================  =====  ==========
 Edge   Ports                                           Pins   Layer
 =====  ==============================================  =====  ==========
-North  clk, rst_n, scan_en, scan_in, scan_out,         517    M7
+North  clk, rst_n, scan_en, scan_in, scan_out,         517    M5
        cfg_in_valid, cfg_in_sop, cfg_in_data
-South  cfg_out_valid, cfg_out_sop, cfg_out_data        66     M7
+South  cfg_out_valid, cfg_out_sop, cfg_out_data        66     M5
 West   job_valid, job_ready, job_data                  386    M4 and M6
 East   res_valid, res_ready, res_data                  258    M4 and M6
 =====  ==============================================  =====  ==========
 
-The job and result pins lie within the hub strip's 26.19 um at the middle of
-the west and east edges. The pin map delivered with the views gives every
-pin's position.
+The north and south pins lie over the macro's SRAM column, between x = 198.0
+and 280.5 um. The job and result pins lie within the hub strip, between
+y = 172.4 and 196.4 um on the west and east edges. The pin map delivered with
+the views gives every pin's position.
 
 Configuration chain
 ===================
 
 The chain runs from cfg_out of one copy to cfg_in of the next. Each cfg_in pin
 sits at the same x offset and on the same layer as its cfg_out pin, so copies
-placed one below the other in the same orientation connect by straight M7
+placed one below the other in the same orientation connect by straight M5
 wires, or by abutment when the south edge of one meets the north edge of the
 next. All copies of one chain are placed R0, or all MY. MX and R180 would
 turn the chain input to the south edge.
@@ -52,7 +53,8 @@ pin delays are not yet measured.
 
 A packet for the copy k positions down the chain (the first copy is 0) carries
 hop count k, and a broadcast packet reaches every copy. Each copy delays a
-forwarded beat by 3 cycles. The last copy's cfg_out may be left open.
+forwarded beat by 3 cycles from pin to pin. The last copy's cfg_out may be
+left open.
 
 Power
 =====
@@ -73,8 +75,9 @@ copies against one figure. The insertion delay is not yet measured and will
 be given with the Liberty models.
 
 rst_n is synchronous to clk, active low, and registered once inside. A pulse
-of one cycle is enough. The block accepts jobs and chain beats again 10 cycles
-after rst_n rises, as the interface specification, section 9, gives.
+of one cycle is enough. If rst_n is low up to cycle b, the block accepts jobs
+and chain beats again from cycle b + 10, as the interface specification,
+section 9, gives.
 
 The 224 scan chains have their inputs and outputs on the north edge and hold
 at most 500 flops each. They shift at up to 100 MHz with scan_en high.

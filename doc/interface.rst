@@ -220,7 +220,7 @@ both SRAMs of the bank are written in one cycle, so a record is never written
 in part.
 
 A consumed tile enable loads the 12-bit mask from its header. Data beats after
-it are ignored. The new mask applies to every lane load from cycle c + 3 on,
+it are ignored. The new mask applies to every lane load from cycle c + 2 on,
 where c is the cycle in which the header is on cfg_in.
 
 A consumed packet with an opcode other than 1 or 2 is ignored with its data
@@ -393,19 +393,25 @@ Job results
 -----------
 
 The operation order of the computation is fixed, as the Munising-MIU
-specification, section 4.4, describes. The cases below follow from it. A slab
-is NaN on an axis when both of its bounds are NaN, and MIN and MAX drop a
-single NaN bound.
+specification, section 4.4, describes. The rotation is built from the raw
+blended quaternion as R = I + (2 / n2) A, with n2 its sum of squares and A
+quadratic in its components, so the quaternion is never normalized on its own.
+The cases below follow from this order. A slab is NaN on an axis when both of
+its bounds are NaN, and MIN and MAX drop a single NaN bound.
 
 =====================================================  =====================================================
 Input                                                  Result
 =====================================================  =====================================================
 every slab NaN                                         tnear = +0, tfar = tmax, hit = 1 when tmax >= 0
-origin or translation component NaN or infinite        o' NaN in every component, every slab NaN
-direction component NaN or infinite                    d' NaN in every component, every slab NaN
+origin or translation component NaN                    o' NaN in every component, every slab NaN
+origin or translation component infinite               o' NaN or infinite in every component
+direction component NaN                                d' NaN in every component, every slab NaN
+direction component infinite                           d' NaN or infinite in every component
 quaternion's sum of squares zero after flushing        RSQRT gives +inf, o' and d' NaN in every component
 quaternion's sum of squares infinite                   RSQRT gives +0, infinite rotation terms give NaN
-scale component zero or infinite                       that axis of o' and d' NaN or infinite
+blended scale component zero                           that axis of o' and d' NaN or infinite
+blended scale component infinite                       that axis of o' and d' a zero, as for a
+                                                       zero component of d'
 zero component of d', origin inside that slab          the axis does not limit the interval
 zero component of d', origin outside that slab         miss
 zero component of d', origin on a boundary plane       both bounds take the infinite one, miss
@@ -422,6 +428,11 @@ f = 1.0                                                blend gives v0 + (v1 - v0
 
 The hit bit is 1 exactly when CMPLE(tnear, tfar) returns 1.0, so a NaN tfar
 gives a miss. tnear can be +inf, which is a miss unless tfar is +inf as well.
+
+A ray whose slab is NaN on every axis, for example one with a NaN origin,
+therefore reports tnear = +0 and a hit whenever tmax >= 0, -0 included. This
+is the defined result. It follows from MIN and MAX dropping NaN, which keeps a
+slab that is NaN on one axis from hiding the box on the others.
 
 Requests that meet
 ==================
