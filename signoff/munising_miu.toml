@@ -92,3 +92,5 @@ reason = "scan flops are swapped in and chains stitched after synthesis"
 # ============================================================================
 [power]
 workload = "test=workload"
+from_ns  = "steady_start_ns"
+to_ns    = "steady_end_ns"

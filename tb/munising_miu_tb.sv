@@ -8,15 +8,15 @@ module munising_miu_tb;
   // ==========================================================================
   // Sizes and script codes
   // ==========================================================================
-  localparam int MAX_JOBS     = 4096;
-  localparam int MAX_RESULTS  = 4 * MAX_JOBS;
-  localparam int MAX_SCRIPT   = 16384;
-  localparam int CHAIN_DELAY  = 3;
-  localparam int ORDER_CYCLES = 16;
+  localparam int MAX_JOBS      = 4096;
+  localparam int MAX_RESULTS   = 4 * MAX_JOBS;
+  localparam int MAX_SCRIPT    = 16384;
+  localparam int CHAIN_DELAY   = 3;
+  localparam int ORDER_CYCLES  = 16;
   localparam int LATENCY_LIMIT = 144;
-  localparam int NO_REF       = 16'hFFFF;
-  localparam int ERROR_PRINTS = 20;
-  localparam int ERROR_LIMIT  = 100;
+  localparam int NO_REF        = 16'hFFFF;
+  localparam int ERROR_PRINTS  = 20;
+  localparam int ERROR_LIMIT   = 100;
 
   localparam logic [7:0] OP_END      = 8'd0;
   localparam logic [7:0] OP_JOB      = 8'd1;
@@ -524,6 +524,12 @@ module munising_miu_tb;
     end
   endtask
 
+  // The script runs at the falling edge, so the cycle it names starts at
+  // the next rising edge.
+  function automatic real edge_ns();
+    return $realtime + low_ns;
+  endfunction
+
   task automatic mark(int id);
     real rate;
     case (id)
@@ -532,7 +538,7 @@ module munising_miu_tb;
         window_start   = cycle;
         window_jobs    = 0;
         window_results = 0;
-        $display("FIGURE steady_start_ns %0.3f", $realtime);
+        $display("FIGURE steady_start_ns %0.3f", edge_ns());
       end
       MARK_STEADY_END: begin
         window_open = 1'b0;
@@ -540,7 +546,7 @@ module munising_miu_tb;
           fatal($sformatf("measurement window of %0d cycles is not a whole number of frames", cycle - window_start));
         end
         rate = 1000.0 * window_jobs / (cycle - window_start);
-        $display("FIGURE steady_end_ns %0.3f", $realtime);
+        $display("FIGURE steady_end_ns %0.3f", edge_ns());
         $display("steady window %0d cycles (%0d frames): %0d jobs accepted, %0d results",
                  cycle - window_start, (cycle - window_start) / 64, window_jobs, window_results);
         $display("FIGURE sustained_jobs_per_kcycle %0.2f", rate);
@@ -548,8 +554,8 @@ module munising_miu_tb;
           fail("sustained rate below three jobs every 16 cycles");
         end
       end
-      MARK_IDLE_START: $display("FIGURE idle_start_ns %0.3f", $realtime);
-      MARK_IDLE_END:   $display("FIGURE idle_end_ns %0.3f", $realtime);
+      MARK_IDLE_START: $display("FIGURE idle_start_ns %0.3f", edge_ns());
+      MARK_IDLE_END:   $display("FIGURE idle_end_ns %0.3f", edge_ns());
       MARK_LATENCY: begin
         if (latency_jobs == 0) fatal("no job returned, so no latency was measured");
         $display("latency over %0d jobs: %0d to %0d cycles", latency_jobs, latency_min, latency_max);

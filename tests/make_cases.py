@@ -697,7 +697,7 @@ def run_kforder():
 
     # Idle block: the job is sent d cycles after the last beat of the second
     # write, and the first write ends 9 + gap cycles before that.
-    trials = [(distance, (0, 7)[k % 2]) for k, distance in enumerate(range(-12, 21))]
+    trials = [(distance, (0, 6)[k % 2]) for k, distance in enumerate(range(-12, 21))]
     trials.append((8, 0))
     for k, (distance, gap) in enumerate(trials):
         base = pairs[k] if k < len(trials) - 1 else 511
@@ -767,40 +767,79 @@ def random_word(rng, low=100, high=154):
     return (rng.getrandbits(1) << 31) | (rng.randrange(low, high + 1) << 23) | rng.getrandbits(23)
 
 
+def power_of_two(exponent, sign=0):
+    return (sign << 31) | (exponent << 23)
+
+
+def stress_words(rng, kind, turn):
+    """Record words of keyframes 0 and 1 and the fraction of one stress case."""
+    words0 = [random_word(rng, 120, 130) for _ in range(16)]
+    words0[0:3] = [bits(rng.uniform(0.5, 2.0)) for _ in range(3)]
+    fraction = rng.choice((0x35800000, 0x3F7FFFFF, 0x3F000000, 0x00800000, 0x3F800000))
+    if kind == 0:
+        words1 = [nearby(w, rng, 8) for w in words0]
+        words1[7:10] = words0[7:10]
+    elif kind == 1:
+        words1 = [nearby(w, rng, 3) for w in words0]
+    elif kind == 2:
+        words1 = []
+        for w in words0:
+            exponent = (w >> 23) & 0xFF
+            exponent = min(exponent + rng.randrange(24, 41), 254) if rng.random() < 0.5 else \
+                max(exponent - rng.randrange(24, 41), 1)
+            words1.append((w & 0x807FFFFF) | (exponent << 23))
+    elif kind == 3:
+        words0 = [power_of_two(rng.randrange(118, 136), rng.getrandbits(1)) for _ in range(16)]
+        words1 = [nearby(w, rng, 1) if rng.random() < 0.5 else w for w in words0]
+    elif kind == 4:
+        words1 = [random_word(rng) for _ in range(16)]
+        fraction = rng.randrange(0x33800000, 0x3F800000)
+    elif kind == 5:
+        # v1 = v0 (1 - 1 / f), so f (v1 - v0) + v0 cancels far below 24 bits
+        fraction = rng.randrange(0x3E000000, 0x3F800000)
+        f = miu.real(fraction)
+        words1 = [bits(miu.real(w) * (1.0 - 1.0 / f)) if k > 2 and rng.random() < 0.7 else w
+                  for k, w in enumerate(words0)]
+    elif kind == 6:
+        # With f = 0.75 and a significand M below 2^25 / 3 with M mod 4 = 1,
+        # f (v1 - v0) lies half way between an odd and an even float, and the
+        # tiny v0 of the other sign must pull the sum down to the odd one.
+        fraction = 0x3F400000
+        words1 = [power_of_two(rng.randrange(118, 134), rng.getrandbits(1)) | (4 * rng.randrange(0x0AAAAA) + 1)
+                  for _ in range(16)]
+        words0 = [power_of_two(rng.randrange(60, 90), 1 - (w >> 31)) | rng.getrandbits(23) for w in words1]
+    else:
+        # operands of RCP and RSQRT at both ends of the exponent range
+        edge = (1, 253, 2, 254, 3, 252)[turn % 6]
+        half = (edge - 127) // 2 + 127
+        words0 = list(words0)
+        words0[0:3] = [power_of_two(edge, rng.getrandbits(1)), power_of_two(edge) | rng.getrandbits(23),
+                       power_of_two(127)]
+        words0[3:7] = [power_of_two(half) | (0x400000 if turn % 2 else 0), 0, 0, 0]
+        words1 = list(words0)
+    return words0, words1, fraction
+
+
 def stress_cases(rng, first, count):
-    """Jobs whose operands cancel or round at the edges of the FMA datapath:
-    an origin a few units from the translation, keyframes a few units apart,
-    subtractions whose smaller operand leaves sticky bits, powers of two and
-    their neighbours, and random patterns over a wide exponent range."""
-    fractions = (0x35800000, 0x3F7FFFFF, 0x3F000000, 0x00800000, 0x3F800000)
+    """Jobs whose operands cancel, round or overflow at the edges of the FMA
+    and RCP datapaths."""
     cases = []
     for k in range(count):
-        kind = k % 5
-        words0 = [random_word(rng, 120, 130) for _ in range(16)]
-        words0[0:3] = [bits(rng.uniform(0.5, 2.0)) for _ in range(3)]
-        if kind == 0:
-            words1 = [nearby(w, rng, 8) for w in words0]
-            words1[7:10] = words0[7:10]
-        elif kind == 1:
-            words1 = [nearby(w, rng, 3) for w in words0]
-        elif kind == 2:
-            words1 = [(w & 0x807FFFFF) | (min(((w >> 23) & 0xFF) + rng.randrange(24, 41), 254) << 23)
-                      if rng.random() < 0.5 else (w & 0x807FFFFF) | (max(((w >> 23) & 0xFF) - rng.randrange(24, 41), 1) << 23)
-                      for w in words0]
-        elif kind == 3:
-            words0 = [(rng.getrandbits(1) << 31) | (rng.randrange(118, 136) << 23) for _ in range(16)]
-            words1 = [nearby(w, rng, 1) if rng.random() < 0.5 else w for w in words0]
-        else:
-            words1 = [random_word(rng) for _ in range(16)]
+        kind = k % 8
+        words0, words1, fraction = stress_words(rng, kind, k // 8)
         records = {}
         for r, words in enumerate((words0, words1)):
             record = sum(w << (32 * i) for i, w in enumerate(words))
             records[first + 2 * k + r] = miu.unpack_record(record)
         translation = words0[7:10]
-        origin = tuple(nearby(t, rng, 1 << rng.randrange(1, 16)) for t in translation) if kind == 0 \
-            else tuple(random_word(rng, 124, 132) for _ in range(3))
-        direction = tuple(random_word(rng, 118, 130) for _ in range(3))
-        fraction = rng.choice(fractions) if rng.random() < 0.6 else rng.randrange(0x33800000, 0x3F800000)
+        if kind == 0:
+            origin = tuple(nearby(t, rng, 1 << rng.randrange(1, 16)) for t in translation)
+        else:
+            origin = tuple(random_word(rng, 124, 132) for _ in range(3))
+        if kind == 7 and rng.random() < 0.5:
+            direction = tuple(power_of_two(rng.choice((2, 253)), rng.getrandbits(1)) for _ in range(3))
+        else:
+            direction = tuple(random_word(rng, 118, 130) for _ in range(3))
         job = miu.job_fields(origin=origin, direction=direction, tmax=rng.choice((50.0, miu.POS_INF)),
                              time=fraction, start=0.0, inverse_interval=1.0, base=first + 2 * k, count=2,
                              reserved=rng.getrandbits(21))
@@ -812,7 +851,7 @@ def run_special():
     run = Run('special', 20)
     rng = run.random
     cases = [(job, records) for _, job, records in miu.special_cases()]
-    cases += stress_cases(rng, 400, 30)
+    cases += stress_cases(rng, 400, 48)
     records = {}
     for _, used in cases:
         for address, record in used.items():
