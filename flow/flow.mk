@@ -11,7 +11,9 @@ FLOW_BLOCKS  := miu_fma miu_tile munising_miu
 FLOW_STAGE   := python3 $(FLOW_DIR)/lib/stage.py
 FLOW_ORFS    ?= $(FLOW_HOME)
 FLOW_OPENROAD = openroad -exit -no_init -threads $(FLOW_THREADS)
-FLOW_LIBRARY := $(FLOW_DIR)/lib/platform.tcl $(FLOW_DIR)/lib/design.tcl $(FLOW_DIR)/lib/report.tcl
+FLOW_LIBRARY := $(FLOW_DIR)/lib/platform.tcl $(FLOW_DIR)/lib/design.tcl $(FLOW_DIR)/lib/report.tcl \
+                $(FLOW_DIR)/lib/gate.tcl
+FLOW_PICTURE_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 include $(FLOW_BLOCKS:%=$(FLOW_DIR)/%/config.mk)
 
@@ -54,6 +56,7 @@ flow_run = $(FLOW_STAGE) --name $(1)-$(2) --stamp $(FLOW_BUILD)/$(1)/$(2).stamp 
 	  --inputs $(FLOW_BUILD)/$*/1_synth.v $($*_SDC) $(FLOW_LIBRARY) $(FLOW_DIR)/lib/floorplan.tcl \
 	           $(FLOW_DIR)/lib/scan.tcl $(FLOW_DIR)/$*/floorplan.tcl $($*_MACRO_LEFS) $($*_MACRO_LIBS_SS) \
 	  --env $(call flow_common,$*) 'FLOW_CORNERS=SS' 'FLOW_SCAN=$($*_SCAN)' \
+	        'FLOW_SIGNAL_LAYERS=$($*_SIGNAL_LAYERS)' 'FLOW_CLOCK_LAYERS=$($*_CLOCK_LAYERS)' \
 	  --outputs $(FLOW_BUILD)/$*/2_1_floorplan.odb \
 	  -- $(FLOW_OPENROAD) $(FLOW_DIR)/lib/floorplan.tcl
 
@@ -107,7 +110,21 @@ munising_miu-floorplan: miu_tile-abstract
 
 flow: munising_miu-place
 
+# CI takes the tile through global placement, whose stages stop on a failed
+# gate, and then holds the database to the floorplan and scan targets.
+flow-ci: miu_tile-place_global
+	python3 scripts/check_floorplan.py miu_tile $(FLOW_BUILD)/miu_tile/3_1_place_global.odb
+
+# ----------------------------------------------------------------------------
+# Layout pictures of the placed levels
+# ----------------------------------------------------------------------------
+pictures: miu_tile-place munising_miu-place
+	FLOW_HOME=$(FLOW_ORFS) $(FLOW_PICTURE_PYTHON) scripts/layout_png.py \
+	  $(FLOW_BUILD)/miu_tile/3_3_place.odb runs/miu_tile_place.png $(miu_tile_MACRO_LEFS)
+	FLOW_HOME=$(FLOW_ORFS) $(FLOW_PICTURE_PYTHON) scripts/layout_png.py \
+	  $(FLOW_BUILD)/munising_miu/3_3_place.odb runs/munising_miu_place.png $(munising_miu_MACRO_LEFS)
+
 flow-clean:
 	rm -rf $(FLOW_BUILD)/miu_fma $(FLOW_BUILD)/miu_tile $(FLOW_BUILD)/munising_miu
 
-.PHONY: flow flow-clean
+.PHONY: flow flow-ci pictures flow-clean

@@ -4,21 +4,33 @@
 # ============================================================================
 """Usage: check_floorplan.py LEVEL DATABASE
 
-LEVEL is miu_tile or munising_miu. The script reruns itself inside
-``openroad -python`` to read the database, prints one line per rule and exits
-non-zero when a rule fails or cannot be judged.
+LEVEL is miu_tile or munising_miu. DATABASE is one of the flow's own, named as
+the flow names it: a floorplan (2_1_floorplan, 2_2_pdn), a global placement
+(3_1_place_global) or a legalised placement (3_2_place_resized, 3_3_place and
+later). The script reruns itself inside ``openroad -python`` to read the
+database, prints one line per rule and exits non-zero when a rule fails or
+cannot be judged.
 """
 import os
 import re
 import subprocess
 import sys
 
-TILE_UTILIZATION = (57.0, 59.5)
+# Global placement adds port buffers and keeps some of its timing buffers, so
+# the tile may sit up to 3 points above its floorplan figure before repair.
+TILE_UTILIZATION = {"floorplan": (57.0, 59.5), "global": (57.0, 61.0), "placed": (0.0, 75.0)}
 TOP_UTILIZATION = 52.0
 SLVT_SHARE_MAX = 32.0
-SRAM_ORIENTATIONS = {"R0", "MY", "MX", "R180"}
+MACRO_ORIENTATIONS = {"R0", "MY", "MX", "R180"}
+KEEPOUT = 2.0
+MAX_ROUTING_LAYER = {"miu_tile": "M6", "munising_miu": "M7"}
+TILE_CHAINS = 16
+TILE_COUNT = 12
+TOP_CHAINS = 224
+CHAIN_LENGTH_MAX = 500
 SCAN_FLOP = re.compile(r"^SDFH")
 PLAIN_FLOP = re.compile(r"^(DFF|DHL|DLL)")
+BUFFER = re.compile(r"^(BUF|HB)")
 
 
 def launch():
@@ -75,44 +87,163 @@ def edge_of(x, y, width, height):
     return min(sides, key=sides.get)
 
 
-def cells(block, rules):
+def cells(block, rules, stage):
     standard = [inst for inst in block.getInsts() if not inst.getMaster().isBlock()]
     logic = [inst for inst in standard if not re.match(r"^(TAPCELL|FILLER|DECAP)", inst.getMaster().getName())]
     slvt = sum(inst.getMaster().getName().endswith("_SL") for inst in logic)
     share = 100.0 * slvt / max(len(logic), 1)
     rules.judge("vt", share < SLVT_SHARE_MAX, f"SLVT on {slvt} of {len(logic)} cells ({share:.1f}%, below {SLVT_SHARE_MAX:g}%)")
-    unplaced = [inst.getName() for inst in block.getInsts() if not inst.isPlaced()]
-    rules.judge("placed", not unplaced, f"{len(unplaced)} instances unplaced" + (f", first {unplaced[0]}" if unplaced else ""))
+    if stage != "floorplan":
+        unplaced = [inst.getName() for inst in block.getInsts() if not inst.isPlaced()]
+        rules.judge("placed", not unplaced, f"{len(unplaced)} instances unplaced" + (f", first {unplaced[0]}" if unplaced else ""))
     return logic
 
 
-def scan(block, logic, rules):
+def buffered(net):
+    """Nets reached from net through buffers, net included."""
+    reached, frontier = {}, [net]
+    while frontier:
+        current = frontier.pop()
+        if current.getName() in reached:
+            continue
+        reached[current.getName()] = current
+        for term in current.getITerms():
+            inst = term.getInst()
+            if term.isInputSignal() and BUFFER.match(inst.getMaster().getName()):
+                output = inst.getFirstOutput()
+                if output is not None and output.getNet() is not None:
+                    frontier.append(output.getNet())
+    return list(reached.values())
+
+
+def bus(block, name):
+    """{index: port} for the bits of a port bus."""
+    bits = {}
+    for term in block.getBTerms():
+        match = re.fullmatch(re.escape(name) + r"\\?\[(\d+)\\?\]", term.getName())
+        if match:
+            bits[int(match.group(1))] = term
+    return bits
+
+
+def scan(block, level, logic, rules):
     plain = [inst.getName() for inst in logic if PLAIN_FLOP.match(inst.getMaster().getName())]
     rules.judge("scan/flops", not plain, f"{len(plain)} flops or latches without scan" + (f", first {plain[0]}" if plain else ""))
     enable = block.findBTerm("scan_en")
-    if enable is None:
-        rules.judge("scan/enable", False, "no scan_en port")
+    if enable is None or enable.getNet() is None:
+        rules.judge("scan/enable", False, "no scan_en port or net")
+    else:
+        # Port buffers sit between the scan_en pin and its tree.
+        scan_nets = set()
+        frontier = [enable.getNet()]
+        while frontier:
+            net = frontier.pop()
+            if net.getName() in scan_nets:
+                continue
+            scan_nets.add(net.getName())
+            for term in net.getITerms():
+                inst = term.getInst()
+                if term.isInputSignal() and re.match(r"^(BUF|INV|HB)", inst.getMaster().getName()):
+                    output = inst.getFirstOutput()
+                    if output is not None and output.getNet() is not None:
+                        frontier.append(output.getNet())
+        loose = []
+        for inst in logic:
+            name = inst.getMaster().getName()
+            if SCAN_FLOP.match(name) or name.startswith("ICG"):
+                term = inst.findITerm("SE")
+                if term.getNet() is None or term.getNet().getName() not in scan_nets:
+                    loose.append(inst.getName())
+        rules.judge("scan/enable", not loose, f"{len(loose)} scan flops or clock gates with SE off the scan_en tree" + (f", first {loose[0]}" if loose else ""))
+
+    flops = [inst for inst in logic if SCAN_FLOP.match(inst.getMaster().getName())]
+    inputs, outputs = bus(block, "scan_in"), bus(block, "scan_out")
+    wanted = TILE_CHAINS if level == "miu_tile" else TOP_CHAINS
+    if sorted(inputs) != list(range(wanted)) or sorted(outputs) != list(range(wanted)):
+        rules.judge("scan/chains", False, f"{len(inputs)} scan_in and {len(outputs)} scan_out ports ({wanted} each wanted)")
         return
-    scan_nets = {enable.getNet().getName()}
-    # Port buffers sit between the scan_en pin and its tree.
-    frontier = [enable.getNet()]
-    while frontier:
-        net = frontier.pop()
-        for term in net.getITerms():
-            inst = term.getInst()
-            if term.isInputSignal() and re.match(r"^(BUF|INV|HB)", inst.getMaster().getName()):
-                output = inst.getFirstOutput()
-                if output is not None and output.getNet() is not None and output.getNet().getName() not in scan_nets:
-                    scan_nets.add(output.getNet().getName())
-                    frontier.append(output.getNet())
-    loose = []
-    for inst in logic:
-        name = inst.getMaster().getName()
-        if SCAN_FLOP.match(name) or name.startswith("ICG"):
-            term = inst.findITerm("SE")
-            if term.getNet() is None or term.getNet().getName() not in scan_nets:
-                loose.append(inst.getName())
-    rules.judge("scan/enable", not loose, f"{len(loose)} scan flops or clock gates with SE off the scan_en tree" + (f", first {loose[0]}" if loose else ""))
+    own = list(range(wanted)) if level == "miu_tile" else list(range(TILE_CHAINS * TILE_COUNT, TOP_CHAINS))
+    if level == "munising_miu":
+        tile_chains(block, inputs, outputs, rules)
+
+    open_inputs = sum(inst.findITerm("SI").getNet() is None for inst in flops)
+    if open_inputs == len(flops):
+        # Unstitched: the flop count per chain is the most that can be judged.
+        longest = -(-len(flops) // len(own))
+        rules.judge("scan/chains", longest <= CHAIN_LENGTH_MAX,
+                    f"not stitched, {len(flops)} scan flops on {len(own)} chains give at least {longest} "
+                    f"on the longest (at most {CHAIN_LENGTH_MAX})")
+    elif open_inputs:
+        rules.judge("scan/chains", False, f"partly stitched, {open_inputs} of {len(flops)} SI pins open")
+    else:
+        trace_chains(block, flops, inputs, outputs, own, rules)
+
+
+def tile_chains(block, inputs, outputs, rules):
+    """Chains 16t to 16t + 15 run from the top's pins through tile t alone."""
+    wrong = []
+    tiles = 0
+    for inst in block.getInsts():
+        match = re.fullmatch(r"u_tile_(\d+)", inst.getName())
+        if inst.getMaster().getName() != "miu_tile" or not match:
+            continue
+        tiles += 1
+        base = TILE_CHAINS * int(match.group(1))
+        for bit in range(TILE_CHAINS):
+            into = inst.findITerm(f"scan_in[{bit}]")
+            out = inst.findITerm(f"scan_out[{bit}]")
+            source = inputs[base + bit].getNet()
+            if into is None or into.getNet() is None or source is None or \
+                    into.getNet().getName() not in {net.getName() for net in buffered(source)}:
+                wrong.append(f"scan_in[{base + bit}] to {inst.getName()}/scan_in[{bit}]")
+            if out is None or out.getNet() is None or \
+                    outputs[base + bit].getName() not in {term.getName() for net in buffered(out.getNet()) for term in net.getBTerms()}:
+                wrong.append(f"{inst.getName()}/scan_out[{bit}] to scan_out[{base + bit}]")
+    rules.judge("scan/tiles", tiles == TILE_COUNT and not wrong,
+                f"{tiles} tiles, {len(wrong)} tile chain ends not wired to their own pins" + (f", first {wrong[0]}" if wrong else ""))
+
+
+def trace_chains(block, flops, inputs, outputs, own, rules):
+    """Follows each stitched chain from its scan_in pin, flop by flop."""
+    lengths, broken, visited = {}, [], set()
+    for index in own:
+        net, length = inputs[index].getNet(), 0
+        while net is not None:
+            reached = buffered(net)
+            nexts = [term.getInst() for n in reached for term in n.getITerms()
+                     if term.getMTerm().getName() == "SI" and SCAN_FLOP.match(term.getInst().getMaster().getName())]
+            ports = {term.getName() for n in reached for term in n.getBTerms()}
+            if len(nexts) > 1 or (nexts and nexts[0].getName() in visited):
+                broken.append(f"scan_in[{index}] forks or loops after {length} flops")
+                break
+            if not nexts:
+                if outputs[index].getName() not in ports:
+                    broken.append(f"scan_in[{index}] ends after {length} flops off scan_out[{index}]")
+                lengths[index] = length
+                break
+            visited.add(nexts[0].getName())
+            length += 1
+            net = nexts[0].findITerm("QN").getNet()
+        else:
+            broken.append(f"scan_in[{index}] stops at an open pin after {length} flops")
+    longest = max(lengths.values(), default=0)
+    stray = len(flops) - len(visited)
+    rules.judge("scan/chains", not broken and not stray and longest <= CHAIN_LENGTH_MAX,
+                f"{len(own)} chains traced, longest {longest} flops (at most {CHAIN_LENGTH_MAX}), "
+                f"{stray} scan flops off every chain, {len(broken)} broken" + (f", first: {broken[0]}" if broken else ""))
+
+
+def routing(block, level, rules):
+    tech = block.getDb().getTech()
+
+    def layer(number):
+        found = tech.findRoutingLayer(number) if number > 0 else None
+        return found.getName() if found is not None else "unset"
+
+    signal, clock = layer(block.getMaxRoutingLayer()), layer(block.getMaxLayerForClock())
+    wanted = MAX_ROUTING_LAYER[level]
+    rules.judge("routing/layers", signal == wanted and 0 < block.getMaxLayerForClock() <= block.getMaxRoutingLayer(),
+                f"signals up to {signal}, clock up to {clock} (up to {wanted} wanted)")
 
 
 def utilization(block):
@@ -129,6 +260,30 @@ def utilization(block):
     return 100.0 * used / free
 
 
+def keepout(block, stage, rules):
+    """No row and, once legal, no cell within the keep-out band of a macro."""
+    macros = [inst.getBBox() for inst in block.getInsts() if inst.getMaster().isBlock()]
+    margin = round(KEEPOUT * block.getDbUnitsPerMicron())
+
+    def near(box, reach):
+        return any(box.xMax() > m.xMin() - reach and box.xMin() < m.xMax() + reach and
+                   box.yMax() > m.yMin() - reach and box.yMin() < m.yMax() + reach for m in macros)
+
+    rows = sum(near(row.getBBox(), margin) for row in block.getRows())
+    cells = [inst.getBBox() for inst in block.getInsts() if not inst.getMaster().isBlock() and inst.isPlaced()]
+    if stage == "global":
+        # Global placement leaves cells between rows and over macros, which
+        # legalisation moves onto rows. Rows stop at the band, so only the
+        # rows can be held here.
+        over = sum(near(box, 0) for box in cells)
+        rules.judge("keepout", rows == 0, f"{len(macros)} macros, {rows} rows within {KEEPOUT:g} um of a macro "
+                                          f"({over} cells over a macro before legalisation)")
+    else:
+        crowded = sum(near(box, margin) for box in cells)
+        rules.judge("keepout", rows == 0 and crowded == 0,
+                    f"{len(macros)} macros, {rows} rows and {crowded} cells within {KEEPOUT:g} um of a macro")
+
+
 def tile(block, rules, stage):
     die = block.getDieArea()
     width, height = microns(die.dx(), block), microns(die.dy(), block)
@@ -141,11 +296,8 @@ def tile(block, rules, stage):
                 for pin in term.getBPins() for box in pin.getBoxes()}
     rules.judge("supply/layer", supplies == {"M6"}, f"supply pins on {', '.join(sorted(supplies)) or 'nothing'} (M6 only)")
     share = utilization(block)
-    if stage == "floorplan":
-        low, high = TILE_UTILIZATION
-        rules.judge("utilization", low <= share <= high, f"{share:.1f}% at floorplan ({low:g} to {high:g}%)")
-    else:
-        rules.judge("utilization", share < 75.0, f"{share:.1f}% after placement (below 75%)")
+    low, high = TILE_UTILIZATION[stage]
+    rules.judge("utilization", low <= share <= high, f"{share:.1f}% at stage {stage} ({low:g} to {high:g}%)")
     aspect = height / width
     rules.judge("outline", aspect > 2.0, f"{width:.2f} x {height:.2f} um, tall and narrow ({aspect:.2f} : 1)")
 
@@ -176,7 +328,7 @@ def top(block, rules, stage):
         master = inst.getMaster().getName()
         orientation = inst.getOrient()
         box = inst.getBBox()
-        if master == "fakeram7_256x256" and orientation not in SRAM_ORIENTATIONS:
+        if master == "fakeram7_256x256" and orientation not in MACRO_ORIENTATIONS:
             wrong.append(f"{inst.getName()} {orientation}")
         if master == "miu_tile":
             north = microns(box.yMin(), block) > height / 2
@@ -188,18 +340,6 @@ def top(block, rules, stage):
             wrong.append(f"{inst.getName()} not fixed")
     rules.judge("macros", not wrong and strip is not None and len(strip) == 2,
                 f"{len(wrong)} macros wrongly oriented or not fixed" + (f", first {wrong[0]}" if wrong else "") + f"; tile pin edges at y {sorted(strip or [])}")
-    halo = 2.0
-    crowded = 0
-    macros = [inst.getBBox() for inst in block.getInsts() if inst.getMaster().isBlock()]
-    margin = round(halo * block.getDbUnitsPerMicron())
-    for inst in block.getInsts():
-        if inst.getMaster().isBlock() or not inst.isPlaced():
-            continue
-        box = inst.getBBox()
-        if any(box.xMax() > m.xMin() - margin and box.xMin() < m.xMax() + margin and
-               box.yMax() > m.yMin() - margin and box.yMin() < m.yMax() + margin for m in macros):
-            crowded += 1
-    rules.judge("keepout", crowded == 0, f"{crowded} cells within {halo:g} um of a macro")
     core = block.getCoreArea()
     occupied = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in block.getInsts())
     share = utilization(block)
@@ -208,15 +348,31 @@ def top(block, rules, stage):
                 f"{100.0 * occupied / (core.dx() * core.dy()):.1f}% with the macros counted")
 
 
+def stage_of(path):
+    name = os.path.basename(path)
+    if name.startswith(("2_1_", "2_2_")):
+        return "floorplan"
+    if name.startswith("3_1_"):
+        return "global"
+    if re.match(r"^[3-9]_\d+_", name):
+        return "placed"
+    return None
+
+
 def inside():
     import odb
 
     level, path = sys.argv[1], sys.argv[2]
+    stage = stage_of(path)
+    if stage is None:
+        print(f"FAIL stage: {os.path.basename(path)} is not named as a flow stage", flush=True)
+        return
     block = odb.read_db(odb.dbDatabase.create(), path).getChip().getBlock()
-    stage = "floorplan" if "floorplan" in os.path.basename(path) or "pdn" in os.path.basename(path) else "placed"
     rules = Rules()
-    logic = cells(block, rules) if stage == "placed" else [i for i in block.getInsts() if not i.getMaster().isBlock()]
-    scan(block, logic, rules)
+    logic = cells(block, rules, stage)
+    scan(block, level, logic, rules)
+    routing(block, level, rules)
+    keepout(block, stage, rules)
     (tile if level == "miu_tile" else top)(block, rules, stage)
     print(f"RESULT {level} {stage}: {rules.failed} failed", flush=True)
 

@@ -1,7 +1,8 @@
 # ============================================================================
 # design.tcl  Constraints, cell choice and wire parasitics of a loaded design
 # ============================================================================
-read_sdc $::env(FLOW_SDC)
+# What read_sdc prints is kept for the stage gate.
+tee -variable sdc_messages [list read_sdc $::env(FLOW_SDC)]
 
 # ----------------------------------------------------------------------------
 # Cells kept out of optimisation

@@ -24,6 +24,13 @@ report_cell_counts $out/2_1_floorplan.cells.txt
 source $::env(FLOW_BLOCK_DIR)/floorplan.tcl
 
 # ----------------------------------------------------------------------------
+# Routing layers
+# ----------------------------------------------------------------------------
+# The database keeps these, so routability-driven placement and every later
+# router stay within the level's own layers.
+set_routing_layers -signal $::env(FLOW_SIGNAL_LAYERS) -clock $::env(FLOW_CLOCK_LAYERS)
+
+# ----------------------------------------------------------------------------
 # Taps and ties
 # ----------------------------------------------------------------------------
 tapcell -distance 25 \
@@ -36,6 +43,11 @@ foreach {cell port} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
   repair_tie_fanout -separation 5 $library/$cell/$port
 }
 
-check_setup
 puts [format "utilization %.1f%%" [core_utilization]]
+
+# ----------------------------------------------------------------------------
+# Stage gate
+# ----------------------------------------------------------------------------
+set gate_stage floorplan
+source $::env(FLOW_DIR)/lib/gate.tcl
 write_db $out/2_1_floorplan.odb

@@ -32,4 +32,12 @@ check_placement -verbose
 estimate_parasitics -placement
 report_stage_timing 3_3_place
 report_cell_counts $out/3_3_place.cells.txt
+
+# ----------------------------------------------------------------------------
+# Supplies of new cells and stage gate
+# ----------------------------------------------------------------------------
+# Every cell now sits on a row, so the gate checks the grid down to each cell.
+global_connect
+set gate_stage place
+source $::env(FLOW_DIR)/lib/gate.tcl
 write_db $out/3_3_place.odb

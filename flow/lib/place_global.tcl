@@ -29,4 +29,13 @@ global_placement -timing_driven -routability_driven \
 
 estimate_parasitics -placement
 report_stage_timing 3_1_place_global
+
+# ----------------------------------------------------------------------------
+# Supplies of new cells and stage gate
+# ----------------------------------------------------------------------------
+# Port buffers and the buffers that timing-driven placement keeps are created
+# without supply connections, so the stored rules are applied once more.
+global_connect
+set gate_stage place_global
+source $::env(FLOW_DIR)/lib/gate.tcl
 write_db $out/3_1_place_global.odb

@@ -21,4 +21,7 @@ report_stage_timing 3_2_place_repaired
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization $::env(FLOW_MAX_UTIL) -verbose
 estimate_parasitics -placement
 report_stage_timing 3_2_place_resized
+
+# Supplies of the repair buffers
+global_connect
 write_db $out/3_2_place_resized.odb

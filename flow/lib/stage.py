@@ -50,8 +50,10 @@ def main():
         print(f"{options.name}: up to date")
         return
 
-    if os.path.exists(options.stamp):
-        os.remove(options.stamp)
+    # Old outputs go first, so a stage that fails leaves nothing for the next.
+    for name in [options.stamp] + options.outputs:
+        if os.path.exists(name):
+            os.remove(name)
     os.makedirs(os.path.dirname(options.log) or ".", exist_ok=True)
     environment = dict(os.environ)
     environment.update(pair.split("=", 1) for pair in options.env)

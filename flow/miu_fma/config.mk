@@ -18,6 +18,8 @@ miu_fma_SDC           := flow/sdc/miu_fma.sdc
 miu_fma_SCAN          := 1
 miu_fma_MACRO_LEFS    :=
 miu_fma_MACRO_LIBS_SS :=
+miu_fma_SIGNAL_LAYERS := M2-M6
+miu_fma_CLOCK_LAYERS  := M5-M6
 
 # Placement
 miu_fma_VT            := LVT SLVT

@@ -19,6 +19,8 @@ miu_tile_SDC           := flow/sdc/miu_tile.sdc
 miu_tile_SCAN          := 1
 miu_tile_MACRO_LEFS    :=
 miu_tile_MACRO_LIBS_SS :=
+miu_tile_SIGNAL_LAYERS := M2-M6
+miu_tile_CLOCK_LAYERS  := M5-M6
 
 # Placement
 miu_tile_VT            := LVT SLVT

@@ -24,6 +24,8 @@ munising_miu_MACRO_LEFS    := $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x256.
 munising_miu_MACRO_LIBS_SS := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_256x256.lib build/flow/miu_tile/miu_tile_SS.lib
 munising_miu_MACRO_LIBS_TT := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_256x256.lib build/flow/miu_tile/miu_tile_TT.lib
 munising_miu_MACRO_LIBS_FF := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_256x256.lib build/flow/miu_tile/miu_tile_FF.lib
+munising_miu_SIGNAL_LAYERS := M2-M7
+munising_miu_CLOCK_LAYERS  := M5-M7
 
 # Placement
 munising_miu_VT            := LVT SLVT
