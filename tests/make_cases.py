@@ -13,11 +13,16 @@ import os
 import random
 import sys
 from dataclasses import replace
+from fractions import Fraction
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, ROOT)
+sys.path.insert(0, os.path.join(ROOT, 'tests'))
 
+from model import fp32  # noqa: E402
+from model import graph  # noqa: E402
 from model import miu_model as miu  # noqa: E402
+import pipe_map  # noqa: E402
 
 CASES = os.path.join(ROOT, 'tests', 'cases')
 
@@ -847,11 +852,154 @@ def stress_cases(rng, first, count):
     return cases
 
 
+# ============================================================================
+# Second FMA pipe
+# ============================================================================
+# The schedule issues every operation on a fixed pipe. These cases aim at
+# operations of pipe 1, and generation stops when the package moves one.
+PIPE_ONE_TARGETS = ('quat.z', 'trans.y', 'out.hit')
+
+# Fraction 0.5 + 2^-24. Its significand 2^23 + 1 repeats the other factor's
+# significand in the low half of the product.
+HALF_PLUS_ULP = 0x3F000001
+SIGN          = 0x80000000
+WORD_QUAT     = 3
+WORD_TRANS    = 7
+
+CANCEL_BITS   = tuple(range(8))
+STICKY_SHIFTS = ((71, True), (72, True), (73, False), (74, True))
+ORDER_BITS    = (0, 4, 6, 7, 12, 20)
+
+
+def tile_values(job, records):
+    index = miu.keyframe_index(job)
+    first = miu.pack_record(records[index.address0])
+    second = miu.pack_record(records[index.address1])
+    return graph.evaluate(miu.tile_words(job, first, second, index.fraction), every_value=True)
+
+
+def frame_words(rng):
+    frame = random_frame(rng)
+    frame['trans'] = [rng.uniform(-1.0, 1.0) for _ in range(3)]
+    return [bits(value) for key in ('scale', 'quat', 'trans', 'low', 'high') for value in frame[key]]
+
+
+def aimed_ray(rng, words):
+    """Origin a few units on the -x side of the keyframe's translation, aimed at it."""
+    target = [miu.real(word) + rng.uniform(-0.25, 0.25) for word in words[WORD_TRANS:WORD_TRANS + 3]]
+    origin = (target[0] - rng.uniform(4.0, 8.0), target[1] + rng.uniform(-1.0, 1.0),
+              target[2] + rng.uniform(-1.0, 1.0))
+    return origin, tuple(t - o for t, o in zip(target, origin))
+
+
+def word_case(rng, base, words0, words1, fraction, origin, direction, tmax=50.0):
+    records = {}
+    for r, words in enumerate((words0, words1)):
+        records[base + r] = miu.unpack_record(sum(w << (32 * i) for i, w in enumerate(words)))
+    job = miu.job_fields(origin=origin, direction=direction, tmax=tmax, time=fraction, start=0.0,
+                         inverse_interval=1.0, base=base, count=2, reserved=rng.getrandbits(21))
+    return job, records
+
+
+def exact(word):
+    significand, exponent = fp32.significand(word)
+    return Fraction(significand) * Fraction(2) ** exponent * (-1 if word >> 31 else 1)
+
+
+def half_way(value):
+    value = abs(value)
+    while value >= 1 << 24:
+        value /= 2
+    while value < 1 << 23:
+        value *= 2
+    return value - math.floor(value) == Fraction(1, 2)
+
+
+def cancel_case(rng, base, position):
+    """quat.z = f (z1 - z0) + z0 cancels to a residual of less than 2^8
+    product units, with its leading one at the given bit of the adder window."""
+    residual = (1 << position) | rng.getrandbits(position)
+    significand = (1 << 23) | residual
+    size = residual * 2.0 ** -24
+    words0 = frame_words(rng)
+    words0[WORD_QUAT:WORD_QUAT + 4] = [bits(rng.choice((-1.0, 1.0)) * rng.uniform(0.5, 2.0) * size)
+                                       for _ in range(4)]
+    words1 = list(words0)
+
+    # z1 - z0 is the significand at exponent field 150
+    words0[WORD_QUAT + 2] = SIGN | (149 << 23) | ((significand + 1) & 0x7FFFFF)
+    words1[WORD_QUAT + 2] = (149 << 23) | ((significand - 1) & 0x7FFFFF)
+    origin, direction = aimed_ray(rng, words0)
+    job, records = word_case(rng, base, words0, words1, HALF_PLUS_ULP, origin, direction)
+    if tile_values(job, records)['quat.z'] != bits(size):
+        raise ValueError('special: quat.z of cancellation case %d is not the residual' % position)
+    return job, records
+
+
+def sticky_case(rng, base, shift, subtract):
+    """trans.y = f (y1 - y0) + y0 with y0 a power of two that the alignment
+    moves right by shift. Up to 73 its bit stays in the window and the sum is
+    exactly half way, beyond it y0 is all sticky and the product alone is half
+    way. The parity of the kept bits is chosen so that a wrong sticky bit
+    rounds the other way."""
+    low = 1 << (73 - shift) if shift <= 73 else 0
+    second = (129 << 23) | ((1 << 22) + (low if subtract else -low))
+    first = (SIGN if subtract else 0) | ((126 + 129 - 100 - shift) << 23)
+    words0 = frame_words(rng)
+    words1 = list(words0)
+    words0[WORD_TRANS + 1] = first
+    words1[WORD_TRANS + 1] = second
+
+    # trans.y is close to 3, and an origin near it keeps rel.y exact
+    origin = (-rng.uniform(4.0, 6.0), 3.0 - rng.uniform(0.25, 0.75), rng.uniform(-0.5, 0.5))
+    direction = (1.0, rng.uniform(-0.1, 0.1), rng.uniform(-0.1, 0.1))
+    job, records = word_case(rng, base, words0, words1, HALF_PLUS_ULP, origin, direction)
+    difference = tile_values(job, records)['diff.trans.y']
+    exponents = [(word >> 23) & 0xFF for word in (HALF_PLUS_ULP, difference, first)]
+    product = exact(HALF_PLUS_ULP) * exact(difference)
+    tie = product + exact(first) if low else product
+    if exponents[0] + exponents[1] - exponents[2] - 100 != shift or not half_way(tie):
+        raise ValueError('special: sticky case for shift %d is not half way' % shift)
+    return job, records
+
+
+def order_case(rng, base, words, bit):
+    """tmax above tnear by one bit of the order key, so out.hit compares two
+    values that differ in that bit alone."""
+    for _ in range(100):
+        origin, direction = aimed_ray(rng, words)
+        job, records = word_case(rng, base, words, words, bits(rng.random()), origin, direction)
+        tnear = tile_values(job, records)['out.tnear']
+        if not tnear or (tnear >> bit) & 1:
+            continue
+        job = replace(job, tmax=tnear | (1 << bit))
+        values = tile_values(job, records)
+        if values['out.hit'] == fp32.ONE and values['tfar'] == job.tmax:
+            return job, records
+    raise ValueError('special: no ray ends at a tmax one bit above tnear in bit %d' % bit)
+
+
+def pipe_cases(rng, first):
+    pipes = pipe_map.fma_pipes()
+    moved = [name for name in PIPE_ONE_TARGETS if pipes.get(name) != 1]
+    if moved:
+        raise ValueError('special: %s no longer on FMA pipe 1' % ', '.join(moved))
+    cases = [cancel_case(rng, first + 2 * k, position) for k, position in enumerate(CANCEL_BITS)]
+    first += 2 * len(cases)
+    cases += [sticky_case(rng, first + 2 * k, shift, subtract)
+              for k, (shift, subtract) in enumerate(STICKY_SHIFTS)]
+    first += 2 * len(STICKY_SHIFTS)
+    words = frame_words(rng)
+    cases += [order_case(rng, first, words, bit) for bit in ORDER_BITS]
+    return cases
+
+
 def run_special():
     run = Run('special', 20)
     rng = run.random
     cases = [(job, records) for _, job, records in miu.special_cases()]
     cases += stress_cases(rng, 400, 48)
+    cases += pipe_cases(rng, 200)
     records = {}
     for _, used in cases:
         for address, record in used.items():
