@@ -23,7 +23,9 @@ if {$scan_enable ne "NULL"} {
 # ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
-global_placement -timing_driven -routability_driven \
+set placement_modes -timing_driven
+if {$::env(FLOW_ROUTABILITY)} { lappend placement_modes -routability_driven }
+global_placement {*}$placement_modes \
   -density $::env(FLOW_PLACE_DENSITY) \
   -pad_left 1 -pad_right 1
 

@@ -24,4 +24,5 @@ miu_fma_CLOCK_LAYERS  := M5-M6
 # Placement
 miu_fma_VT            := LVT SLVT
 miu_fma_PLACE_DENSITY := 0.70
+miu_fma_ROUTABILITY   := 1
 miu_fma_MAX_UTIL      := 80

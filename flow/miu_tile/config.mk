@@ -25,4 +25,5 @@ miu_tile_CLOCK_LAYERS  := M5-M6
 # Placement
 miu_tile_VT            := LVT SLVT
 miu_tile_PLACE_DENSITY := 0.68
+miu_tile_ROUTABILITY   := 1
 miu_tile_MAX_UTIL      := 75

@@ -30,4 +30,10 @@ munising_miu_CLOCK_LAYERS  := M5-M7
 # Placement
 munising_miu_VT            := LVT SLVT
 munising_miu_PLACE_DENSITY := 0.62
+# Routability-driven placement estimates congestion from net boxes (RUDY),
+# which spreads the demand of every net that spans tiles over the tiles, where
+# the top keeps M7 alone. It then sees 69% of the die overflowed and inflates
+# the hub's cells out of the strip. The top is placed for timing only until
+# global routing judges its congestion.
+munising_miu_ROUTABILITY   := 0
 munising_miu_MAX_UTIL      := 95
