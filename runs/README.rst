@@ -8,13 +8,16 @@ cells and nets and SDFH scan flops. Hold, overflow and DRC are not measured
 before the clock tree and routing. Each record below gives the tool lines,
 the diagnosis and the fix.
 
-===============================  ===========  ==============  ===========  ====  ========  ===  ============  ==============================
-Run                              Commit       Stage reached   WNS          TNS   Hold      Ovf  DRC           Area (cell / die um2)
-===============================  ===========  ==============  ===========  ====  ========  ===  ============  ==============================
-miu_fma trial, current RTL       4c3f3aa      placement       +22.6 ps     0     n/m       n/m  n/m           1,161 / 2,116
-miu_tile first placement, run 3  4db0cd7      placement       +19.0 ps     0     n/m       n/m  n/m           6,029 (synth) / 10,323
-munising_miu placement, run 2    4db0cd7      placement       -7.1 ps      -7.1  n/m       n/m  n/m           n/m / 176,484
-===============================  ===========  ==============  ===========  ====  ========  ===  ============  ==============================
+===============================  =======  =============  =========  ==========  ====  ========  ===  ======================
+Run                              Commit   Stage reached  WNS        TNS         Hold  Overflow  DRC  Area (cell / die um2)
+===============================  =======  =============  =========  ==========  ====  ========  ===  ======================
+miu_fma trial                    4c3f3aa  placement      +22.6 ps   0           n/m   n/m       n/m  1,161 / 2,116
+miu_tile first placement, run 3  4db0cd7  placement      +19.0 ps   0           n/m   n/m       n/m  6,029 (synth) / 10,323
+munising_miu placement, run 2    4db0cd7  placement      -7.1 ps    -7.1 ps     n/m   n/m       n/m  n/m / 176,484
+munising_miu, gated flow         e488a86  placement      -578.5 ps  -73,774 ps  n/m   n/m       n/m  n/m / 176,484
+miu_tile, gated flow             06a97dd  placement      +21.1 ps   0           n/m   n/m       n/m  5,928 / 10,323
+munising_miu, timing-only place  06a97dd  placement      -32.6 ps   -336.5 ps   n/m   n/m       n/m  8,663 / 176,484
+===============================  =======  =============  =========  ==========  ====  ========  ===  ======================
 
 n/m: not measured at that stage.
 
@@ -29,5 +32,6 @@ Records
 - ``munising_miu_place.rst``: the top's die plan, the legaliser failure at
   the job port and the collector select path.
 - ``flow_gates.rst``: the stage gates and what the first gated runs found.
+- ``munising_miu_routability.rst``: why the top is placed for timing only.
 - ``floorplan_outline.rst``: arrangements that would bring the top nearer
   52% utilization, by arithmetic from the measured areas.
