@@ -64,8 +64,8 @@ The tile's placed database, from which its abstract and timing models were
 written, had 4,620 open supply pins, and the top's globally placed database
 16,346. ``global_connect`` now closes global placement, resizing and detailed
 placement, using the rules that the power grid stage stores in the database.
-The PSM-0039 lines in the first attempt came from unlegalised cells off the
-rails, which led to ``-floorplanning`` at global placement.
+The PSM-0039 lines came from unlegalised cells off the rails, which led to
+``-floorplanning`` at global placement.
 
 The databases also carried no routing layer setting (the maximum read back
 as Pad), so routability-driven placement estimated congestion over all nine
@@ -79,6 +79,32 @@ miu_fma         M2 to M6        M5 to M6
 miu_tile        M2 to M6        M5 to M6
 munising_miu    M2 to M7        M5 to M7
 ==============  ==============  ==============
+
+At the top, the M7 limit upset routability-driven placement, as the record
+*munising_miu placement without routability* describes with the placed
+figures. Its estimate spreads each net's demand over the net's bounding box
+(RUDY), so every net that spans tiles loads the tiles, where only M7 is left
+to the top. It reported the same overflow in every routability iteration::
+
+    [INFO GPL-0042] Number of overflowed tiles: 375003 (69.08%)
+
+To tell the layer limit from the newer netlist, the same netlist was placed
+once more in a scratch build with M8 and M9 allowed. The two runs are
+compared below.
+
+=============================  ================  ================
+Figure                         M2 to M7          M2 to M9
+=============================  ================  ================
+overflowed gcells (GPL)        69%               0.45%
+global placement time          927 s             554 s
+WNS after repair               -506.2 ps         -0.3 ps
+endpoints failing, repaired    388               5
+=============================  ================  ================
+
+The top is now placed timing-driven only (``munising_miu_ROUTABILITY := 0``)
+until global routing judges its congestion. That run took 451 s in global
+placement and repaired to -15.4 ps. The tile and miu_fma keep
+routability-driven placement.
 
 The tile's figures before and after these changes are compared below (the
 netlist is unchanged, 46,049 cells).
@@ -97,14 +123,17 @@ utilization, placed           59.4%            59.4%
 CI flow
 =======
 
-``make flow-ci`` ran miu_tile's floorplan, power grid and global placement in
-3 min 9 s with 4 threads, synthesis being up to date (it adds about 36 s from
-a clean build folder). Every gate passed::
+``make flow-ci`` took miu_tile from an empty build folder through synthesis
+(38 s), floorplan, power grid and global placement (137 s) and the check in
+3 min 30 s with 4 threads. Every gate passed::
 
     gate constraints: pass, 0 messages from read_sdc miu_tile.sdc
     gate endpoints: pass, 5389 let through of 5389 open SI pins and 0 unstitched scan_out ports, 0 other findings
     gate macros: pass, 0 macros, 0 problems
     gate supplies: pass, 96344 supply pins, 0 problems
+
+The top (13,786 endpoints let through, 16 macros) and miu_fma (472) pass
+every gate at all three stages as well.
 
 ``scripts/check_floorplan.py`` tells a floorplan, a global placement and a
 legalised placement apart by the database's name (``2_*``, ``3_1_*``, later).
@@ -113,37 +142,43 @@ with two tolerances. The tile's utilization window is 57 to 61% (59.0%
 measured), against 57 to 59.5% at floorplan, because port buffers and the
 buffers that timing-driven placement keeps are already in. The keep-out is
 judged on the rows, none of which may come within 2 um of a macro, because
-global placement still leaves cells over macros that legalisation moves onto
-the rows. Scan chains are judged by their count and, while every SI is open,
-by the flop count per chain (5,389 flops on 16 chains, so at least 337 on the
-longest against 500). Once the SI pins are connected the script traces each
-chain from its ``scan_in`` pin instead. At the top it also checks that
-chains 16t to 16t + 15 run from the top's pins through tile t. The routing
-layers are read from the database.
+global placement still leaves cells over macros (2,054 at the top) that
+legalisation moves onto the rows. Scan chains are judged by their count and,
+while every SI is open, by the flop count per chain (5,389 flops on 16
+chains, so at least 337 on the longest against 500). Once the SI pins are
+connected the script traces each chain from its ``scan_in`` pin instead. At
+the top it also checks that chains 16t to 16t + 15 run from the top's pins
+through tile t. The routing layers are read from the database. The tile's
+globally placed database passed all 12 rules.
 
 Gates seen to fail
 ==================
 
 Each gate was run once on a bad input, made as a scratch copy under
 ``build/flow/gatetest/`` and run through the real stage with make (the
-disconnected pin through gate.tcl alone). The cases are listed below.
+disconnected pin through gate.tcl alone). The cases and the gate's lines are
+listed below.
 
-================  ==========================================================  ==================================================================
-Gate              Bad input                                                   Gate's lines
-================  ==========================================================  ==================================================================
-constraints       tile SDC with ``set_false_path -from [get_ports dn_vaild]``  ``gate constraints: FAIL, 2 messages``, STA-0366 ``port 'dn_vaild'
-                                                                              not found``, STA-0471 ``no valid objects specified for -from``
-endpoints         tile SDC without the two ``set_output_delay`` on            ``gate endpoints: FAIL``, ``output port missing set_output_delay:
-                  dn_credit                                                   dn_credit``, ``unconstrained endpoint: dn_credit``
-macros            top floorplan with SRAM e1 at R90, clear of the others      ``u_kf_store.u_sram_e1.u_macro is R90 (R0, MY, MX or R180
-                                                                              allowed)``, ``has 523 signal pins off the routing tracks``
-macros            top floorplan with SRAM o1 moved onto o0 after              ``u_kf_store.u_sram_o0.u_macro overlaps
-                  place_macro                                                 u_kf_store.u_sram_o1.u_macro``
-supplies          tile power grid whose VDD rule leaves out ``u_rcp/``        power grid stage passes (PSM-0040), global placement fails with
-                                                                              ``gate supplies: FAIL, 96344 supply pins, 9524 problems``
-supplies          tile global placement with ``u_rcp/_14278_/VDD``            ``gate supplies: FAIL, 96344 supply pins, 1 problems``,
-                  disconnected                                                ``u_rcp/_14278_/VDD is unconnected``
-================  ==========================================================  ==================================================================
+===========  ==========================================  ===================================================
+Gate         Bad input                                   Gate's lines
+===========  ==========================================  ===================================================
+constraints  tile SDC with an extra                      ``gate constraints: FAIL, 2 messages``,
+             ``set_false_path -from [get_ports           ``[WARNING STA-0366] port 'dn_vaild' not found``,
+             dn_vaild]``                                 ``[WARNING STA-0471] no valid objects specified
+                                                         for -from``
+endpoints    tile SDC without the two                    ``output port missing set_output_delay:
+             ``set_output_delay`` lines of dn_credit     dn_credit``, ``unconstrained endpoint: dn_credit``
+macros       top floorplan with SRAM e1 at R90, clear    ``u_kf_store.u_sram_e1.u_macro is R90 (R0, MY,
+             of the other macros                         MX or R180 allowed)``, ``... has 523 signal pins
+                                                         off the routing tracks``
+macros       top floorplan with SRAM o1 moved onto o0    ``u_kf_store.u_sram_o0.u_macro overlaps
+             after place_macro                           u_kf_store.u_sram_o1.u_macro``
+supplies     tile power grid whose VDD rule leaves out   power grid stage passes (PSM-0040), then
+             ``u_rcp/``                                  ``gate supplies: FAIL, 96344 supply pins, 9524
+                                                         problems``
+supplies     tile global placement with                  ``gate supplies: FAIL, 96344 supply pins, 1
+             ``u_rcp/_14278_/VDD`` disconnected          problems``, ``u_rcp/_14278_/VDD is unconnected``
+===========  ==========================================  ===================================================
 
 Every make run stopped with ``failed after ... (exit 1)`` from stage.py and
 ``Error 1`` from make, and the last case left openroad with exit code 1.
@@ -165,4 +200,5 @@ The gates read the functional SDC only, so a pattern that matches nothing in
 the shift mode alone is not caught at these stages. The macro gate's grid
 check covers signal pins, not supply pins. The top was not part of the CI
 run, and its own check still fails on utilization, as the record *Top outline
-against 52% utilization* works out.
+against 52% utilization* works out. Its congestion with M7 as the top layer
+has not been judged by the global router.
