@@ -114,13 +114,15 @@ module miu_opfile
       logic [31:0] choice [2**BITS];
       for (genvar i = 0; i < 2**BITS; i++) begin : g_choice
         if (i < COUNT) begin : g_source
-          localparam source_t SOURCE = port_source(FMA_PIPES, port, i);
-          if (SOURCE.kind == SOURCE_INPUT) begin : g_in
-            assign choice[i] = input_word[SOURCE.value];
-          end else if (SOURCE.kind == SOURCE_WORK) begin : g_reg
-            assign choice[i] = work[SOURCE.value];
+          localparam logic [$bits(source_t)-1:0] SOURCE = port_source(FMA_PIPES, port, i);
+          localparam logic [1:0]  KIND  = SOURCE[33:32];
+          localparam logic [31:0] VALUE = SOURCE[31:0];
+          if (KIND == SOURCE_INPUT) begin : g_in
+            assign choice[i] = input_word[VALUE];
+          end else if (KIND == SOURCE_WORK) begin : g_reg
+            assign choice[i] = work[VALUE];
           end else begin : g_constant
-            assign choice[i] = SOURCE.value;
+            assign choice[i] = VALUE;
           end
         end else begin : g_spare
           assign choice[i] = choice[0];

@@ -39,8 +39,20 @@ module miu_rcp
     end
   end
 
+  // The checks wait for the first reset. A one-bit flag would start set in
+  // half of all random power-up states, so reset loads a 16-bit mark instead.
+  localparam logic [15:0] RESET_MARK = 16'hC3A5;
+
+  logic [15:0] reset_mark_q;
+
   always_ff @(posedge clk) begin
-    if (!rst && start) begin
+    if (rst) begin
+      reset_mark_q <= RESET_MARK;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_mark_q == RESET_MARK && !rst && start) begin
       assert (step_q[5:1] == 5'd0);
     end
   end

@@ -122,8 +122,20 @@ module miu_tile_rx (
   // ==========================================================================
   // Credit and slot consistency
   // ==========================================================================
+  // The checks wait for the first reset. A one-bit flag would start set in
+  // half of all random power-up states, so reset loads a 16-bit mark instead.
+  localparam logic [15:0] RESET_MARK = 16'hC3A5;
+
+  logic [15:0] reset_mark_q;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      reset_mark_q <= RESET_MARK;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_mark_q == RESET_MARK && !rst) begin
       assert (!(first_beat && (&slot_busy_q)));
       assert (!(start && !ready_any));
       assert (!(release_valid && (!slot_busy_q[release_slot] || slot_ready_q[release_slot])));

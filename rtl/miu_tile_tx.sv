@@ -37,24 +37,11 @@ module miu_tile_tx
   // result is either 1.0 or +0.0.
   localparam int HIT_BIT = 29;
 
-  function automatic int field_lsb(int index);
-    case (index)
-      FIELD_TNEAR: return 32;
-      FIELD_HIT:   return 24;
-      FIELD_OX:    return 64;
-      FIELD_OY:    return 96;
-      FIELD_OZ:    return 128;
-      FIELD_DX:    return 160;
-      FIELD_DY:    return 192;
-      default:     return 224;
-    endcase
-  endfunction
-
   function automatic int field_width(int index);
     return (index == FIELD_HIT) ? 1 : 32;
   endfunction
 
-  logic [255:0] result_word [2];
+  logic [1:0][255:0] result_word;
   logic [23:0]  tag_q [2];
 
   for (genvar e = 0; e < 2; e++) begin : g_entry
@@ -95,15 +82,9 @@ module miu_tile_tx
       end
     end
 
-    always_comb begin
-      result_word[e] = '0;
-      result_word[e][23:0] = tag_q[e];
-      for (int f = 0; f < FIELDS; f++) begin
-        for (int b = 0; b < field_width(f); b++) begin
-          result_word[e][field_lsb(f) + b] = value[f][b];
-        end
-      end
-    end
+    assign result_word[e] = {value[FIELD_DZ], value[FIELD_DY], value[FIELD_DX],
+                             value[FIELD_OZ], value[FIELD_OY], value[FIELD_OX],
+                             value[FIELD_TNEAR], 7'd0, value[FIELD_HIT][0], tag_q[e]};
   end
 
   // ==========================================================================
@@ -120,7 +101,11 @@ module miu_tile_tx
   logic         second_entry_q;
   logic         up_valid_q;
   logic [127:0] up_data_q;
+  logic [255:0] send_word;
+  logic [255:0] second_word;
 
+  assign send_word      = result_word[send_q];
+  assign second_word    = result_word[second_entry_q];
   assign entry_free     = !reserved_q[alloc_q];
   assign entry_index    = alloc_q;
   assign entry_reserved = |reserved_q;
@@ -152,12 +137,12 @@ module miu_tile_tx
         alloc_q <= ~alloc_q;
       end
       if (up_grant) begin
-        up_data_q      <= result_word[send_q][127:0];
+        up_data_q      <= send_word[127:0];
         second_q       <= 1'b1;
         second_entry_q <= send_q;
         send_q         <= ~send_q;
       end else if (second_q) begin
-        up_data_q                  <= result_word[second_entry_q][255:128];
+        up_data_q                  <= second_word[255:128];
         second_q                   <= 1'b0;
         reserved_q[second_entry_q] <= 1'b0;
       end else begin
@@ -169,8 +154,20 @@ module miu_tile_tx
   assign up_valid = up_valid_q;
   assign up_data  = up_data_q;
 
+  // The checks wait for the first reset. A one-bit flag would start set in
+  // half of all random power-up states, so reset loads a 16-bit mark instead.
+  localparam logic [15:0] RESET_MARK = 16'hC3A5;
+
+  logic [15:0] reset_mark_q;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      reset_mark_q <= RESET_MARK;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_mark_q == RESET_MARK && !rst) begin
       assert (!(reserve && reserved_q[alloc_q]));
       assert (!(up_grant && !complete_q[send_q]));
       assert (!(up_grant && second_q));
