@@ -7,6 +7,7 @@
 FLOW_DIR     := flow
 FLOW_BUILD   := build/flow
 FLOW_THREADS ?= 4
+FLOW_ROUTE_THREADS ?= 6
 FLOW_BLOCKS  := miu_fma miu_tile munising_miu
 FLOW_STAGE   := python3 $(FLOW_DIR)/lib/stage.py
 FLOW_ORFS    ?= $(FLOW_HOME)
@@ -93,13 +94,80 @@ flow_run = $(FLOW_STAGE) --name $(1)-$(2) --stamp $(FLOW_BUILD)/$(1)/$(2).stamp 
 	  -- $(FLOW_OPENROAD) $(FLOW_DIR)/lib/place_detail.tcl
 
 # ----------------------------------------------------------------------------
+# Clock tree and scan chains
+# ----------------------------------------------------------------------------
+# From the tree on, repair sees the slow and the fast corner together.
+%-cts: %-place
+	@$(call flow_run,$*,cts) \
+	  --inputs $(FLOW_BUILD)/$*/3_3_place.odb $($*_SDC) $(FLOW_LIBRARY) $(FLOW_DIR)/lib/cts.tcl \
+	           $(FLOW_DIR)/lib/scan_stitch.tcl \
+	  --env $(call flow_common,$*) 'FLOW_CORNERS=SS FF' 'FLOW_MAX_UTIL=$($*_MAX_UTIL)' \
+	        'FLOW_HOLD_MARGIN=$($*_HOLD_MARGIN)' \
+	  --outputs $(FLOW_BUILD)/$*/4_1_cts.odb $(FLOW_BUILD)/$*/4_1_cts.v \
+	  -- $(FLOW_OPENROAD) $(FLOW_DIR)/lib/cts.tcl
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+%-route_global: %-cts
+	@$(call flow_run,$*,route_global) \
+	  --inputs $(FLOW_BUILD)/$*/4_1_cts.odb $($*_SDC) $(FLOW_LIBRARY) $(FLOW_DIR)/lib/route_global.tcl \
+	  --env $(call flow_common,$*) 'FLOW_CORNERS=SS FF' 'FLOW_MAX_UTIL=$($*_MAX_UTIL)' \
+	        'FLOW_HOLD_MARGIN=$($*_HOLD_MARGIN)' 'FLOW_TOP_LAYER=$($*_TOP_LAYER)' \
+	  --outputs $(FLOW_BUILD)/$*/5_1_grt.odb $(FLOW_BUILD)/$*/5_1_grt.guide \
+	  -- $(FLOW_OPENROAD) $(FLOW_DIR)/lib/route_global.tcl
+
+%-route: %-route_global
+	@$(call flow_run,$*,route) \
+	  --inputs $(FLOW_BUILD)/$*/5_1_grt.odb $(FLOW_BUILD)/$*/5_1_grt.guide $($*_SDC) $(FLOW_LIBRARY) \
+	           $(FLOW_DIR)/lib/route_detail.tcl \
+	  --env $(call flow_common,$*) 'FLOW_CORNERS=SS' \
+	  --outputs $(FLOW_BUILD)/$*/5_2_route.odb \
+	  -- openroad -exit -no_init -threads $(FLOW_ROUTE_THREADS) $(FLOW_DIR)/lib/route_detail.tcl
+
+# ----------------------------------------------------------------------------
+# Fill, extraction and stream out
+# ----------------------------------------------------------------------------
+%-final: %-route
+	@$(call flow_run,$*,final) \
+	  --inputs $(FLOW_BUILD)/$*/5_2_route.odb $($*_SDC) $(FLOW_LIBRARY) $(FLOW_DIR)/lib/final.tcl \
+	  --env $(call flow_common,$*) 'FLOW_CORNERS=SS' \
+	  --outputs $(FLOW_BUILD)/$*/6_final.odb $(FLOW_BUILD)/$*/6_final.def $(FLOW_BUILD)/$*/6_final.v \
+	            $(foreach corner,SS TT FF,$(FLOW_BUILD)/$*/6_final_$(corner).spef) \
+	  -- $(FLOW_OPENROAD) $(FLOW_DIR)/lib/final.tcl
+
+# The platform's cells are streamed from its GDS, a tile from its own. The
+# SRAM views have no layout, so their cells are allowed to stay empty.
+FLOW_CELL_GDS = $(foreach vt,$($(1)_VT),$(FLOW_ORFS)/platforms/asap7/gds/asap7sc7p5t_28_$(subst LVT,L,$(subst SLVT,SL,$(subst RVT,R,$(vt))))_220121a.gds)
+FLOW_CELL_LEFS = $(foreach vt,$($(1)_VT),$(FLOW_ORFS)/platforms/asap7/lef/asap7sc7p5t_28_$(subst LVT,L,$(subst SLVT,SL,$(subst RVT,R,$(vt))))_1x_220121a.lef)
+
+%-gds: %-final
+	@$(call flow_run,$*,gds) \
+	  --inputs $(FLOW_BUILD)/$*/6_final.def $(call FLOW_CELL_GDS,$*) $($*_MACRO_GDS) \
+	  --env 'FLOW_TOP=$($*_TOP)' 'GDS_ALLOW_EMPTY=fakeram.*' \
+	  --outputs $(FLOW_BUILD)/$*/6_final.gds \
+	  -- sh -c '$(FLOW_PICTURE_PYTHON) $(FLOW_ORFS)/util/generate_klayout_tech.py \
+	              --template $(FLOW_ORFS)/platforms/asap7/KLayout/asap7.lyt \
+	              --output $(FLOW_BUILD)/$*/klayout.lyt \
+	              --lef-files $(FLOW_ORFS)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	                          $(call FLOW_CELL_LEFS,$*) $($*_MACRO_LEFS) \
+	              --reference-dir $(FLOW_BUILD)/$* && \
+	            klayout -zz -rd design_name=$($*_TOP) -rd in_def=$(FLOW_BUILD)/$*/6_final.def \
+	              -rd in_files="$(call FLOW_CELL_GDS,$*) $($*_MACRO_GDS)" -rd seal_file= \
+	              -rd out_file=$(FLOW_BUILD)/$*/6_final.gds -rd tech_file=$(FLOW_BUILD)/$*/klayout.lyt \
+	              -rd layer_map= \
+	              -r $(FLOW_ORFS)/util/def2stream.py'
+
+# ----------------------------------------------------------------------------
 # Abstract for the level above
 # ----------------------------------------------------------------------------
-# One openroad session per corner, so that no model mixes corners.
-%-abstract: %-place
+# One openroad session per corner, so that no model mixes corners. The views
+# come from the routed block and its extracted parasitics.
+%-abstract: %-final
 	@$(call flow_run,$*,abstract) \
-	  --inputs $(FLOW_BUILD)/$*/3_3_place.odb $($*_SDC) $(FLOW_LIBRARY) $(FLOW_DIR)/lib/abstract.tcl \
-	  --env $(call flow_common,$*) 'FLOW_ABSTRACT_SOURCE=3_3_place' \
+	  --inputs $(FLOW_BUILD)/$*/6_final.odb $(foreach corner,SS TT FF,$(FLOW_BUILD)/$*/6_final_$(corner).spef) \
+	           $($*_SDC) $(FLOW_LIBRARY) $(FLOW_DIR)/lib/abstract.tcl \
+	  --env $(call flow_common,$*) 'FLOW_ABSTRACT_SOURCE=6_final' \
 	  --outputs $(FLOW_BUILD)/$*/$($*_TOP).lef $(foreach corner,SS TT FF,$(FLOW_BUILD)/$*/$($*_TOP)_$(corner).lib) \
 	  -- sh -c 'for corner in SS TT FF; do FLOW_CORNERS=$$corner $(FLOW_OPENROAD) $(FLOW_DIR)/lib/abstract.tcl || exit 1; done'
 
@@ -107,9 +175,9 @@ flow_run = $(FLOW_STAGE) --name $(1)-$(2) --stamp $(FLOW_BUILD)/$(1)/$(2).stamp 
 # Groups
 # ----------------------------------------------------------------------------
 # The top is placed on the tile's abstract.
-munising_miu-floorplan: miu_tile-abstract
+munising_miu-floorplan: miu_tile-abstract miu_tile-gds
 
-flow: munising_miu-place
+flow: munising_miu-gds
 
 # CI takes the tile through global placement, whose stages stop on a failed
 # gate, and then holds the database to the floorplan and scan targets.

@@ -55,6 +55,9 @@ proc report_stage_timing {stage} {
   puts $handle [format "%-16s %10.1f ps" wns [sta::time_sta_ui [sta::worst_slack_cmd max]]]
   puts $handle [format "%-16s %10.1f ps" tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
   puts $handle [format "%-16s %10d" violations [sta::endpoint_violation_count max]]
+  puts $handle [format "%-16s %10.1f ps" hold_wns [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+  puts $handle [format "%-16s %10.1f ps" hold_tns [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
+  puts $handle [format "%-16s %10d" hold_violations [sta::endpoint_violation_count min]]
   puts $handle [format "%-16s %10.1f %%" utilization [core_utilization]]
   close $handle
   puts [exec cat $out/$stage.timing.txt]

@@ -27,3 +27,8 @@ miu_tile_VT            := LVT SLVT
 miu_tile_PLACE_DENSITY := 0.68
 miu_tile_ROUTABILITY   := 1
 miu_tile_MAX_UTIL      := 75
+
+# Clock tree and routing
+miu_tile_HOLD_MARGIN   := 5
+miu_tile_TOP_LAYER     := M6
+miu_tile_MACRO_GDS     :=

@@ -1,0 +1,41 @@
+# ============================================================================
+# final.tcl  Fill, extraction, final netlist, DEF and routed timing
+# ============================================================================
+source $::env(FLOW_DIR)/lib/platform.tcl
+source $::env(FLOW_DIR)/lib/report.tcl
+set out $::env(FLOW_OUT)
+
+read_db $out/5_2_route.odb
+set ::clock_tree_built 1
+source $::env(FLOW_DIR)/lib/design.tcl
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+# Decaps go first, where they fit, then plain fillers close the rows.
+filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
+                  DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+global_connect
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+write_db $out/6_final.odb
+write_def $out/6_final.def
+write_verilog $out/6_final.v -remove_cells [find_physical_only_masters]
+
+# ----------------------------------------------------------------------------
+# Extraction and routed timing
+# ----------------------------------------------------------------------------
+# The kit gives one extraction rule set, so every corner's SPEF holds the
+# same parasitics.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+foreach corner {SS TT FF} { write_spef $out/6_final_$corner.spef }
+read_spef $out/6_final_SS.spef
+report_stage_timing 6_final
+report_cell_counts $out/6_final.cells.txt
+
+set gate_stage final
+source $::env(FLOW_DIR)/lib/gate.tcl

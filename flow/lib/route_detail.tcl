@@ -1,0 +1,21 @@
+# ============================================================================
+# route_detail.tcl  Detailed route and antenna check
+# ============================================================================
+source $::env(FLOW_DIR)/lib/platform.tcl
+source $::env(FLOW_DIR)/lib/report.tcl
+set out $::env(FLOW_OUT)
+
+read_db $out/5_1_grt.odb
+read_guides $out/5_1_grt.guide
+set ::clock_tree_built 1
+source $::env(FLOW_DIR)/lib/design.tcl
+
+detailed_route \
+  -output_drc $out/5_2_route.drc.rpt \
+  -droute_end_iter 64 \
+  -verbose 1
+
+check_antennas -report_file $out/5_2_route.antennas.txt
+if {![design_is_routed]} { error "route: nets left unrouted" }
+
+write_db $out/5_2_route.odb

@@ -1,0 +1,56 @@
+# ============================================================================
+# route_global.tcl  Global route and repair on routed parasitics
+# ============================================================================
+source $::env(FLOW_DIR)/lib/platform.tcl
+source $::env(FLOW_DIR)/lib/report.tcl
+set out $::env(FLOW_OUT)
+
+read_db $out/4_1_cts.odb
+set ::clock_tree_built 1
+source $::env(FLOW_DIR)/lib/design.tcl
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+# The lower layers carry the cells' pins and the rails, so they are derated
+# more than the upper ones.
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.3
+set_global_routing_layer_adjustment M4-$::env(FLOW_TOP_LAYER) 0.15
+pin_access
+global_route -congestion_iterations 50 -allow_congestion \
+  -congestion_report_file $out/5_1_grt.congestion.rpt
+estimate_parasitics -global_routing
+report_stage_timing 5_1_grt_routed
+
+# ----------------------------------------------------------------------------
+# Repair on global-route parasitics
+# ----------------------------------------------------------------------------
+set scan_enable [get_ports -quiet scan_en]
+if {[llength $scan_enable]} { unset_case_analysis $scan_enable }
+repair_design
+repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization $::env(FLOW_MAX_UTIL)
+repair_timing -hold -hold_margin $::env(FLOW_HOLD_MARGIN) -max_utilization $::env(FLOW_MAX_UTIL) \
+  -max_buffer_percent 30
+if {[llength $scan_enable]} { set_case_analysis 0 $scan_enable }
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/5_1_grt.congestion_repaired.rpt
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+repair_antennas -iterations 3
+check_placement -verbose
+
+estimate_parasitics -global_routing
+report_stage_timing 5_1_grt
+report_cell_counts $out/5_1_grt.cells.txt
+
+global_connect
+set gate_stage route_global
+source $::env(FLOW_DIR)/lib/gate.tcl
+write_guides $out/5_1_grt.guide
+write_db $out/5_1_grt.odb
