@@ -13,12 +13,13 @@ source $::env(FLOW_DIR)/lib/design.tcl
 # Global route
 # ----------------------------------------------------------------------------
 # The lower layers carry the cells' pins and the rails, so they are derated
-# more than the upper ones.
-set_global_routing_layer_adjustment M2 0.5
-set_global_routing_layer_adjustment M3 0.3
+# more than the upper ones. At 0.5 on M2 the tile overflowed by one track in
+# 57 cells along its pin edge, where the link nets turn along the edge.
+set_global_routing_layer_adjustment M2 0.3
+set_global_routing_layer_adjustment M3 0.25
 set_global_routing_layer_adjustment M4-$::env(FLOW_TOP_LAYER) 0.15
 pin_access
-global_route -congestion_iterations 50 -allow_congestion \
+global_route -congestion_iterations 50 -allow_congestion -verbose \
   -congestion_report_file $out/5_1_grt.congestion.rpt
 estimate_parasitics -global_routing
 report_stage_timing 5_1_grt_routed
