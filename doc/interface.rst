@@ -54,7 +54,8 @@ stays high with the same res_data until the result is transferred.
 
 The chain has no back-pressure. Every beat with cfg_in_valid high is taken,
 and the next copy must take every beat with cfg_out_valid high. cfg_in_sop and
-cfg_in_data are ignored while cfg_in_valid is low.
+cfg_in_data are ignored while cfg_in_valid is low, and cfg_out_sop and
+cfg_out_data are defined only while cfg_out_valid is high.
 
 Formats
 =======

@@ -45,13 +45,21 @@ module miu_cfg_decoder (
     out_valid_q    <= middle_valid_q & ~reset;
   end
 
+  // Each stage loads only a valid beat, so sop and data hold the last beat
+  // sent while cfg_out_valid is low.
   always_ff @(posedge clk) begin
-    in_sop_q      <= cfg_in_sop;
-    in_data_q     <= cfg_in_data;
-    middle_sop_q  <= in_sop_q;
-    middle_data_q <= forward_data;
-    out_sop_q     <= middle_sop_q;
-    out_data_q    <= middle_data_q;
+    if (cfg_in_valid) begin
+      in_sop_q  <= cfg_in_sop;
+      in_data_q <= cfg_in_data;
+    end
+    if (forward) begin
+      middle_sop_q  <= in_sop_q;
+      middle_data_q <= forward_data;
+    end
+    if (middle_valid_q) begin
+      out_sop_q  <= middle_sop_q;
+      out_data_q <= middle_data_q;
+    end
   end
 
   assign cfg_out_valid = out_valid_q & ~reset;

@@ -40,11 +40,23 @@ module miu_dispatch (
   logic [1:0]  credit_q [12];
   logic [11:0] credit_take;
 
+  // Reset sits inside the load enable, so that synthesis can gate the clock.
+  always_ff @(posedge clk) begin
+    if (reset | (dn_credit != '0) | (credit_return_q != '0)) begin
+      credit_return_q <= reset ? '0 : dn_credit;
+    end
+  end
+
+  // The credit check waits for the first reset. A one-bit flag would start
+  // set in half of all random power-up states, so reset loads a 16-bit mark
+  // instead.
+  localparam logic [15:0] RESET_MARK = 16'hC3A5;
+
+  logic [15:0] reset_mark_q;
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      credit_return_q <= '0;
-    end else begin
-      credit_return_q <= dn_credit;
+      reset_mark_q <= RESET_MARK;
     end
   end
 
@@ -61,10 +73,8 @@ module miu_dispatch (
       end
     end
 
-    // Written as its own test of reset low, so an unknown reset at power-up
-    // does not fire it in four-state simulation.
     always_ff @(posedge clk) begin
-      if (!reset) begin
+      if (reset_mark_q == RESET_MARK && !reset) begin
         assert (credit_next <= 3'd2);
       end
     end

@@ -47,10 +47,15 @@ module miu_job_in (
     end
   end
 
-  // Data registers load without looking at job_valid, so the late port
-  // valid only steers the occupancy flops. Bits 383:363 are reserved.
+  // The head loads only for a job or the spare's contents. The late port
+  // valid reaches the head's clock gate alone and never the data muxes.
+  // Bits 383:363 are reserved.
+  logic head_load;
+
+  assign head_load = (~head_full_q & job_valid) | (pop & (spare_full_q | job_valid));
+
   always_ff @(posedge clk) begin
-    if (~head_full_q | pop) begin
+    if (head_load) begin
       head_q <= spare_full_q ? spare_q : job_data[362:0];
     end
     if (head_full_q & ~spare_full_q & ~pop) begin

@@ -49,7 +49,7 @@ module miu_kf_store (
     if (write_valid) begin
       even_row_q <= write_address[8:1];
       odd_row_q  <= write_address[8:1];
-    end else begin
+    end else if (read_valid) begin
       even_row_q <= read_even_row;
       odd_row_q  <= read_odd_row;
     end

@@ -994,12 +994,32 @@ def pipe_cases(rng, first):
     return cases
 
 
+# ============================================================================
+# Index unit overflow
+# ============================================================================
+# time - start is finite, and its product with the inverse interval leaves the
+# binary32 range, once by far and once only through the rounding carry.
+MAX_FINITE     = 0x7F7FFFFF
+ONE_PLUS_ULP   = 0x3F800001
+INDEX_OVERFLOW = ((1e20, 1e30), (-1e20, 1e30), (MAX_FINITE, ONE_PLUS_ULP))
+
+
+def index_overflow_cases(base):
+    cases = []
+    for time, inverse in INDEX_OVERFLOW:
+        job = miu.job_fields(origin=(-5.0, 0.125, -0.25), direction=(1.0, 0.0625, -0.03125), tmax=50.0,
+                             time=time, start=0.0, inverse_interval=inverse, base=base, count=2)
+        cases.append((job, {}))
+    return cases
+
+
 def run_special():
     run = Run('special', 20)
     rng = run.random
     cases = [(job, records) for _, job, records in miu.special_cases()]
     cases += stress_cases(rng, 400, 48)
     cases += pipe_cases(rng, 200)
+    cases += index_overflow_cases(400)
     records = {}
     for _, used in cases:
         for address, record in used.items():
