@@ -1,0 +1,57 @@
+// ============================================================================
+// asap7_icg.v  Clock gate models of the ASAP7 ICG cells
+// ============================================================================
+// The Liberty files describe these cells by a statetable, which yosys does
+// not turn into a model. The latch is open while CLK is low.
+`define ASAP7_ICG(name) \
+module name (input CLK, input ENA, input SE, output GCLK); \
+  reg enable_latch; \
+  always @(CLK or ENA or SE) if (!CLK) enable_latch = ENA | SE; \
+  assign GCLK = CLK & enable_latch; \
+endmodule
+
+`ASAP7_ICG(ICGx1_ASAP7_75t_L)
+`ASAP7_ICG(ICGx2_ASAP7_75t_L)
+`ASAP7_ICG(ICGx2p67DC_ASAP7_75t_L)
+`ASAP7_ICG(ICGx3_ASAP7_75t_L)
+`ASAP7_ICG(ICGx4_ASAP7_75t_L)
+`ASAP7_ICG(ICGx4DC_ASAP7_75t_L)
+`ASAP7_ICG(ICGx5_ASAP7_75t_L)
+`ASAP7_ICG(ICGx5p33DC_ASAP7_75t_L)
+`ASAP7_ICG(ICGx6p67DC_ASAP7_75t_L)
+`ASAP7_ICG(ICGx8DC_ASAP7_75t_L)
+
+`ASAP7_ICG(ICGx1_ASAP7_75t_R)
+`ASAP7_ICG(ICGx2_ASAP7_75t_R)
+`ASAP7_ICG(ICGx2p67DC_ASAP7_75t_R)
+`ASAP7_ICG(ICGx3_ASAP7_75t_R)
+`ASAP7_ICG(ICGx4_ASAP7_75t_R)
+`ASAP7_ICG(ICGx4DC_ASAP7_75t_R)
+`ASAP7_ICG(ICGx5_ASAP7_75t_R)
+`ASAP7_ICG(ICGx5p33DC_ASAP7_75t_R)
+`ASAP7_ICG(ICGx6p67DC_ASAP7_75t_R)
+`ASAP7_ICG(ICGx8DC_ASAP7_75t_R)
+
+`ASAP7_ICG(ICGx1_ASAP7_75t_SL)
+`ASAP7_ICG(ICGx2_ASAP7_75t_SL)
+`ASAP7_ICG(ICGx2p67DC_ASAP7_75t_SL)
+`ASAP7_ICG(ICGx3_ASAP7_75t_SL)
+`ASAP7_ICG(ICGx4_ASAP7_75t_SL)
+`ASAP7_ICG(ICGx4DC_ASAP7_75t_SL)
+`ASAP7_ICG(ICGx5_ASAP7_75t_SL)
+`ASAP7_ICG(ICGx5p33DC_ASAP7_75t_SL)
+`ASAP7_ICG(ICGx6p67DC_ASAP7_75t_SL)
+`ASAP7_ICG(ICGx8DC_ASAP7_75t_SL)
+
+`ASAP7_ICG(ICGx1_ASAP7_75t_SRAM)
+`ASAP7_ICG(ICGx2_ASAP7_75t_SRAM)
+`ASAP7_ICG(ICGx2p67DC_ASAP7_75t_SRAM)
+`ASAP7_ICG(ICGx3_ASAP7_75t_SRAM)
+`ASAP7_ICG(ICGx4_ASAP7_75t_SRAM)
+`ASAP7_ICG(ICGx4DC_ASAP7_75t_SRAM)
+`ASAP7_ICG(ICGx5_ASAP7_75t_SRAM)
+`ASAP7_ICG(ICGx5p33DC_ASAP7_75t_SRAM)
+`ASAP7_ICG(ICGx6p67DC_ASAP7_75t_SRAM)
+`ASAP7_ICG(ICGx8DC_ASAP7_75t_SRAM)
+
+`undef ASAP7_ICG
