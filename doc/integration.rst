@@ -9,10 +9,15 @@ Macro
 =====
 
 Munising-MIU is delivered as one hard macro, ``munising_miu``, which the GPU
-places 64 times, once per ray-tracing core. The outline of the current
-floorplan is 478.548 x 368.820 um (1.30 : 1). It follows from the tile's
-measured area and is fixed from the measured areas at RTL freeze. The macro
-routes on M1 to M7 and leaves M8 and M9 to the chip.
+places 64 times, once per ray-tracing core. Its outline follows from the
+measured cell areas of the tile and the hub and is fixed at RTL freeze. From
+the present areas it is 439.128 x 338.310 um (1.30 : 1). The macro routes on
+M1 to M7 and leaves M8 and M9 to the chip.
+
+Twelve tiles stand in two rows, six north and six south of a hub strip that
+runs across the middle of the macro. The four keyframe SRAMs form one stack
+at the middle, from south to north across the strip, so the strip is split
+into a west and an east half.
 
 Pins
 ====
@@ -22,17 +27,20 @@ The pins are placed by edge as listed below.
 =====  ==============================================  =====  ==========
 Edge   Ports                                           Pins   Layer
 =====  ==============================================  =====  ==========
-North  clk, rst_n, scan_en, scan_in, scan_out,         517    M5
-       cfg_in_valid, cfg_in_sop, cfg_in_data
+North  clk, rst_n, scan_en, cfg_in_valid, cfg_in_sop,  133    M5
+       cfg_in_data, scan_in and scan_out 192 to 223
+North  scan_in and scan_out 0 to 191                   384    M7
 South  cfg_out_valid, cfg_out_sop, cfg_out_data        66     M5
 West   job_valid, job_ready, job_data                  386    M4 and M6
 East   res_valid, res_ready, res_data                  258    M4 and M6
 =====  ==============================================  =====  ==========
 
-The north and south pins lie over the macro's SRAM column, between x = 198.0
-and 280.5 um. The job and result pins lie within the hub strip, between
-y = 172.4 and 196.4 um on the west and east edges. The pin map delivered with
-the views gives every pin's position.
+The M5 pins on the north and south edges lie over the SRAM column, between
+x = 198.96 and 240.19 um. Scan chains 16t to 16t + 15 belong to tile t, and
+their 32 pins lie over tile column t (t below 6) or t - 6 (t from 6), clear
+of the M7 supply straps. The job and result pins lie within the hub strip,
+between y = 157.60 and 180.71 um on the west and east edges. The pin map
+delivered with the views gives every pin's position.
 
 Configuration chain
 ===================
@@ -59,12 +67,48 @@ left open.
 Power
 =====
 
-The macro's supply pins are its vertical M7 straps, VDD and VSS. The chip's
-horizontal M8 straps join them over the whole macro. Static IR drop inside the
-macro is at most 2% per rail (0.6% in the tiles and 1.4% in the top), so the
-chip's own drop above the M7 straps is outside that figure. Each of the four
-SRAMs is counted at 2.5 mW. The macro's power at sustained load and idle is
-not yet measured.
+The macro's supply pins are its vertical M7 straps, VDD and VSS, which run
+the full height of the core, 0.53 um inside the south and north edges. Every
+5.4 um carries one pair, as listed below, with x measured from the macro's
+west edge.
+
+=====  =====================  =========
+Net    Strap centres          Width
+=====  =====================  =========
+VSS    x = 1.540 + 5.4 k um   0.544 um
+VDD    x = 2.212 + 5.4 k um   0.544 um
+=====  =====================  =========
+
+The macro is fed only from above. The chip's horizontal M8 straps connect to
+the macro's grid through V7 vias where they cross an M7 strap of the same
+net, and each such crossing is a feed point. The feed points assumed inside
+the macro come from the M8 straps listed below, with y measured from the
+macro's south edge. Copies are placed at a y that is a multiple of 21.6 um,
+so that a uniform chip grid meets every copy at the same points. A sparser
+M8 grid raises the drop inside the macro.
+
+=====  =====================  =========
+Net    Strap centres          Width
+=====  =====================  =========
+VDD    y = 5.4 + 21.6 k um    1.6 um
+VSS    y = 16.2 + 21.6 k um   1.6 um
+=====  =====================  =========
+
+Static IR drop inside the macro is at most 2% per rail, 0.6% in the tiles
+and 1.4% in the top, counted from the feed points. The chip's own drop down
+to the M8 straps is outside that figure. The power that the drop is analysed
+with is listed below.
+
+================================  ============================================
+Load                              Power
+================================  ============================================
+SRAM, each of the four            2.5 mW, 10 mW in all
+Standard cells, tiles and hub     sustained workload of the testbench, at TT
+================================  ============================================
+
+The SRAM figure is the specification's allowance for each SRAM and is an
+estimate. The macro's power at sustained load and at idle, and its IR drop,
+are not yet measured.
 
 Clock, reset and scan
 =====================

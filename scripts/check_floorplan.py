@@ -2,55 +2,128 @@
 # ============================================================================
 # check_floorplan.py  Floorplan and scan targets of a placed database
 # ============================================================================
-"""Usage: check_floorplan.py LEVEL DATABASE
+"""Usage: check_floorplan.py LEVEL DATABASE [--config CONFIG_MK]
 
-LEVEL is miu_tile or munising_miu. DATABASE is one of the flow's own, named as
-the flow names it: a floorplan (2_1_floorplan, 2_2_pdn), a global placement
-(3_1_place_global) or a legalised placement (3_2_place_resized, 3_3_place and
-later). The script reruns itself inside ``openroad -python`` to read the
-database, prints one line per rule and exits non-zero when a rule fails or
-cannot be judged.
+LEVEL is miu_tile or munising_miu. DATABASE keeps the flow's stage name
+(2_1_floorplan, 2_2_pdn, 3_1_place_global, 3_3_place and later). CONFIG_MK
+defaults to flow/LEVEL/config.mk. One line is printed per rule, and the exit
+code is non-zero when a rule fails or cannot be judged.
 """
 import os
 import re
 import subprocess
 import sys
 
-# Global placement adds port buffers and keeps some of its timing buffers, so
-# the tile may sit up to 3 points above its floorplan figure before repair.
-TILE_UTILIZATION = {"floorplan": (57.0, 59.5), "global": (57.0, 61.0), "placed": (0.0, 75.0)}
-TOP_UTILIZATION = 52.0
-SLVT_SHARE_MAX = 32.0
-MACRO_ORIENTATIONS = {"R0", "MY", "MX", "R180"}
-KEEPOUT = 2.0
-MAX_ROUTING_LAYER = {"miu_tile": "M6", "munising_miu": "M7"}
-TILE_CHAINS = 16
-TILE_COUNT = 12
-TOP_CHAINS = 224
-CHAIN_LENGTH_MAX = 500
+# ----------------------------------------------------------------------------
+# Targets
+# ----------------------------------------------------------------------------
+LEVELS            = ("miu_tile", "munising_miu")
+TOP_LAYER         = {"miu_tile": "M6", "munising_miu": "M7"}
+TILE_UTILIZATION  = {"floorplan": (57.0, 59.5), "global": (57.0, 61.0)}
+TOP_UTILIZATION   = 52.0
+TOP_ASPECT        = (1.25, 1.35)
+SLVT_SHARE_MAX    = 32.0
+SRAM_ORIENTATIONS = {"R0", "MY", "MX", "R180"}
+KEEPOUT           = 2.0
+CHANNEL_MAX       = 10.0
+TILE_CHAINS       = 16
+TILE_COUNT        = 12
+TOP_CHAINS        = 224
+CHAIN_LENGTH_MAX  = 500
+PIN_TOLERANCE     = 0.0005
+
 SCAN_FLOP = re.compile(r"^SDFH")
 PLAIN_FLOP = re.compile(r"^(DFF|DHL|DLL)")
 BUFFER = re.compile(r"^(BUF|HB)")
+PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 
 
+# ----------------------------------------------------------------------------
+# Outside openroad
+# ----------------------------------------------------------------------------
 def launch():
-    if len(sys.argv) != 3 or sys.argv[1] not in ("miu_tile", "munising_miu"):
+    arguments = sys.argv[1:]
+    config = None
+    if "--config" in arguments:
+        at = arguments.index("--config")
+        config = arguments[at + 1] if at + 1 < len(arguments) else None
+        arguments = arguments[:at] + arguments[at + 2:]
+        if config is None:
+            sys.exit(__doc__)
+    if len(arguments) != 2 or arguments[0] not in LEVELS:
         sys.exit(__doc__)
-    if not os.path.isfile(sys.argv[2]):
-        sys.exit(f"FAIL {sys.argv[2]}: no such database")
-    command = ["openroad", "-python", "-exit", "-no_init", "-threads", "4", os.path.abspath(__file__), *sys.argv[1:]]
+    level, database = arguments
+    config = config or os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow", level, "config.mk")
+    for path in (database, config):
+        if not os.path.isfile(path):
+            sys.exit(f"FAIL check_floorplan: no such file {path}")
+
+    command = ["openroad", "-python", "-exit", "-no_init", "-threads", "1",
+               os.path.abspath(__file__), level, os.path.abspath(database), os.path.abspath(config)]
     try:
-        result = subprocess.run(command, capture_output=True, text=True, timeout=600)
+        result = subprocess.run(command, capture_output=True, text=True, timeout=900)
+    except FileNotFoundError:
+        sys.exit("FAIL check_floorplan: openroad is not on the path")
     except subprocess.TimeoutExpired:
-        sys.exit("FAIL check_floorplan: openroad timed out")
-    verdicts = [line for line in result.stdout.splitlines() if line.startswith(("PASS ", "FAIL "))]
+        sys.exit("FAIL check_floorplan: openroad timed out after 900 s")
+    lines = result.stdout.splitlines()
+    verdicts = [line for line in lines if line.startswith(("PASS ", "FAIL "))]
     print("\n".join(verdicts))
-    if result.returncode != 0 or not verdicts or not any(line.startswith("RESULT ") for line in result.stdout.splitlines()):
+    summary = [line for line in lines if line.startswith("RESULT ")]
+    if result.returncode != 0 or not verdicts or len(summary) != 1:
         sys.stderr.write(result.stdout[-3000:] + result.stderr[-3000:])
-        sys.exit("FAIL check_floorplan: the database could not be judged")
+        sys.exit(f"FAIL check_floorplan: openroad exited with {result.returncode} before every rule was judged")
+    print(summary[0])
     sys.exit(1 if any(line.startswith("FAIL ") for line in verdicts) else 0)
 
 
+# ----------------------------------------------------------------------------
+# Flow settings
+# ----------------------------------------------------------------------------
+def read_settings(path):
+    """{variable: value} of the simple assignments in a config.mk."""
+    settings = {}
+    text = open(path).read().replace("\\\n", " ")
+    for line in text.splitlines():
+        line = line.split("#", 1)[0].strip()
+        if not line:
+            continue
+        match = re.fullmatch(r"([A-Za-z_]\w*)\s*(:=|\?=|=)\s*(.*)", line)
+        if match is None:
+            raise ValueError(f"{path}: unparsed line: {line[:60]}")
+        settings[match.group(1)] = match.group(3).strip()
+    return settings
+
+
+def layer_range(text):
+    match = re.fullmatch(r"M(\d+)-M(\d+)", text or "")
+    return (int(match.group(1)), int(match.group(2))) if match else None
+
+
+def settings_rules(level, path, rules):
+    try:
+        settings = read_settings(path)
+    except (OSError, ValueError) as error:
+        rules.judge("settings", False, str(error))
+        return None
+    wanted = int(TOP_LAYER[level][1:])
+    signal = layer_range(settings.get(f"{level}_SIGNAL_LAYERS"))
+    clock = layer_range(settings.get(f"{level}_CLOCK_LAYERS"))
+    top = settings.get(f"{level}_TOP_LAYER")
+    rules.judge("settings/layers", signal is not None and clock is not None and signal[1] == wanted
+                and signal[0] <= clock[0] <= clock[1] <= signal[1] and top == TOP_LAYER[level],
+                f"signals {settings.get(f'{level}_SIGNAL_LAYERS')}, clock {settings.get(f'{level}_CLOCK_LAYERS')}, "
+                f"top layer {top} (up to {TOP_LAYER[level]} wanted)")
+    scan = settings.get(f"{level}_SCAN")
+    rules.judge("settings/scan", scan == "1", f"{level}_SCAN is {scan}")
+    limit = settings.get(f"{level}_MAX_UTIL", "")
+    rules.judge("settings/utilization", limit.isdigit(), f"{level}_MAX_UTIL is {limit or 'unset'}")
+    return {"signal": signal, "clock": clock, "max_util": float(limit) if limit.isdigit() else None}
+
+
+# ----------------------------------------------------------------------------
+# Helpers
+# ----------------------------------------------------------------------------
 class Rules:
     def __init__(self):
         self.failed = 0
@@ -60,43 +133,35 @@ class Rules:
         self.failed += not passed
 
 
+def first(names):
+    return f", first {names[0]}" if names else ""
+
+
 def microns(value, block):
     return value / block.getDbUnitsPerMicron()
 
 
 def pin_shapes(block):
-    """{pin name: (layer, x, y)} at each pin's first box centre, in um."""
+    """{signal port: (layer, x, y, width)} at the first box of each pin, in um."""
     shapes = {}
     for term in block.getBTerms():
         if term.getSigType() in ("POWER", "GROUND"):
             continue
-        pins = term.getBPins()
-        boxes = pins[0].getBoxes() if pins else []
+        boxes = [box for pin in term.getBPins() for box in pin.getBoxes()]
         if not boxes:
             shapes[term.getName()] = None
             continue
         box = boxes[0]
         shapes[term.getName()] = (box.getTechLayer().getName(),
                                   microns((box.xMin() + box.xMax()) / 2, block),
-                                  microns((box.yMin() + box.yMax()) / 2, block))
+                                  microns((box.yMin() + box.yMax()) / 2, block),
+                                  microns(box.getDX(), block))
     return shapes
 
 
 def edge_of(x, y, width, height):
     sides = {"west": x, "east": width - x, "south": y, "north": height - y}
     return min(sides, key=sides.get)
-
-
-def cells(block, rules, stage):
-    standard = [inst for inst in block.getInsts() if not inst.getMaster().isBlock()]
-    logic = [inst for inst in standard if not re.match(r"^(TAPCELL|FILLER|DECAP)", inst.getMaster().getName())]
-    slvt = sum(inst.getMaster().getName().endswith("_SL") for inst in logic)
-    share = 100.0 * slvt / max(len(logic), 1)
-    rules.judge("vt", share < SLVT_SHARE_MAX, f"SLVT on {slvt} of {len(logic)} cells ({share:.1f}%, below {SLVT_SHARE_MAX:g}%)")
-    if stage != "floorplan":
-        unplaced = [inst.getName() for inst in block.getInsts() if not inst.isPlaced()]
-        rules.judge("placed", not unplaced, f"{len(unplaced)} instances unplaced" + (f", first {unplaced[0]}" if unplaced else ""))
-    return logic
 
 
 def buffered(net):
@@ -126,21 +191,52 @@ def bus(block, name):
     return bits
 
 
+def utilization(block):
+    """Standard cells and taps over the core that the macros leave free, in %."""
+    core = block.getCoreArea()
+    free = core.dx() * core.dy()
+    used = 0
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.isBlock():
+            box = inst.getBBox()
+            free -= box.getDX() * box.getDY()
+        else:
+            used += master.getWidth() * master.getHeight()
+    return 100.0 * used / free
+
+
+# ----------------------------------------------------------------------------
+# Rules for both levels
+# ----------------------------------------------------------------------------
+def cells(block, rules, stage):
+    standard = [inst for inst in block.getInsts() if not inst.getMaster().isBlock()]
+    logic = [inst for inst in standard if not PHYSICAL.match(inst.getMaster().getName())]
+    slvt = sum(inst.getMaster().getName().endswith("_SL") for inst in logic)
+    share = 100.0 * slvt / max(len(logic), 1)
+    rules.judge("vt", logic and share <= SLVT_SHARE_MAX,
+                f"SLVT on {slvt} of {len(logic)} cells ({share:.1f}%, at most {SLVT_SHARE_MAX:g}%)")
+    if stage != "floorplan":
+        unplaced = [inst.getName() for inst in block.getInsts() if not inst.isPlaced()]
+        rules.judge("placed", not unplaced, f"{len(unplaced)} instances unplaced{first(unplaced)}")
+    return logic
+
+
 def scan(block, level, logic, rules):
     plain = [inst.getName() for inst in logic if PLAIN_FLOP.match(inst.getMaster().getName())]
-    rules.judge("scan/flops", not plain, f"{len(plain)} flops or latches without scan" + (f", first {plain[0]}" if plain else ""))
+    rules.judge("scan/flops", not plain, f"{len(plain)} flops or latches without scan{first(plain)}")
+
+    # Port buffers and the tree's inverters sit between scan_en and the pins.
     enable = block.findBTerm("scan_en")
     if enable is None or enable.getNet() is None:
         rules.judge("scan/enable", False, "no scan_en port or net")
     else:
-        # Port buffers sit between the scan_en pin and its tree.
-        scan_nets = set()
-        frontier = [enable.getNet()]
+        tree, frontier = set(), [enable.getNet()]
         while frontier:
             net = frontier.pop()
-            if net.getName() in scan_nets:
+            if net.getName() in tree:
                 continue
-            scan_nets.add(net.getName())
+            tree.add(net.getName())
             for term in net.getITerms():
                 inst = term.getInst()
                 if term.isInputSignal() and re.match(r"^(BUF|INV|HB)", inst.getMaster().getName()):
@@ -152,9 +248,10 @@ def scan(block, level, logic, rules):
             name = inst.getMaster().getName()
             if SCAN_FLOP.match(name) or name.startswith("ICG"):
                 term = inst.findITerm("SE")
-                if term.getNet() is None or term.getNet().getName() not in scan_nets:
+                if term is None or term.getNet() is None or term.getNet().getName() not in tree:
                     loose.append(inst.getName())
-        rules.judge("scan/enable", not loose, f"{len(loose)} scan flops or clock gates with SE off the scan_en tree" + (f", first {loose[0]}" if loose else ""))
+        rules.judge("scan/enable", not loose,
+                    f"{len(loose)} scan flops or clock gates with SE off the scan_en tree{first(loose)}")
 
     flops = [inst for inst in logic if SCAN_FLOP.match(inst.getMaster().getName())]
     inputs, outputs = bus(block, "scan_in"), bus(block, "scan_out")
@@ -165,10 +262,13 @@ def scan(block, level, logic, rules):
     own = list(range(wanted)) if level == "miu_tile" else list(range(TILE_CHAINS * TILE_COUNT, TOP_CHAINS))
     if level == "munising_miu":
         tile_chains(block, inputs, outputs, rules)
+    if not flops:
+        rules.judge("scan/chains", False, "no scan flops")
+        return
 
     open_inputs = sum(inst.findITerm("SI").getNet() is None for inst in flops)
     if open_inputs == len(flops):
-        # Unstitched: the flop count per chain is the most that can be judged.
+        # Before stitching, the flop count per chain is all that can be judged.
         longest = -(-len(flops) // len(own))
         rules.judge("scan/chains", longest <= CHAIN_LENGTH_MAX,
                     f"not stitched, {len(flops)} scan flops on {len(own)} chains give at least {longest} "
@@ -176,13 +276,12 @@ def scan(block, level, logic, rules):
     elif open_inputs:
         rules.judge("scan/chains", False, f"partly stitched, {open_inputs} of {len(flops)} SI pins open")
     else:
-        trace_chains(block, flops, inputs, outputs, own, rules)
+        trace_chains(flops, inputs, outputs, own, rules)
 
 
 def tile_chains(block, inputs, outputs, rules):
     """Chains 16t to 16t + 15 run from the top's pins through tile t alone."""
-    wrong = []
-    tiles = 0
+    wrong, tiles = [], 0
     for inst in block.getInsts():
         match = re.fullmatch(r"u_tile_(\d+)", inst.getName())
         if inst.getMaster().getName() != "miu_tile" or not match:
@@ -196,14 +295,14 @@ def tile_chains(block, inputs, outputs, rules):
             if into is None or into.getNet() is None or source is None or \
                     into.getNet().getName() not in {net.getName() for net in buffered(source)}:
                 wrong.append(f"scan_in[{base + bit}] to {inst.getName()}/scan_in[{bit}]")
-            if out is None or out.getNet() is None or \
-                    outputs[base + bit].getName() not in {term.getName() for net in buffered(out.getNet()) for term in net.getBTerms()}:
+            if out is None or out.getNet() is None or outputs[base + bit].getName() not in \
+                    {term.getName() for net in buffered(out.getNet()) for term in net.getBTerms()}:
                 wrong.append(f"{inst.getName()}/scan_out[{bit}] to scan_out[{base + bit}]")
     rules.judge("scan/tiles", tiles == TILE_COUNT and not wrong,
-                f"{tiles} tiles, {len(wrong)} tile chain ends not wired to their own pins" + (f", first {wrong[0]}" if wrong else ""))
+                f"{tiles} tiles, {len(wrong)} tile chain ends not wired to their own pins{first(wrong)}")
 
 
-def trace_chains(block, flops, inputs, outputs, own, rules):
+def trace_chains(flops, inputs, outputs, own, rules):
     """Follows each stitched chain from its scan_in pin, flop by flop."""
     lengths, broken, visited = {}, [], set()
     for index in own:
@@ -223,7 +322,8 @@ def trace_chains(block, flops, inputs, outputs, own, rules):
                 break
             visited.add(nexts[0].getName())
             length += 1
-            net = nexts[0].findITerm("QN").getNet()
+            output = nexts[0].findITerm("QN")
+            net = output.getNet() if output is not None else None
         else:
             broken.append(f"scan_in[{index}] stops at an open pin after {length} flops")
     longest = max(lengths.values(), default=0)
@@ -233,31 +333,22 @@ def trace_chains(block, flops, inputs, outputs, own, rules):
                 f"{stray} scan flops off every chain, {len(broken)} broken" + (f", first: {broken[0]}" if broken else ""))
 
 
-def routing(block, level, rules):
+def routing(block, settings, rules):
+    """The database keeps the layers that config.mk set at floorplan."""
     tech = block.getDb().getTech()
 
-    def layer(number):
+    def name(number):
         found = tech.findRoutingLayer(number) if number > 0 else None
         return found.getName() if found is not None else "unset"
 
-    signal, clock = layer(block.getMaxRoutingLayer()), layer(block.getMaxLayerForClock())
-    wanted = MAX_ROUTING_LAYER[level]
-    rules.judge("routing/layers", signal == wanted and 0 < block.getMaxLayerForClock() <= block.getMaxRoutingLayer(),
-                f"signals up to {signal}, clock up to {clock} (up to {wanted} wanted)")
-
-
-def utilization(block):
-    core = block.getCoreArea()
-    free = core.dx() * core.dy()
-    used = 0
-    for inst in block.getInsts():
-        master = inst.getMaster()
-        if master.isBlock():
-            box = inst.getBBox()
-            free -= box.getDX() * box.getDY()
-        else:
-            used += master.getWidth() * master.getHeight()
-    return 100.0 * used / free
+    held = (name(block.getMinRoutingLayer()), name(block.getMaxRoutingLayer()),
+            name(block.getMinLayerForClock()), name(block.getMaxLayerForClock()))
+    wanted = None
+    if settings and settings["signal"] and settings["clock"]:
+        wanted = tuple(f"M{number}" for number in settings["signal"] + settings["clock"])
+    rules.judge("routing/layers", held == wanted,
+                f"signals {held[0]} to {held[1]}, clock {held[2]} to {held[3]} in the database; "
+                + (f"config.mk sets {wanted[0]} to {wanted[1]} and {wanted[2]} to {wanted[3]}" if wanted else "no layers in config.mk"))
 
 
 def keepout(block, stage, rules):
@@ -270,91 +361,169 @@ def keepout(block, stage, rules):
                    box.yMax() > m.yMin() - reach and box.yMin() < m.yMax() + reach for m in macros)
 
     rows = sum(near(row.getBBox(), margin) for row in block.getRows())
-    cells = [inst.getBBox() for inst in block.getInsts() if not inst.getMaster().isBlock() and inst.isPlaced()]
+    placed = [inst.getBBox() for inst in block.getInsts() if not inst.getMaster().isBlock() and inst.isPlaced()]
     if stage == "global":
-        # Global placement leaves cells between rows and over macros, which
-        # legalisation moves onto rows. Rows stop at the band, so only the
-        # rows can be held here.
-        over = sum(near(box, 0) for box in cells)
+        # Global placement leaves cells over macros, which legalisation moves
+        # onto the rows, so only the rows are held before then.
+        over = sum(near(box, 0) for box in placed)
         rules.judge("keepout", rows == 0, f"{len(macros)} macros, {rows} rows within {KEEPOUT:g} um of a macro "
                                           f"({over} cells over a macro before legalisation)")
     else:
-        crowded = sum(near(box, margin) for box in cells)
+        crowded = sum(near(box, margin) for box in placed)
         rules.judge("keepout", rows == 0 and crowded == 0,
                     f"{len(macros)} macros, {rows} rows and {crowded} cells within {KEEPOUT:g} um of a macro")
 
 
-def tile(block, rules, stage):
+# ----------------------------------------------------------------------------
+# Tile
+# ----------------------------------------------------------------------------
+def tile(block, rules, stage, settings):
     die = block.getDieArea()
     width, height = microns(die.dx(), block), microns(die.dy(), block)
     shapes = pin_shapes(block)
     misplaced = [name for name, shape in shapes.items() if shape is None or edge_of(shape[1], shape[2], width, height) != "south"]
-    rules.judge("pins/side", shapes and not misplaced, f"{len(shapes)} signal pins, {len(misplaced)} off the south edge" + (f", first {misplaced[0]}" if misplaced else ""))
+    rules.judge("pins/side", shapes and not misplaced, f"{len(shapes)} signal pins, {len(misplaced)} off the south edge{first(misplaced)}")
     layers = sorted({shape[0] for shape in shapes.values() if shape})
-    rules.judge("pins/layers", set(layers) <= {"M3", "M5"}, f"signal pins on {', '.join(layers)} (M3 and M5 allowed)")
+    rules.judge("pins/layers", layers and set(layers) <= {"M3", "M5"}, f"signal pins on {', '.join(layers) or 'nothing'} (M3 and M5 allowed)")
     supplies = {box.getTechLayer().getName() for term in block.getBTerms() if term.getSigType() in ("POWER", "GROUND")
                 for pin in term.getBPins() for box in pin.getBoxes()}
     rules.judge("supply/layer", supplies == {"M6"}, f"supply pins on {', '.join(sorted(supplies)) or 'nothing'} (M6 only)")
+
+    # Repair may grow the tile up to the flow's own limit after global placement.
     share = utilization(block)
-    low, high = TILE_UTILIZATION[stage]
-    rules.judge("utilization", low <= share <= high, f"{share:.1f}% at stage {stage} ({low:g} to {high:g}%)")
-    aspect = height / width
-    rules.judge("outline", aspect > 2.0, f"{width:.2f} x {height:.2f} um, tall and narrow ({aspect:.2f} : 1)")
+    limit = settings["max_util"] if settings and settings["max_util"] else 0.0
+    low, high = TILE_UTILIZATION.get(stage, (0.0, limit))
+    rules.judge("utilization", low < high and low <= share <= high, f"{share:.1f}% at stage {stage} ({low:g} to {high:g}%)")
 
 
-def top(block, rules, stage):
+# ----------------------------------------------------------------------------
+# Top
+# ----------------------------------------------------------------------------
+def top(block, rules, stage, settings):
     die = block.getDieArea()
     width, height = microns(die.dx(), block), microns(die.dy(), block)
+    aspect = width / height
+    rules.judge("outline", TOP_ASPECT[0] <= aspect <= TOP_ASPECT[1],
+                f"{width:.3f} x {height:.3f} um, {aspect:.2f} : 1 ({TOP_ASPECT[0]:g} to {TOP_ASPECT[1]:g} wanted)")
+
     shapes = pin_shapes(block)
-    wanted = {"job_": "west", "res_": "east", "cfg_in_": "north", "cfg_out_": "south", "scan_": "north", "clk": "north", "rst_n": "north"}
+    sides = {"job_": "west", "res_": "east", "cfg_in_": "north", "cfg_out_": "south", "scan_": "north", "clk": "north", "rst_n": "north"}
     wrong = []
     for name, shape in shapes.items():
-        side = next((edge for prefix, edge in wanted.items() if name.startswith(prefix)), None)
+        side = next((edge for prefix, edge in sides.items() if name.startswith(prefix)), None)
         if shape is None or side is None or edge_of(shape[1], shape[2], width, height) != side:
             wrong.append(name)
-    rules.judge("pins/side", shapes and not wrong, f"{len(shapes)} signal pins, {len(wrong)} off their edge" + (f", first {wrong[0]}" if wrong else ""))
+    rules.judge("pins/side", shapes and not wrong, f"{len(shapes)} signal pins, {len(wrong)} off their edge{first(wrong)}")
     unmatched = []
     for name, shape in shapes.items():
         if name.startswith("cfg_in_"):
             partner = shapes.get(name.replace("cfg_in_", "cfg_out_"))
-            if shape is None or partner is None or partner[0] != shape[0] or abs(partner[1] - shape[1]) > 0.0005:
+            if shape is None or partner is None or partner[0] != shape[0] or abs(partner[1] - shape[1]) > PIN_TOLERANCE \
+                    or abs(partner[3] - shape[3]) > PIN_TOLERANCE:
                 unmatched.append(name)
-    rules.judge("pins/chain", not unmatched, f"{len(unmatched)} chain pins without a partner at the same x and layer")
+    chain = sum(name.startswith("cfg_in_") for name in shapes)
+    rules.judge("pins/chain", chain and not unmatched,
+                f"{chain} cfg_in pins, {len(unmatched)} without a cfg_out partner at the same x, layer and width{first(unmatched)}")
     layers = sorted({shape[0] for shape in shapes.values() if shape})
-    rules.judge("pins/layers", set(layers) <= {"M4", "M5", "M6", "M7"}, f"signal pins on {', '.join(layers)}")
-    strip = None
-    wrong = []
+    rules.judge("pins/layers", layers and set(layers) <= {"M4", "M5", "M6", "M7"}, f"signal pins on {', '.join(layers) or 'nothing'} (M4 to M7 allowed)")
+    straps_under_pins(block, rules)
+
+    # North tiles are R0 and south tiles MX, so every tile's pin edge lies on the strip.
+    wrong, edges, tiles, srams = [], set(), 0, 0
     for inst in block.getInsts():
         master = inst.getMaster().getName()
         orientation = inst.getOrient()
         box = inst.getBBox()
-        if master == "fakeram7_256x256" and orientation not in MACRO_ORIENTATIONS:
-            wrong.append(f"{inst.getName()} {orientation}")
+        if master == "fakeram7_256x256":
+            srams += 1
+            if orientation not in SRAM_ORIENTATIONS:
+                wrong.append(f"{inst.getName()} {orientation}")
         if master == "miu_tile":
+            tiles += 1
             north = microns(box.yMin(), block) > height / 2
             if orientation != ("R0" if north else "MX"):
                 wrong.append(f"{inst.getName()} {orientation}")
-            edge = microns(box.yMin() if north else box.yMax(), block)
-            strip = (strip or set()) | {round(edge, 3)}
-        if master in ("fakeram7_256x256", "miu_tile") and not inst.getPlacementStatus() in ("FIRM", "LOCKED", "COVER"):
+            edges.add(round(microns(box.yMin() if north else box.yMax(), block), 3))
+        if master in ("fakeram7_256x256", "miu_tile") and inst.getPlacementStatus() not in ("FIRM", "LOCKED", "COVER"):
             wrong.append(f"{inst.getName()} not fixed")
-    rules.judge("macros", not wrong and strip is not None and len(strip) == 2,
-                f"{len(wrong)} macros wrongly oriented or not fixed" + (f", first {wrong[0]}" if wrong else "") + f"; tile pin edges at y {sorted(strip or [])}")
+    rules.judge("macros", tiles == TILE_COUNT and srams == 4 and not wrong and len(edges) == 2,
+                f"{tiles} tiles, {srams} SRAMs, {len(wrong)} wrongly oriented or not fixed{first(wrong)}, "
+                f"tile pin edges at y {', '.join(f'{edge:.3f}' for edge in sorted(edges)) or 'none'} um")
+    channels(block, rules)
+
     core = block.getCoreArea()
     occupied = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in block.getInsts())
     share = utilization(block)
     rules.judge("utilization", share >= TOP_UTILIZATION,
-                f"{share:.1f}% of the core that macros leave free (at least {TOP_UTILIZATION:g}%); "
+                f"{share:.1f}% of the core that macros leave free (at least {TOP_UTILIZATION:g}%), "
                 f"{100.0 * occupied / (core.dx() * core.dy()):.1f}% with the macros counted")
 
 
+def straps_under_pins(block, rules):
+    """An M7 signal pin must not stand in line with an M7 supply strap.
+
+    M7 pins stand over the tiles, whose obstruction leaves no lower layer for
+    a jog. Pins on M4 to M6 lie beside the strip or the SRAM stack, where the
+    router can step down a layer, so they are only counted.
+    """
+    spacing = round(0.04 * block.getDbUnitsPerMicron())
+    straps = {}
+    for net in block.getNets():
+        if net.getSigType() not in ("POWER", "GROUND"):
+            continue
+        for wire in (w for swire in net.getSWires() for w in swire.getWires() if not w.isVia()):
+            straps.setdefault(wire.getTechLayer().getName(), []).append(wire)
+    if not straps:
+        rules.judge("pins/straps", False, "no supply wires in the database")
+        return
+    blocked = {}
+    for term in block.getBTerms():
+        if term.getSigType() in ("POWER", "GROUND"):
+            continue
+        for box in (box for pin in term.getBPins() for box in pin.getBoxes()):
+            layer = box.getTechLayer().getName()
+            vertical = box.getDY() > box.getDX()
+            for wire in straps.get(layer, []):
+                if vertical and wire.getDY() > wire.getDX():
+                    crossing = wire.xMin() < box.xMax() + spacing and box.xMin() < wire.xMax() + spacing
+                else:
+                    crossing = not vertical and wire.getDX() > wire.getDY() and \
+                        wire.yMin() < box.yMax() + spacing and box.yMin() < wire.yMax() + spacing
+                if crossing:
+                    blocked.setdefault(layer, []).append(term.getName())
+                    break
+    upper = blocked.get("M7", [])
+    others = ", ".join(f"{len(names)} on {layer}" for layer, names in sorted(blocked.items()) if layer != "M7")
+    rules.judge("pins/straps", not upper, f"{len(upper)} M7 signal pins in line with an M7 supply strap{first(upper)}"
+                + (f" ({others} in line on lower layers)" if others else ""))
+
+
+def channels(block, rules):
+    """Neighbouring macros in a row stand at most CHANNEL_MAX apart and never overlap."""
+    boxes = sorted((inst.getBBox() for inst in block.getInsts() if inst.getMaster().isBlock()), key=lambda box: box.xMin())
+    widest, overlaps = 0.0, 0
+    for index, box in enumerate(boxes):
+        for other in boxes[index + 1:]:
+            if other.yMin() >= box.yMax() or box.yMin() >= other.yMax():
+                continue
+            gap = microns(other.xMin() - box.xMax(), block)
+            overlaps += gap < 0
+            widest = max(widest, gap)
+            break
+    rules.judge("channels", overlaps == 0 and widest <= CHANNEL_MAX,
+                f"widest channel between macros {widest:.3f} um (at most {CHANNEL_MAX:g}), {overlaps} overlaps")
+
+
+# ----------------------------------------------------------------------------
+# Inside openroad
+# ----------------------------------------------------------------------------
 def stage_of(path):
     name = os.path.basename(path)
     if name.startswith(("2_1_", "2_2_")):
         return "floorplan"
     if name.startswith("3_1_"):
         return "global"
-    if re.match(r"^[3-9]_\d+_", name):
+    if re.match(r"^[3-6]_\d+_", name):
         return "placed"
     return None
 
@@ -362,18 +531,21 @@ def stage_of(path):
 def inside():
     import odb
 
-    level, path = sys.argv[1], sys.argv[2]
+    level, path, config = sys.argv[1:4]
+    rules = Rules()
     stage = stage_of(path)
     if stage is None:
-        print(f"FAIL stage: {os.path.basename(path)} is not named as a flow stage", flush=True)
+        rules.judge("stage", False, f"{os.path.basename(path)} is not named as a flow stage")
+        print(f"RESULT {level}: {rules.failed} failed", flush=True)
         return
     block = odb.read_db(odb.dbDatabase.create(), path).getChip().getBlock()
-    rules = Rules()
+    rules.judge("design", block.getName() == level, f"block {block.getName()} at stage {stage}")
+    settings = settings_rules(level, config, rules)
     logic = cells(block, rules, stage)
     scan(block, level, logic, rules)
-    routing(block, level, rules)
+    routing(block, settings, rules)
     keepout(block, stage, rules)
-    (tile if level == "miu_tile" else top)(block, rules, stage)
+    (tile if level == "miu_tile" else top)(block, rules, stage, settings)
     print(f"RESULT {level} {stage}: {rules.failed} failed", flush=True)
 
 

@@ -1,32 +1,33 @@
 #!/usr/bin/env python3
 # ============================================================================
-# layout_png.py  Layout picture of a placed database
+# layout_png.py  Layout picture of a placed or final database
 # ============================================================================
 """Usage: layout_png.py DATABASE PICTURE [MACRO_LEF ...]
 
-Writes DATABASE as DEF beside it (inside ``openroad -python``) and draws the
-DEF with KLayout's Python module into PICTURE, a PNG about 800 pixels on its
-long side. The ASAP7 technology and standard-cell LEF files come from
-$FLOW_HOME, and the LEF files of hard macros (SRAMs, the tile's abstract)
-follow PICTURE.
+Run it with $PYTHON_EXE, which has KLayout's module. The LEF files of hard
+macros (SRAMs, the tile's abstract) follow PICTURE.
 """
 import os
 import re
 import subprocess
 import sys
+import tempfile
 
 LONG_SIDE = 800
 STANDARD_LEFS = ["asap7_tech_1x_201209.lef", "asap7sc7p5t_28_L_1x_220121a.lef",
                  "asap7sc7p5t_28_SL_1x_220121a.lef", "asap7sc7p5t_28_R_1x_220121a.lef"]
 
 # Standard cells are coloured by the unit that their instance name starts
-# with, largest unit first. Cells of smaller units, port buffers and taps are
-# grey. SRAMs show their M4 blockage and tiles their M6 blockage.
+# with, largest unit first. Cells of smaller units and port buffers are grey,
+# and fill, decap and tap cells are left out. SRAMs show their M4 blockage and
+# tiles their M6 blockage.
 UNIT_COLOURS = ["#4e79a7", "#f28e2b", "#59a14f", "#b07aa1", "#edc948", "#76b7b2", "#ff9da7", "#9c755f"]
 OTHER_COLOUR = "#c8c8c8"
 SRAM_LAYER, SRAM_COLOUR = "M4.OBS", "#e15759"
 TILE_LAYER, TILE_COLOUR = "M6.OBS", "#d8e6d0"
 PIN_COLOUR = "#000000"
+SIGNAL_PIN_MAX = 2.0
+PHYSICAL = re.compile(r"^(TAPCELL|FILLER|FILLCELL|DECAP)")
 
 
 def write_def(database, def_path):
@@ -34,6 +35,9 @@ def write_def(database, def_path):
     import odb
 
     block = odb.read_db(odb.dbDatabase.create(), database).getChip().getBlock()
+    unplaced = [inst.getName() for inst in block.getInsts() if not inst.isPlaced()]
+    if unplaced:
+        sys.exit(f"layout_png: {len(unplaced)} instances of {database} are not placed, first {unplaced[0]}")
     if not odb.write_def(block, def_path):
         sys.exit(f"layout_png: could not write {def_path}")
     layers = {box.getTechLayer().getName() for term in block.getBTerms() if term.getSigType() not in ("POWER", "GROUND")
@@ -59,6 +63,8 @@ def draw(def_path, picture, macro_lefs, pin_layers):
     import klayout.db as kdb
     import klayout.lay as klay
 
+    if not os.environ.get("FLOW_HOME"):
+        sys.exit("layout_png: FLOW_HOME is not set")
     platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lef")
     lefs = [os.path.join(platform, name) for name in STANDARD_LEFS] + [os.path.abspath(name) for name in macro_lefs]
     missing = [name for name in lefs if not os.path.isfile(name)]
@@ -104,6 +110,8 @@ def draw(def_path, picture, macro_lefs, pin_layers):
         if master.name in ("miu_tile", "fakeram7_256x256"):
             macros.add(master.name)
             continue
+        if PHYSICAL.match(master.name):
+            continue
         unit = unit_of(str(name))
         counts[unit] = counts.get(unit, 0) + 1
         boxes.append((unit, instance.bbox()))
@@ -120,15 +128,20 @@ def draw(def_path, picture, macro_lefs, pin_layers):
     top.shapes(die_layer).insert(top.bbox())
 
     # Pins are far below a pixel, so each gets a mark about four pixels wide.
+    # Supply pins that are whole straps share the layers of signal pins, and
+    # are told apart by their length.
     scale = LONG_SIDE / max(die.width(), die.height())
     reach = round(2.0 / scale / layout.dbu)
+    longest = round(SIGNAL_PIN_MAX / layout.dbu)
     mark_layer = layout.layer(kdb.LayerInfo("pins"))
     marks = 0
     for layer_index in layout.layer_indexes():
         if layout.get_info(layer_index).name in {f"{layer}.PIN" for layer in pin_layers}:
             for shape in top.shapes(layer_index).each():
-                top.shapes(mark_layer).insert(shape.bbox().enlarged(reach, reach))
-                marks += 1
+                box = shape.bbox()
+                if max(box.width(), box.height()) <= longest:
+                    top.shapes(mark_layer).insert(box.enlarged(reach, reach))
+                    marks += 1
     if not marks:
         sys.exit(f"layout_png: no pins on {', '.join(pin_layers)}")
     view.add_missing_layers()
@@ -178,18 +191,25 @@ def main():
     database, picture, macro_lefs = sys.argv[1], sys.argv[2], sys.argv[3:]
     if not os.path.isfile(database):
         sys.exit(f"layout_png: no database {database}")
-    def_path = os.path.splitext(database)[0] + ".def"
-    if os.path.exists(def_path):
-        os.remove(def_path)
-    command = ["openroad", "-python", "-exit", "-no_init", "-threads", "4", os.path.abspath(__file__), "--def", database, def_path]
-    result = subprocess.run(command, capture_output=True, text=True, timeout=900)
-    if result.returncode != 0 or not os.path.isfile(def_path):
-        sys.stderr.write(result.stdout[-2000:] + result.stderr[-2000:])
-        sys.exit(f"layout_png: openroad could not write {def_path}")
-    pin_layers = next((line.split()[2:] for line in result.stdout.splitlines() if line.startswith("signal layers:")), None)
-    if not pin_layers:
-        sys.exit("layout_png: openroad reported no signal pin layers")
-    draw(def_path, picture, macro_lefs, pin_layers)
+    if os.path.exists(picture):
+        os.remove(picture)
+    # The DEF goes to a scratch folder, so that the flow's own DEF beside the
+    # database is never overwritten.
+    with tempfile.TemporaryDirectory(prefix="layout_png_") as scratch:
+        def_path = os.path.join(scratch, "layout.def")
+        command = ["openroad", "-python", "-exit", "-no_init", "-threads", "1", os.path.abspath(__file__),
+                   "--def", os.path.abspath(database), def_path]
+        try:
+            result = subprocess.run(command, capture_output=True, text=True, timeout=900)
+        except subprocess.TimeoutExpired:
+            sys.exit("layout_png: openroad timed out after 900 s")
+        if result.returncode != 0 or not os.path.isfile(def_path):
+            sys.stderr.write(result.stdout[-2000:] + result.stderr[-2000:])
+            sys.exit(f"layout_png: openroad could not write the DEF of {database}")
+        pin_layers = next((line.split()[2:] for line in result.stdout.splitlines() if line.startswith("signal layers:")), None)
+        if not pin_layers:
+            sys.exit("layout_png: openroad reported no signal pin layers")
+        draw(def_path, picture, macro_lefs, pin_layers)
 
 
 if __name__ == "__main__":

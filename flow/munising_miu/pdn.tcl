@@ -3,6 +3,18 @@
 # ============================================================================
 
 # ----------------------------------------------------------------------------
+# Tie cells
+# ----------------------------------------------------------------------------
+# The floorplan stage puts each tie cell beside its loads, which are still at
+# the origin, under tile 6. Tie cells there are handed back to global
+# placement, so that the grid check does not find them off the rails.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match TIE* [[$inst getMaster] getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus NONE
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Supply connections
 # ----------------------------------------------------------------------------
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
@@ -13,26 +25,33 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ----------------------------------------------------------------------------
 # Core grid
 # ----------------------------------------------------------------------------
-# M7 straps run over the whole die and are the top's supply pins, where the
-# chip's M8 straps land. M5 and M6 serve the strip and the SRAM column only,
-# since the tiles own those layers under their outlines.
+# The vertical M7 straps run over the whole die and are the top's supply pins.
+# The chip's horizontal M8 straps cross them and feed the grid there. M5 and
+# M6 serve the strip and the channel, since the tiles own those layers under
+# their outlines.
 define_pdn_grid -name top -voltage_domains CORE -pins M7
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
-add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.128 -pitch 5.4 -offset 1.0
+add_pdn_stripe -grid top -layer M5 -width 0.12  -spacing 0.072 -pitch 2.7  -offset 0.3
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.128 -pitch 5.4  -offset 1.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
+
+# pdngen's default V6 arrays stand 34 nm apart, below the deck's 45 nm, so
+# every M6 to M7 connection gets a wider cut pitch.
 add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 # ----------------------------------------------------------------------------
 # Tiles
 # ----------------------------------------------------------------------------
-# A tile's supply pins are its M6 straps. The top's M7 straps cross them, with
-# the wider via pitch that the deck's V6 spacing needs.
-define_pdn_grid -name tiles -voltage_domains CORE -macro -cells miu_tile -orient {R0 MX}
+# A tile's supply pins are its horizontal M6 straps, joined where the M7
+# straps cross them. The tile's 0.54 um margin is free of obstructions, and
+# without the halo the core grid would leave unconnected M5 and M6 pieces
+# there.
+define_pdn_grid -name tiles -voltage_domains CORE -macro -cells miu_tile -orient {R0 MX} \
+  -halo {0.6 0.6 0.6 0.6}
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 # ----------------------------------------------------------------------------
@@ -40,7 +59,9 @@ add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch {0.078 0.078}
 # ----------------------------------------------------------------------------
 # fakeram supply pins are horizontal M4 stripes, reached from M5 straps over
 # the macro.
-define_pdn_grid -name srams -voltage_domains CORE -macro -cells fakeram7_256x256 -orient {R0 MY} -halo {2.0 2.0 2.0 2.0}
+define_pdn_grid -name srams -voltage_domains CORE -macro -cells fakeram7_256x256 -orient {R0 MY} \
+  -halo {2.0 2.0 2.0 2.0}
 add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
 add_pdn_connect -grid srams -layers {M4 M5}
 add_pdn_connect -grid srams -layers {M5 M6}
+add_pdn_connect -grid srams -layers {M6 M7} -cut_pitch {0.078 0.078}
