@@ -102,7 +102,7 @@ flow_run = $(FLOW_STAGE) --name $(1)-$(2) --stamp $(FLOW_BUILD)/$(1)/$(2).stamp 
 	  --inputs $(FLOW_BUILD)/$*/3_3_place.odb $($*_SDC) $(FLOW_LIBRARY) $(FLOW_DIR)/lib/cts.tcl \
 	           $(FLOW_DIR)/lib/scan_stitch.tcl \
 	  --env $(call flow_common,$*) 'FLOW_CORNERS=SS FF' 'FLOW_MAX_UTIL=$($*_MAX_UTIL)' \
-	        'FLOW_HOLD_MARGIN=$($*_HOLD_MARGIN)' \
+	        'FLOW_HOLD_MARGIN=$($*_HOLD_MARGIN)' $(if $($*_CTS_GATES),'FLOW_CTS_GATES=$($*_CTS_GATES)') \
 	  --outputs $(FLOW_BUILD)/$*/4_1_cts.odb $(FLOW_BUILD)/$*/4_1_cts.v \
 	  -- $(FLOW_OPENROAD) $(FLOW_DIR)/lib/cts.tcl
 

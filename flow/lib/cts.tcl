@@ -15,15 +15,18 @@ set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
 # ----------------------------------------------------------------------------
 # A clock gate that the clock port drives directly is the root of its tree.
 # It is moved next to the clock pin before the tree is built, so that the
-# whole tree below it is balanced from there.
+# whole tree below it is balanced from there. The top keeps its gates where
+# placement put them (FLOW_CTS_GATES=placed), since each of its 62 gates
+# serves registers far from the clock pin.
 set clock_port [$block findBTerm clk]
 set clock_box  [$clock_port getBBox]
 set core       [$block getCoreArea]
 set root_x [expr {min(max([$clock_box xMin], [$core xMin]), [$core xMax] - 2 * $dbu)}]
 set root_y [expr {min(max([$clock_box yMin], [$core yMin]), [$core yMax] - $dbu)}]
+set gates_placed [expr {[info exists ::env(FLOW_CTS_GATES)] && $::env(FLOW_CTS_GATES) eq "placed"}]
 foreach pin [[$clock_port getNet] getITerms] {
   set inst [$pin getInst]
-  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  if {$gates_placed || ![string match ICG* [[$inst getMaster] getName]]} continue
   $inst setLocation $root_x $root_y
   $inst setPlacementStatus PLACED
   puts "cts: root gate [$inst getName] moved to the clock pin"

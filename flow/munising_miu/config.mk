@@ -20,20 +20,29 @@ munising_miu_SYNTH_LIBS    := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_256
 # Floorplan
 munising_miu_SDC           := flow/sdc/munising_miu.sdc
 munising_miu_SCAN          := 1
-munising_miu_MACRO_LEFS    := $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x256.lef build/flow/miu_tile/miu_tile.lef
-munising_miu_MACRO_LIBS_SS := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_256x256.lib build/flow/miu_tile/miu_tile_SS.lib
-munising_miu_MACRO_LIBS_TT := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_256x256.lib build/flow/miu_tile/miu_tile_TT.lib
-munising_miu_MACRO_LIBS_FF := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_256x256.lib build/flow/miu_tile/miu_tile_FF.lib
+munising_miu_MACRO_LEFS    := $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x256.lef $(FLOW_BUILD)/miu_tile/miu_tile.lef
+munising_miu_MACRO_LIBS_SS := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_256x256.lib $(FLOW_BUILD)/miu_tile/miu_tile_SS.lib
+munising_miu_MACRO_LIBS_TT := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_256x256.lib $(FLOW_BUILD)/miu_tile/miu_tile_TT.lib
+munising_miu_MACRO_LIBS_FF := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_256x256.lib $(FLOW_BUILD)/miu_tile/miu_tile_FF.lib
 munising_miu_SIGNAL_LAYERS := M2-M7
 munising_miu_CLOCK_LAYERS  := M5-M7
 
 # Placement
 munising_miu_VT            := LVT SLVT
-munising_miu_PLACE_DENSITY := 0.62
+munising_miu_PLACE_DENSITY := 0.80
 # Routability-driven placement estimates congestion from net boxes (RUDY),
 # which spreads the demand of every net that spans tiles over the tiles, where
 # the top keeps M7 alone. It then sees 69% of the die overflowed and inflates
 # the hub's cells out of the strip. The top is placed for timing only until
 # global routing judges its congestion.
 munising_miu_ROUTABILITY   := 0
-munising_miu_MAX_UTIL      := 95
+# The resizer counts the macros in its utilization, and the tiles and SRAMs
+# alone cover 90% of the core, so its limit is lifted. The top's own share is
+# held by the floorplan and scripts/check_floorplan.py.
+munising_miu_MAX_UTIL      := 100
+
+# Clock tree and routing
+munising_miu_CTS_GATES     := placed
+munising_miu_HOLD_MARGIN   := 5
+munising_miu_TOP_LAYER     := M7
+munising_miu_MACRO_GDS     := $(FLOW_BUILD)/miu_tile/6_final.gds
