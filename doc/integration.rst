@@ -35,7 +35,7 @@ West   job_valid, job_ready, job_data                  386    M4 and M6
 East   res_valid, res_ready, res_data                  258    M4 and M6
 =====  ==============================================  =====  ==========
 
-The M5 pins on the north and south edges lie over the SRAM column, between
+The M5 pins on the north and south edges lie over the SRAM stack, between
 x = 198.96 and 240.19 um. Scan chains 16t to 16t + 15 belong to tile t, and
 their 32 pins lie over tile column t (t below 6) or t - 6 (t from 6), clear
 of the M7 supply straps. The job and result pins lie within the hub strip,
