@@ -915,9 +915,11 @@ def half_way(value):
     return value - math.floor(value) == Fraction(1, 2)
 
 
-def cancel_case(rng, base, position):
-    """quat.z = f (z1 - z0) + z0 cancels to a residual of less than 2^8
-    product units, with its leading one at the given bit of the adder window."""
+def cancel_case(rng, base, position, component=2):
+    """quat.z (or another component) = f (z1 - z0) + z0 cancels to a residual
+    of less than 2^11 product units, with its leading one at the given bit of
+    the adder window."""
+    name = 'quat.' + 'xyzw'[component]
     residual = (1 << position) | rng.getrandbits(position)
     significand = (1 << 23) | residual
     size = residual * 2.0 ** -24
@@ -927,12 +929,12 @@ def cancel_case(rng, base, position):
     words1 = list(words0)
 
     # z1 - z0 is the significand at exponent field 150
-    words0[WORD_QUAT + 2] = SIGN | (149 << 23) | ((significand + 1) & 0x7FFFFF)
-    words1[WORD_QUAT + 2] = (149 << 23) | ((significand - 1) & 0x7FFFFF)
+    words0[WORD_QUAT + component] = SIGN | (149 << 23) | ((significand + 1) & 0x7FFFFF)
+    words1[WORD_QUAT + component] = (149 << 23) | ((significand - 1) & 0x7FFFFF)
     origin, direction = aimed_ray(rng, words0)
     job, records = word_case(rng, base, words0, words1, HALF_PLUS_ULP, origin, direction)
-    if tile_values(job, records)['quat.z'] != bits(size):
-        raise ValueError('special: quat.z of cancellation case %d is not the residual' % position)
+    if tile_values(job, records)[name] != bits(size):
+        raise ValueError('special: %s of cancellation case %d is not the residual' % (name, position))
     return job, records
 
 
@@ -1013,6 +1015,203 @@ def index_overflow_cases(base):
     return cases
 
 
+# ============================================================================
+# Index unit rounding carry
+# ============================================================================
+# u = MUL(time, inverse interval) lies in [2, 4), and its kept significand has
+# every bit set but one (or every bit) before it rounds up. The carry then
+# runs up to exactly that bit. A significand product of 2^47 or more keeps its
+# bits 47:24 and a smaller one its bits 46:23. A wide product can have its
+# clear bit only from bit 16 up, because both factors must be close to 2^24.
+CARRY_BASE  = 300
+CARRY_COUNT = 6
+WIDE_FROM   = 16
+
+
+def carry_factors(rng, kept, wide):
+    """Significands a, b whose product keeps kept with round and sticky bits set."""
+    shift = 24 if wide else 23
+    low = (kept << shift) | (1 << (shift - 1)) | 1
+    high = (kept + 1) << shift
+    for _ in range(10000):
+        a = rng.randrange(kept + 1 if wide else 1 << 23, 1 << 24 if wide else kept + 1)
+        b = -(-low // a)
+        if (1 << 23) <= b < (1 << 24) and a * b < high:
+            return a, b
+    raise ValueError('special: no factors keep %06x' % kept)
+
+
+def index_carry_cases(rng, base):
+    records = {base + k: miu.unpack_record(frame_record(random_frame(rng))) for k in range(CARRY_COUNT)}
+    patterns = [(0xFFFFFF ^ (1 << bit), False) for bit in range(23)] + [(0xFFFFFF, False)]
+    patterns += [(0xFFFFFF ^ (1 << bit), True) for bit in range(WIDE_FROM, 23)]
+    cases = []
+    for kept, wide in patterns:
+        a, b = carry_factors(rng, kept, wide)
+        time = ((126 if wide else 127) << 23) | (a & 0x7FFFFF)
+        inverse = (128 << 23) | (b & 0x7FFFFF)
+        job = miu.job_fields(origin=(rng.uniform(-8.0, -6.0), rng.uniform(-0.5, 0.5), rng.uniform(-0.5, 0.5)),
+                             direction=(1.0, rng.uniform(-0.1, 0.1), rng.uniform(-0.1, 0.1)), tmax=50.0,
+                             time=time, start=0.0, inverse_interval=inverse, base=base, count=CARRY_COUNT,
+                             reserved=rng.getrandbits(21))
+        if (miu.keyframe_index(job).product & 0x7FFFFF) != ((kept + 1) & 0x7FFFFF):
+            raise ValueError('special: carry case %06x does not round up' % kept)
+        cases.append((job, records))
+    return cases
+
+
+# ============================================================================
+# Faults of either FMA pipe
+# ============================================================================
+# The pipe cases above aim at pipe 1 alone. These give operations of both
+# pipes an addend bit far below the product that alone decides the rounding,
+# a cancellation down to the lowest window bits, and a zero factor whose sign
+# must reach the output. A sticky or zero-sign case is kept only if the
+# outputs change when its pipe computes the operation with that fault.
+BLEND_WORDS  = {'scale.x': 0, 'scale.y': 1, 'scale.z': 2, 'quat.x': 3, 'quat.y': 4, 'quat.z': 5,
+                'quat.w': 6, 'trans.x': 7, 'trans.y': 8, 'trans.z': 9}
+STICKY_BITS  = range(1, 23)
+CANCEL_MORE  = (('quat.x', 0, range(11)), ('quat.z', 1, range(8, 11)))
+FAULT_BASE   = 320
+FAULT_TRIES  = 200
+
+
+def outputs_with(job, records, names=(), rule=None):
+    """Tile outputs with the operations in names computed by rule instead."""
+    index = miu.keyframe_index(job)
+    words = miu.tile_words(job, miu.pack_record(records[index.address0]),
+                           miu.pack_record(records[index.address1]), index.fraction)
+    value = dict(zip(graph.INPUTS, words))
+    value.update((constant, int(constant[2:], 16)) for constant in graph.CONSTANTS)
+    for op in graph.OPS:
+        operands = [0 if source is None else value[source] for source in op.srcs]
+        if op.op == 'RCP':
+            value[op.dst] = fp32.rcp(operands[0])
+        elif op.op == 'RSQRT':
+            value[op.dst] = fp32.rsqrt(operands[0])
+        elif op.name in names:
+            value[op.dst] = rule(op, *operands, op.neg_p, op.neg_c)
+        else:
+            value[op.dst] = fp32.fma_op(op.op, *operands, op.neg_p, op.neg_c)
+    return tuple(value[name] for name in graph.OUTPUTS)
+
+
+def sticky_pair(rng, bit):
+    """Words v0, v1 of one component. At f = 0.5 + 2^-24 the blend
+    f (v1 - v0) + v0 is exactly half way between two floats but for bit `bit`
+    of v0, which lands half a unit below the product and alone decides the
+    rounding. v1 - v0 rounds to v1. Below bit 22 the sum is a difference with
+    an odd kept part, at bit 22 a sum with an even one."""
+    subtract = bit < 22
+    low = (1 << 22) + (1 << (22 - bit)) if subtract else (1 << 22) - 1
+    sign = rng.getrandbits(1) << 31
+    exponent = rng.randrange(127, 130)
+    second = sign | (exponent << 23) | low
+    first = (sign ^ (SIGN if subtract else 0)) | ((exponent - 25 - bit) << 23) | (1 << bit)
+    return first, second
+
+
+def dropped_bit(bit):
+    def rule(op, a, b, c, neg_p, neg_c):
+        return fp32.fma_op(op.op, a, b, c & ~(1 << bit), neg_p, neg_c)
+    return rule
+
+
+def sticky_cases(rng, base, pipes):
+    missing = {pipe: list(STICKY_BITS) for pipe in (0, 1)}
+    cases = []
+    for _ in range(FAULT_TRIES):
+        if not any(missing.values()):
+            return cases
+        words0 = frame_words(rng)
+        words1 = list(words0)
+        chosen = {}
+        for name, word in BLEND_WORDS.items():
+            left = missing[pipes[name]]
+            bit = left[len(chosen) % len(left)] if left else rng.choice(STICKY_BITS)
+            words0[word], words1[word] = sticky_pair(rng, bit)
+            chosen[name] = bit
+        origin, direction = aimed_ray(rng, words1)
+        job, records = word_case(rng, base + 2 * len(cases), words0, words1, HALF_PLUS_ULP, origin, direction)
+        good = outputs_with(job, records)
+        found = False
+        for name, bit in chosen.items():
+            if bit in missing[pipes[name]] and outputs_with(job, records, (name,), dropped_bit(bit)) != good:
+                missing[pipes[name]].remove(bit)
+                found = True
+        if found:
+            cases.append((job, records))
+    raise ValueError('special: no sticky case for bits %s' % missing)
+
+
+def zero_product(op, a, b, c, neg_p, neg_c):
+    """A zero b taken as a finite factor, so a zero sum loses its sign."""
+    addend = fp32.NEG_ZERO if op.op == 'MUL' else c ^ (SIGN if neg_c else 0)
+    finite = not (fp32.is_zero(a) or fp32.is_inf(a) or fp32.is_nan(a))
+    if op.op in ('FMA', 'MUL') and fp32.is_zero(b) and finite and fp32.is_zero(addend):
+        return 0
+    return fp32.fma_op(op.op, a, b, c, neg_p, neg_c)
+
+
+def zero_sign_cases(rng, base, pipes):
+    cases = []
+    for pipe in (0, 1):
+        names = {name for name, unit in pipes.items() if unit == pipe}
+        for _ in range(FAULT_TRIES):
+            words = frame_words(rng)
+            origin, _ = aimed_ray(rng, words)
+            direction = tuple(rng.choice((0, miu.NEG_ZERO)) for _ in range(3))
+            job, records = word_case(rng, base + 2 * len(cases), words, words, bits(rng.random()),
+                                     origin, direction)
+            if outputs_with(job, records, names, zero_product) != outputs_with(job, records):
+                cases.append((job, records))
+                break
+        else:
+            raise ValueError('special: no zero-sign case for pipe %d' % pipe)
+    return cases
+
+
+def pipe_fault_cases(rng, base):
+    pipes = pipe_map.fma_pipes()
+    moved = [name for name, pipe, _ in CANCEL_MORE if pipes.get(name) != pipe]
+    if moved:
+        raise ValueError('special: %s moved to the other FMA pipe' % ', '.join(moved))
+    cases = sticky_cases(rng, base, pipes)
+    base += 2 * len(cases)
+    for name, _, positions in CANCEL_MORE:
+        for position in positions:
+            cases.append(cancel_case(rng, base, position, BLEND_WORDS[name] - WORD_QUAT))
+            base += 2
+    cases += zero_sign_cases(rng, base, pipes)
+    return cases
+
+
+# ============================================================================
+# Index unit infinities and NaN
+# ============================================================================
+# Every pairing of a finite, infinite or NaN time and start, with three kinds
+# of inverse interval, over four distinct keyframes.
+INDEX_BASE    = 390
+INDEX_COUNT   = 4
+INDEX_TIMES   = (2.5, miu.POS_INF, miu.NEG_INF, miu.QNAN)
+INDEX_STARTS  = (0.75, miu.POS_INF, miu.NEG_INF, miu.QNAN)
+INDEX_INVERSE = (0.75, miu.POS_INF, miu.NEG_INF)
+
+
+def index_limit_cases(rng, base):
+    records = {base + k: miu.unpack_record(frame_record(random_frame(rng))) for k in range(INDEX_COUNT)}
+    cases = []
+    for time in INDEX_TIMES:
+        for start in INDEX_STARTS:
+            for inverse in INDEX_INVERSE:
+                job = miu.job_fields(origin=(-6.0, rng.uniform(-0.5, 0.5), rng.uniform(-0.5, 0.5)),
+                                     direction=(1.0, rng.uniform(-0.1, 0.1), rng.uniform(-0.1, 0.1)),
+                                     tmax=50.0, time=time, start=start, inverse_interval=inverse,
+                                     base=base, count=INDEX_COUNT, reserved=rng.getrandbits(21))
+                cases.append((job, records))
+    return cases
+
+
 def run_special():
     run = Run('special', 20)
     rng = run.random
@@ -1020,8 +1219,11 @@ def run_special():
     cases += stress_cases(rng, 400, 48)
     cases += pipe_cases(rng, 200)
     cases += index_overflow_cases(400)
+    faults = pipe_fault_cases(random.Random(23), FAULT_BASE)
+    limits = index_limit_cases(random.Random(24), INDEX_BASE)
+    carries = index_carry_cases(random.Random(22), CARRY_BASE)
     records = {}
-    for _, used in cases:
+    for _, used in cases + faults + limits + carries:
         for address, record in used.items():
             if records.setdefault(address, record) != record:
                 raise ValueError('special: two cases need keyframe %d' % address)
@@ -1032,15 +1234,20 @@ def run_special():
     # Each pass sends every case once, back to back. The tiles take jobs in
     # a fixed rotation under full load, so a pass length with no factor in
     # common with 12 moves every case to another tile in each of 12 passes.
-    jobs = [job for job, _ in cases]
-    while math.gcd(len(jobs), 12) != 1:
-        jobs.append(replace(jobs[0], tag=0))
-    for rotation in range(12):
-        for job in jobs:
-            if job.tag and rotation == 0:
-                run.job(job, keep_tag=True)
-            else:
-                run.job(replace(job, tag=0))
+    for group in (cases, faults):
+        jobs = [job for job, _ in group]
+        while math.gcd(len(jobs), 12) != 1:
+            jobs.append(replace(jobs[0], tag=0))
+        for rotation in range(12):
+            for job in jobs:
+                if job.tag and rotation == 0:
+                    run.job(job, keep_tag=True)
+                else:
+                    run.job(replace(job, tag=0))
+
+    # The index unit is not replicated, so its cases are sent once.
+    for job, _ in limits + carries:
+        run.job(job)
     run.drain()
     return run
 
