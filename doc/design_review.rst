@@ -17,11 +17,18 @@ those of the Munising-MIU specification unless the interface specification is
 named.
 
 Each fault, its severity, its fix, the runs that must show the fix and their
-status are listed below. Bench runs are runs of the top-level testbench. A
-bench run marked passed passed on the RTL of commit 1a28b5c with the credit
-assertion in miu_dispatch and the no-double-issue assertion in miu_tile_seq
-active, and neither assertion fired. A run marked to run has not been run
-yet, and the stage that will run it is named.
+status are listed below. Bench runs are runs of the top-level testbench, made
+by the sign-off bench and coverage checks of both levels (``make check``).
+The credit assertion in miu_dispatch and the no-double-issue assertion in
+miu_tile_seq are active in them, and a run marked passed ended with neither
+assertion fired. The four-state reset simulation (``make reset-x``) starts the
+top RTL in Icarus from unknown values in every flop, applies rst_n and fails
+if job_ready, res_valid, cfg_out_valid, scan_out, the tile links, the
+tile-enable mask or an SRAM strobe is unknown once reset has acted. The scan
+shift simulation (``make scan-sim``) shifts a random pattern through every
+chain of the stitched netlists and reports each chain's length and polarity.
+A run marked to run has not been run yet, and the stage that will run it is
+named.
 
 .. list-table::
    :header-rows: 1
@@ -45,9 +52,12 @@ yet, and the stage that will run it is named.
        handshake flops are on the tile's ungated clock. Reset sets the enable,
        and the enable stays high while a downlink beat arrives, a slot is busy
        or a result entry is reserved (section 6.2).
-     - Bench run gaps with the credit assertion in miu_dispatch. Gate-level
-       simulation from random and all-ones starts (signoff gatesim).
-     - Bench run gaps passed. Gate-level simulation to run, after layout.
+     - Bench run gaps with the credit assertion in miu_dispatch. Four-state
+       reset simulation. Gate-level simulation from random and all-ones
+       starts (signoff gatesim).
+     - Bench run gaps passed. The four-state reset simulation passed, with
+       every tile's up_valid and dn_credit known from the third reset cycle.
+       Gate-level simulation to run, after layout.
    * - DR-02
      - A keyframe write cut by a reset, or an unknown opcode of unknown length,
        leaves the next copy out of frame. It takes the next header as data and
@@ -61,7 +71,7 @@ yet, and the stage that will run it is named.
      - Bench run chain (write cut by reset, unknown opcode with data beats,
        gaps, broadcast, hop counts 0 and 63, then a write that must land).
        Bench run reset.
-     - Passed.
+     - Passed. Bench runs chain and reset passed.
    * - DR-03
      - With scan_en held at 0 in func and at 1 in shift, its fall into capture
        reaches about 85,000 scan multiplexer pins, the clock gates' test pins
@@ -71,8 +81,10 @@ yet, and the stage that will run it is named.
        clock, and its tree is built and timed (section 8.1).
      - Sign-off timing in mode shift at SS and FF, scan_en paths reported.
        Scan shift simulation through every chain.
-     - To run. Shift timing at sign-off after the clock tree and routing,
-       scan shift simulation after the chains are stitched in layout.
+     - Partly passed. The scan shift simulation passed the tile's stitched
+       netlist (16 chains of 336 to 337 flops) and a trial stitch of the top
+       with twelve stitched tiles (224 chains), and it fails on a cut chain.
+       Shift timing at sign-off waits for the routed layouts.
    * - DR-04
      - A one-cycle rst_n pulse resets the hub at one edge and the tiles at the
        next. A tile still running raises dn_credit at the first edge, and the
@@ -85,8 +97,10 @@ yet, and the stage that will run it is named.
      - Bench run reset (pulses of one and more cycles in mid-traffic, a job
        and a chain beat in the first cycle after reset) with the credit
        assertion. Four-state reset simulation.
-     - Bench run reset passed. Four-state reset simulation to run, with the
-       gate-level simulation after layout.
+     - Bench run reset passed. The four-state reset simulation passed for
+       one-cycle pulses at cycles 0 and 6 and a four-cycle pulse, each
+       followed by a one-cycle pulse in traffic. Gate-level simulation to
+       run, after layout.
    * - DR-05
      - Two slots cannot carry three FMA pipes. A slot was held from its first
        beat through the uplink, about 111 cycles against 96 at 48-cycle
@@ -99,8 +113,8 @@ yet, and the stage that will run it is named.
      - Schedule generator report (model/schedule.py) of slot time and frame
        rate for both values. Bench run workload.
      - Passed. The report gives 187.5 jobs per 1000 cycles for two pipes and
-       168.5 for three, whose jobs span three frames, so FMA_PIPES is 2. The
-       workload run sustains 187.5.
+       168.5 for three, whose jobs span three frames, so FMA_PIPES is 2. Bench
+       run workload passed and sustains 187.5.
    * - DR-06
      - If a job starts whenever its slot is full, job B can start 6 cycles into
        job A's frame, and B's early operations then meet A's late ones on a
@@ -113,7 +127,8 @@ yet, and the stage that will run it is named.
        assertion checks that no unit is issued twice in a cycle.
      - Bench run late (jobs delivered 1 and 6 cycles late against the frame).
        No-double-issue assertion in miu_tile_seq. Bench run workload.
-     - Passed.
+     - Passed. Bench runs late and workload passed, and the assertion did
+       not fire.
    * - DR-07
      - A job that waits for a lane reads its records late. An update that
        writes record 40 before the read and record 41 after it gives a blend
@@ -126,7 +141,7 @@ yet, and the stage that will run it is named.
        section 6).
      - Bench run kforder (writes on both sides of the 16-cycle boundary, the
        free case checked against the four allowed record combinations).
-     - Passed.
+     - Passed. Bench run kforder passed.
    * - DR-08
      - With the collector at the east end, the uplinks of the western tiles
        and the downlinks crossed the SRAM cluster, which blocks M1 to M4:
@@ -135,13 +150,14 @@ yet, and the stage that will run it is named.
        turn.
      - high
      - The collector and the dispatcher are placed in the strip. The SRAMs
-       are out of the strip in the SRAM column, so the strip keeps every layer,
-       and the uplinks of each lane's tiles share one bus through the
-       collector's select. The busiest cut carries 845 link and control wires
+       stand in one stack at the middle of the die, so the strip keeps every
+       layer, and the uplinks of each quadrant's tiles share one lane
+       register in the collector. The busiest cut carries 845 link and control wires
        on 947 M4 and M6 tracks (section 5.6).
      - Global route of the top with no overflow, and its congestion map.
-     - To run, at the top's global route. The scan wiring from the north
-       pins can add 192 wires at the cut (section 5.6).
+     - To run, at the top's global route, which waits for a clock tree
+       that meets its targets. The tiles' scan wires now run on M7 over
+       their own columns and stay out of the cut.
    * - DR-09
      - The outline did not close. Six 65 um tiles and their channels needed
        416 um on a 412 um die, and 0.12 um2 per cell undercounted the SDFH scan
@@ -153,23 +169,25 @@ yet, and the stage that will run it is named.
        5.2 to 5.4).
      - Floorplan check script (tile utilization 58%). First synthesis records
        the tile's cell area.
-     - Passed. 5,841 um2 give a 61.668 x 167.400 um tile at 58.0% and a
-       478.5 x 368.8 um die. The check script's utilization rule passes the
-       placed tile at 59.4%.
+     - Passed for the current build. The check script passes the placed tile
+       at 59.1% in a 61.51 x 167.13 um outline. The outline derived at RTL
+       freeze (section 5) is not built yet.
    * - DR-10
      - A band 90 um tall, set by the 84 um SRAMs, left the top at about 27%
        against 52% even if all its cells were flops. Four SRAMs placed R0 or
        MY could not share one pin channel, and their 50 ps input hold needs
        about 5,000 buffers that the estimate left out.
      - high
-     - The SRAMs stand in two pairs in the SRAM column, each pair facing its
-       own logic channel. The strip is 26.0 um, and the SRAM hold buffers are
-       repaired after the clock tree (section 5.3).
+     - The four SRAMs stand in one stack centred on the strip, their pins
+       facing one logic channel, so no SRAM column beyond them is left
+       placeable. The SRAM hold buffers are repaired after the clock tree
+       (section 5.3).
      - Floorplan check script (top utilization). Sign-off hold at FF after the
        clock tree.
-     - Open. The check script fails the top's utilization, 21.8% at global
-       placement and 22.0% placed against 52%, because the SRAM column beyond
-       the SRAMs is placeable. Hold at FF to run, after the clock tree.
+     - Open. On a development placement of the stack arrangement the check
+       script measures 50.7% of the free core at floorplan and 54.8% placed,
+       and fails the floorplan figure against 52% and the 1.15 : 1 aspect.
+       Hold at FF waits for the top's clock tree.
    * - DR-11
      - SRAM orientation. The fix of DR-08 and DR-10 placed the SRAMs R90 in one
        row. In a FinFET process the gates and fins of every cell and macro run

@@ -6,7 +6,9 @@ The top's first clock trees were built on a development placement of the top
 (RTL 8863322, flow c1e1299) whose tile abstract was written from the tile's
 global-route database with propagated clocks and placement parasitics. The
 tile's clock-tree path in that view is 297.8 ps (min) to 364.5 ps (max) at
-SS. All figures are at SS with placement parasitics. None of these trees
+SS. That placement met setup at SS by +32.6 ps with ideal clocks, at 54.7%
+of the core that the macros leave free. All clock figures below are at SS
+with placement parasitics. None of these trees
 meets the insertion delay of 600 ps or the skew of 100 ps, and the top was
 not taken further.
 
