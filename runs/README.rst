@@ -17,6 +17,10 @@ munising_miu placement, run 2    4db0cd7  placement      -7.1 ps    -7.1 ps     
 munising_miu, gated flow         e488a86  placement      -578.5 ps  -73,774 ps  n/m   n/m       n/m  n/m / 176,484
 miu_tile, gated flow             06a97dd  placement      +21.1 ps   0           n/m   n/m       n/m  5,928 / 10,323
 munising_miu, timing-only place  06a97dd  placement      -32.6 ps   -336.5 ps   n/m   n/m       n/m  8,663 / 176,484
+miu_tile run 3, global route     ad3fd5a  global route   -9.7 ps    -104.7 ps   +5.1  0         n/m  n/m / 10,279
+miu_tile run 3, detailed route   ad3fd5a  iteration 6    n/m        n/m         n/m   0         195  n/m / 10,279
+munising_miu development place   c1e1299  placement      +32.6 ps   0           n/m   n/m       n/m  n/m / 149,174
+munising_miu development tree    c1e1299  clock tree     -478.6 ps  -15,729 ps  -197  n/m       n/m  n/m / 149,174
 ===============================  =======  =============  =========  ==========  ====  ========  ===  ======================
 
 n/m: not measured at that stage.
@@ -35,3 +39,10 @@ Records
 - ``munising_miu_routability.rst``: why the top is placed for timing only.
 - ``floorplan_outline.rst``: arrangements that would bring the top nearer
   52% utilization, by arithmetic from the measured areas.
+- ``miu_tile_cts.rst``: the tile's clock tree, port budgets after the tree
+  and the chain order.
+- ``miu_tile_route.rst``: the tile's first global and detailed routing.
+- ``munising_miu_cts.rst``: the top's first clock trees and why they miss
+  their targets.
+- ``signoff_pass1.rst``: the first ``signoff run`` of every check at both
+  levels.
