@@ -12,9 +12,16 @@ source $::env(FLOW_DIR)/lib/design.tcl
 # ----------------------------------------------------------------------------
 # Fill
 # ----------------------------------------------------------------------------
-# Decaps go first, where they fit, then plain fillers close the rows.
-filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
-                  DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Decaps go first, where they fit, then plain fillers close the rows. The
+# placer fills beside each cell with its own threshold flavour, so each
+# flavour in use needs its own fill cells.
+set fill_cells {}
+foreach flavour {L SL} {
+  foreach master {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${master}_ASAP7_75t_$flavour
+  }
+}
+filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
@@ -23,7 +30,13 @@ check_placement -verbose
 # ----------------------------------------------------------------------------
 write_db $out/6_final.odb
 write_def $out/6_final.def
-write_verilog $out/6_final.v -remove_cells [find_physical_only_masters]
+set physical_masters {}
+foreach library [[ord::get_db] getLibs] {
+  foreach master [$library getMasters] {
+    if {[regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]} { lappend physical_masters [$master getName] }
+  }
+}
+write_verilog $out/6_final.v -remove_cells $physical_masters
 
 # ----------------------------------------------------------------------------
 # Extraction and routed timing
