@@ -18,7 +18,7 @@ munising_miu, gated flow         e488a86  placement      -578.5 ps  -73,774 ps  
 miu_tile, gated flow             06a97dd  placement      +21.1 ps   0           n/m   n/m       n/m  5,928 / 10,323
 munising_miu, timing-only place  06a97dd  placement      -32.6 ps   -336.5 ps   n/m   n/m       n/m  8,663 / 176,484
 miu_tile run 3, global route     ad3fd5a  global route   -9.7 ps    -104.7 ps   +5.1  0         n/m  n/m / 10,279
-miu_tile run 3, detailed route   ad3fd5a  iteration 6    n/m        n/m         n/m   0         195  n/m / 10,279
+miu_tile run 3, final            94f473b  GDS            -16.0 ps   -90.9 ps    +2.5  0         0    n/m / 10,279
 munising_miu development place   c1e1299  placement      +32.6 ps   0           n/m   n/m       n/m  n/m / 149,174
 munising_miu development tree    c1e1299  clock tree     -478.6 ps  -15,729 ps  -197  n/m       n/m  n/m / 149,174
 ===============================  =======  =============  =========  ==========  ====  ========  ===  ======================
