@@ -5,7 +5,8 @@
 SHELL  := /bin/bash
 PYTHON ?= python3
 
-.PHONY: all ci check model unit tile-bench hub-bench schedule cases bench mutants early signoff clean
+.PHONY: all ci check model unit tile-bench hub-bench schedule cases bench mutants early signoff clean \
+        signoff-miu_tile signoff-munising_miu own-checks floorplan-checks power-sources
 
 all: bench
 
@@ -39,8 +40,8 @@ bench:
 	signoff run signoff/munising_miu.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/bench
 
 mutants:
-	signoff run signoff/munising_miu.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci_munising_miu
-	signoff run signoff/miu_tile.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci_miu_tile
+	signoff run signoff/munising_miu.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci_munising_miu
+	signoff run signoff/miu_tile.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci_miu_tile
 
 # The tile is judged on the database that flow-ci placed; the top, which CI
 # does not place, on its synthesized netlist.
@@ -49,6 +50,38 @@ early: flow-ci munising_miu-synth
 	signoff run signoff/munising_miu.toml --early build/flow/munising_miu/1_synth.v -j $(SIGNOFF_CORES)
 
 -include flow/flow.mk
+include tests/verify.mk
+include scripts/checks.mk
+
+# ============================================================================
+# Full sign-off
+# ============================================================================
+# Rebuilds both levels to GDS, runs the sign-off command on each and then the
+# project's own checks. Every part runs even when an earlier one fails, and
+# make reports the failures at the end.
+SIGNOFF_TILE_ODB := $(FLOW_BUILD)/miu_tile/6_final.odb
+SIGNOFF_TOP_ODB  := $(FLOW_BUILD)/munising_miu/6_final.odb
+
+signoff:
+	$(MAKE) -k signoff-miu_tile signoff-munising_miu own-checks
+
+signoff-miu_tile: miu_tile-gds miu_tile-abstract
+	signoff run signoff/miu_tile.toml -j $(SIGNOFF_CORES) --out build/signoff/miu_tile
+
+signoff-munising_miu: munising_miu-gds
+	signoff run signoff/munising_miu.toml -j $(SIGNOFF_CORES) --out build/signoff/munising_miu
+
+own-checks: reset-x scan-sim spec-checks floorplan-checks
+
+# The top's supply feed points for sign-off, from its power grid
+power-sources: munising_miu-pdn
+	MIU_ODB=$(FLOW_BUILD)/munising_miu/2_2_pdn.odb MIU_ODB_NAME="the top's power grid stage (2_2_pdn)" \
+	  MIU_OUT=signoff/munising_miu.power.toml openroad -exit -no_init scripts/power_sources.tcl
+
+floorplan-checks: miu_tile-gds munising_miu-gds
+	python3 scripts/check_floorplan.py miu_tile $(SIGNOFF_TILE_ODB)
+	python3 scripts/check_floorplan.py munising_miu $(SIGNOFF_TOP_ODB)
+	python3 scripts/chain_pins.py $(SIGNOFF_TOP_ODB) $(FLOW_BUILD)/miu_tile/miu_tile.lef
 
 # ============================================================================
 # Continuous integration

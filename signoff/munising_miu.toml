@@ -1,7 +1,7 @@
 # ============================================================================
 # munising_miu.toml  Sign-off configuration of the top level
 # ============================================================================
-include = "signoff/munising_miu.limits.toml"
+include = ["signoff/munising_miu.limits.toml", "signoff/munising_miu.power.toml"]
 design  = "design.json"
 patience = 4
 
@@ -91,6 +91,9 @@ reason = "scan flops are swapped in and chains stitched after synthesis"
 # Power
 # ============================================================================
 [power]
+# Each SRAM is counted at 2.5 mW on top of its view's own power. The feed
+# points are in signoff/munising_miu.power.toml.
+macro_mw.fakeram7_256x256 = 2.5
 workload = "test=workload"
 from_ns  = "steady_start_ns"
 to_ns    = "steady_end_ns"

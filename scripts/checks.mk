@@ -1,0 +1,73 @@
+# ============================================================================
+# checks.mk  Specification checks that sign-off does not measure
+# ============================================================================
+# Run from the project's root, for example make -f scripts/checks.mk
+# spec-checks. Each rule reads the final flow outputs unless its file
+# variables are set. CORNER in a path stands for the corner name.
+
+CHECKS_PYTHON  ?= python3
+CHECKS_OUT     ?= build/checks
+CHECKS_FLOW    ?= build/flow
+CHECKS_THREADS ?= 4
+
+TOP_DIR        ?= $(CHECKS_FLOW)/munising_miu
+TILE_DIR       ?= $(CHECKS_FLOW)/miu_tile
+TOP_NETLIST    ?= $(TOP_DIR)/6_final.v
+TILE_NETLIST   ?= $(TILE_DIR)/6_final.v
+TOP_SPEF       ?= $(TOP_DIR)/6_final_CORNER.spef
+TILE_SPEF      ?= $(TILE_DIR)/6_final_CORNER.spef
+TOP_START_ODB  ?= $(TOP_DIR)/2_1_floorplan.odb
+TILE_START_ODB ?= $(TILE_DIR)/2_1_floorplan.odb
+TOP_ODB        ?= $(TOP_DIR)/6_final.odb
+TILE_ODB       ?= $(TILE_DIR)/6_final.odb
+TILE_LIBERTY   ?= $(TILE_DIR)/miu_tile_CORNER.lib
+
+checks_flat = --top-netlist $(TOP_NETLIST) --tile-netlist $(TILE_NETLIST) \
+              --top-spef $(TOP_SPEF) --tile-spef $(TILE_SPEF) --threads $(CHECKS_THREADS)
+
+.PHONY: spec-checks flat-timing clock-tree utilization vt-share idle-power timing-views
+
+# Every check runs even when an earlier one fails.
+spec-checks:
+	status=0; \
+	for check in flat-timing clock-tree utilization vt-share idle-power timing-views; do \
+	  $(MAKE) -f scripts/checks.mk $$check || status=1; \
+	done; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Flat timing and clock tree
+# ----------------------------------------------------------------------------
+flat-timing:
+	$(CHECKS_PYTHON) scripts/sta_flat.py $(checks_flat) --corners SS FF --modes func shift \
+	  --out $(CHECKS_OUT)/flat_timing
+
+clock-tree:
+	$(CHECKS_PYTHON) scripts/clock_latency.py $(checks_flat) --corners SS FF --out $(CHECKS_OUT)/clock_tree
+
+# ----------------------------------------------------------------------------
+# Utilization and threshold voltage
+# ----------------------------------------------------------------------------
+utilization:
+	status=0; \
+	$(CHECKS_PYTHON) scripts/util_density.py miu_tile $(TILE_START_ODB) $(TILE_ODB) || status=1; \
+	$(CHECKS_PYTHON) scripts/util_density.py munising_miu $(TOP_START_ODB) $(TOP_ODB) || status=1; \
+	exit $$status
+
+vt-share:
+	$(CHECKS_PYTHON) scripts/vt_share.py $(TILE_ODB) $(TOP_ODB)
+
+# ----------------------------------------------------------------------------
+# Idle power
+# ----------------------------------------------------------------------------
+idle-power:
+	$(CHECKS_PYTHON) scripts/power_idle.py --top-netlist $(TOP_NETLIST) --tile-netlist $(TILE_NETLIST) \
+	  --top-spef $(subst CORNER,TT,$(TOP_SPEF)) --tile-spef $(subst CORNER,TT,$(TILE_SPEF)) \
+	  --threads $(CHECKS_THREADS) --out $(CHECKS_OUT)/idle_power
+
+# ----------------------------------------------------------------------------
+# Tile timing views
+# ----------------------------------------------------------------------------
+timing-views:
+	$(CHECKS_PYTHON) scripts/sta_model.py --netlist $(TILE_NETLIST) --spef $(TILE_SPEF) \
+	  --liberty $(TILE_LIBERTY) --corners SS TT FF --threads $(CHECKS_THREADS) --out $(CHECKS_OUT)/timing_views
