@@ -46,3 +46,4 @@ Records
   their targets.
 - ``signoff_pass1.rst``: the first ``signoff run`` of every check at both
   levels.
+- ``signoff_pass2.rst``: the first ``signoff run`` on the routed tile.
