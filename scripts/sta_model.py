@@ -216,7 +216,8 @@ def main():
               f"and late on the layout; arcs in {os.path.relpath(table_path)}")
 
     print()
-    print(f"{'corner':6s} {'arc':14s} {'count':>6s} {'outside':>8s}  worst (pin edge view layout difference allowed, ps)")
+    print(f"{'corner':6s} {'arc':14s} {'count':>6s} {'outside':>8s}  "
+          f"worst (pin edge view layout difference allowed, ps)")
     for corner, kind, count, outside, worst in summary:
         pin, _, edge, value, routed, difference, allowed = worst
         print(f"{corner:6s} {kind:14s} {count:6d} {outside:8d}  {pin} {edge} {value:.2f} {routed:.2f} "
