@@ -100,9 +100,10 @@ flow_run = $(FLOW_STAGE) --name $(1)-$(2) --stamp $(FLOW_BUILD)/$(1)/$(2).stamp 
 %-cts: %-place
 	@$(call flow_run,$*,cts) \
 	  --inputs $(FLOW_BUILD)/$*/3_3_place.odb $($*_SDC) $(FLOW_LIBRARY) $(FLOW_DIR)/lib/cts.tcl \
-	           $(FLOW_DIR)/lib/scan_stitch.tcl \
+	           $(FLOW_DIR)/lib/scan_stitch.tcl $(if $($*_CTS_TRUNK),$(FLOW_DIR)/lib/clock_trunk.tcl) \
 	  --env $(call flow_common,$*) 'FLOW_CORNERS=SS FF' 'FLOW_MAX_UTIL=$($*_MAX_UTIL)' \
 	        'FLOW_HOLD_MARGIN=$($*_HOLD_MARGIN)' $(if $($*_CTS_GATES),'FLOW_CTS_GATES=$($*_CTS_GATES)') \
+	        $(if $($*_CTS_TRUNK),'FLOW_CTS_TRUNK=$($*_CTS_TRUNK)') \
 	  --outputs $(FLOW_BUILD)/$*/4_1_cts.odb $(FLOW_BUILD)/$*/4_1_cts.v \
 	  -- $(FLOW_OPENROAD) $(FLOW_DIR)/lib/cts.tcl
 
@@ -123,7 +124,7 @@ flow_run = $(FLOW_STAGE) --name $(1)-$(2) --stamp $(FLOW_BUILD)/$(1)/$(2).stamp 
 	           $(FLOW_DIR)/lib/route_detail.tcl \
 	  --env $(call flow_common,$*) 'FLOW_CORNERS=SS' \
 	  --outputs $(FLOW_BUILD)/$*/5_2_route.odb \
-	  -- openroad -exit -no_init -threads $(FLOW_ROUTE_THREADS) $(FLOW_DIR)/lib/route_detail.tcl
+	  -- openroad -exit -no_init -threads $(or $($*_ROUTE_THREADS),$(FLOW_ROUTE_THREADS)) $(FLOW_DIR)/lib/route_detail.tcl
 
 # ----------------------------------------------------------------------------
 # Fill, extraction and stream out

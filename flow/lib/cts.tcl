@@ -39,8 +39,12 @@ detailed_placement -max_displacement 20
 # SRAM clock pins are taken off the clock net while the tree is built, so the
 # builder does not put them on a macro tree of their own. They are hung on
 # the register tree afterwards, next to the nearest clock buffer.
+# With the top's trunk (FLOW_CTS_TRUNK), clock_trunk.tcl gives each SRAM a
+# branch of its own instead.
 set held_pins {}
+set trunk [expr {[info exists ::env(FLOW_CTS_TRUNK)] && $::env(FLOW_CTS_TRUNK)}]
 foreach inst [$block getInsts] {
+  if {$trunk} break
   set master [$inst getMaster]
   if {![$master isBlock] || ![string match fakeram* [$master getName]]} continue
   set pin [$inst findITerm clk]
@@ -52,13 +56,30 @@ foreach inst [$block getInsts] {
 # Tree
 # ----------------------------------------------------------------------------
 set buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
-clock_tree_synthesis \
-  -root_buf BUFx12f_ASAP7_75t_L \
-  -buf_list $buffers \
-  -sink_clustering_enable \
-  -sink_clustering_size 20 \
-  -sink_clustering_max_diameter 40 \
-  -repair_clock_nets
+if {$trunk} {
+  # The top: a placed trunk and gate copies (clock_trunk.tcl); the builder
+  # runs below them only, and places its buffers where the registers are,
+  # since its obstruction handling moved them out of the strip.
+  source $::env(FLOW_DIR)/lib/clock_trunk.tcl
+  set tree_nets [lmap net [trunk::build] { $net getName }]
+  detailed_placement
+  clock_tree_synthesis \
+    -root_buf BUFx12f_ASAP7_75t_L \
+    -buf_list $buffers \
+    -sink_clustering_enable \
+    -sink_clustering_size 20 \
+    -sink_clustering_max_diameter 40 \
+    -no_obstruction_aware \
+    -clk_nets $tree_nets
+} else {
+  clock_tree_synthesis \
+    -root_buf BUFx12f_ASAP7_75t_L \
+    -buf_list $buffers \
+    -sink_clustering_enable \
+    -sink_clustering_size 20 \
+    -sink_clustering_max_diameter 40 \
+    -repair_clock_nets
+}
 
 # Each SRAM clock pin joins the leaf net of the nearest clock buffer that
 # drives registers, so the SRAM is clocked with the registers around it.
@@ -94,6 +115,15 @@ if {[llength $held_pins]} {
 # the built tree gives, so the constraints are read again.
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
+if {$trunk} {
+  trunk::summary
+  foreach round {1 2 3} {
+    set added [trunk::balance $round]
+    detailed_placement
+    if {!$added} break
+  }
+  trunk::summary
+}
 estimate_parasitics -placement
 report_clock_skew -digits 1 > $out/4_1_cts.skew.txt
 report_clock_latency -digits 1 > $out/4_1_cts.latency.txt

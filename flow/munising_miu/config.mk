@@ -43,6 +43,10 @@ munising_miu_MAX_UTIL      := 100
 
 # Clock tree and routing
 munising_miu_CTS_GATES     := placed
+# The top's upper tree is a placed trunk with gate copies (flow/lib/clock_trunk.tcl)
+munising_miu_CTS_TRUNK     := 1
 munising_miu_HOLD_MARGIN   := 5
 munising_miu_TOP_LAYER     := M7
 munising_miu_MACRO_GDS     := $(FLOW_BUILD)/miu_tile/6_final.gds
+# Detailed routing of the top runs alone on the machine
+munising_miu_ROUTE_THREADS := 12
