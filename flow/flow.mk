@@ -100,7 +100,8 @@ flow_run = $(FLOW_STAGE) --name $(1)-$(2) --stamp $(FLOW_BUILD)/$(1)/$(2).stamp 
 %-cts: %-place
 	@$(call flow_run,$*,cts) \
 	  --inputs $(FLOW_BUILD)/$*/3_3_place.odb $($*_SDC) $(FLOW_LIBRARY) $(FLOW_DIR)/lib/cts.tcl \
-	           $(FLOW_DIR)/lib/scan_stitch.tcl $(if $($*_CTS_TRUNK),$(FLOW_DIR)/lib/clock_trunk.tcl) \
+	           $(FLOW_DIR)/lib/scan_stitch.tcl $(FLOW_DIR)/lib/legalize.tcl \
+	           $(if $($*_CTS_TRUNK),$(FLOW_DIR)/lib/clock_trunk.tcl) \
 	  --env $(call flow_common,$*) 'FLOW_CORNERS=SS FF' 'FLOW_MAX_UTIL=$($*_MAX_UTIL)' \
 	        'FLOW_HOLD_MARGIN=$($*_HOLD_MARGIN)' $(if $($*_CTS_GATES),'FLOW_CTS_GATES=$($*_CTS_GATES)') \
 	        $(if $($*_CTS_TRUNK),'FLOW_CTS_TRUNK=$($*_CTS_TRUNK)') \
@@ -113,6 +114,7 @@ flow_run = $(FLOW_STAGE) --name $(1)-$(2) --stamp $(FLOW_BUILD)/$(1)/$(2).stamp 
 %-route_global: %-cts
 	@$(call flow_run,$*,route_global) \
 	  --inputs $(FLOW_BUILD)/$*/4_1_cts.odb $($*_SDC) $(FLOW_LIBRARY) $(FLOW_DIR)/lib/route_global.tcl \
+	           $(FLOW_DIR)/lib/legalize.tcl \
 	  --env $(call flow_common,$*) 'FLOW_CORNERS=SS FF' 'FLOW_MAX_UTIL=$($*_MAX_UTIL)' \
 	        'FLOW_HOLD_MARGIN=$($*_HOLD_MARGIN)' 'FLOW_TOP_LAYER=$($*_TOP_LAYER)' \
 	  --outputs $(FLOW_BUILD)/$*/5_1_grt.odb $(FLOW_BUILD)/$*/5_1_grt.guide \

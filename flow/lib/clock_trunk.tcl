@@ -36,6 +36,7 @@ namespace eval trunk {
   variable made   0
   variable taps   {}
   variable tile_buffers {}
+  variable sram_lead 60.0
   variable tile_pins {}
 }
 
@@ -350,14 +351,18 @@ proc trunk::build {} {
 # ----------------------------------------------------------------------------
 # Balance
 # ----------------------------------------------------------------------------
-# A chain of delay buffers in front of an input pin
+# A chain of delay buffers in front of an input pin, spread evenly along the
+# line from the pin's driver to the pin, so that no region gets them all
 proc trunk::pad {iterm count prefix} {
   variable delay
   variable made
   set net [$iterm getNet]
-  lassign [$iterm getAvgXY] found x y
+  lassign [$iterm getAvgXY] found x1 y1
+  lassign [[$net getFirstOutput] getAvgXY] found x0 y0
   $iterm disconnect
-  for {set i 0} {$i < $count} {incr i} {
+  for {set i 1} {$i <= $count} {incr i} {
+    set x [expr {$x0 + ($x1 - $x0) * $i / ($count + 1.0)}]
+    set y [expr {$y0 + ($y1 - $y0) * $i / ($count + 1.0)}]
     set net [buffer "${prefix}_[incr made]" $delay $net [um $x] [um $y]]
   }
   $iterm connect $net
@@ -429,15 +434,22 @@ proc trunk::balance {round {per_buffer 24.0}} {
     foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
       if {[$iterm isInputSignal]} { set latest [expr {max($latest, [arrival $iterm])}] }
     }
-    lappend plan [list [$buffer findITerm A] [expr {int(round(($tile_latest - $latest) / $per_buffer))}] trunk_delay_tile]
+    lappend plan [list [$buffer findITerm A] [expr {int(floor(($tile_latest - $latest - 8.0) / $per_buffer))}] trunk_delay_tile]
   }
   set late 0
   foreach tap $taps {
     lassign $tap name inst branches
     set means {}
     foreach iterm $branches {
-      set values [lmap register [registers_below $iterm] { arrival $register }]
-      lappend means [expr {[llength $values] ? [tcl::mathop::+ {*}$values] / [llength $values] : $target}]
+      set sinks [registers_below $iterm]
+      set values [lmap register $sinks { arrival $register }]
+      set mean [expr {[llength $values] ? [tcl::mathop::+ {*}$values] / [llength $values] : $target}]
+      # An SRAM is aimed sram_lead earlier than the registers: its inputs
+      # need 50 ps of hold, and its read path is the longest at the centre.
+      if {[llength $sinks] == 1 && [[[[lindex $sinks 0] getInst] getMaster] isBlock]} {
+        set mean [expr {$mean + $::trunk::sram_lead}]
+      }
+      lappend means $mean
     }
     set latest [tcl::mathfunc::max {*}$means]
     if {$latest > $target + 20} { incr late }
@@ -463,9 +475,16 @@ proc trunk::summary {} {
   variable tile_pins
   estimate_parasitics -placement
   set all {}
+  set macros {}
   foreach tap $taps {
     foreach iterm [lindex $tap 2] {
-      lappend all {*}[lmap register [registers_below $iterm] { arrival $register }]
+      foreach sink [registers_below $iterm] {
+        if {[[[$sink getInst] getMaster] isBlock]} {
+          lappend macros [format %.1f [arrival $sink]]
+        } else {
+          lappend all [arrival $sink]
+        }
+      }
     }
   }
   set tile_arrivals [lmap iterm $tile_pins { arrival $iterm }]
@@ -477,5 +496,6 @@ proc trunk::summary {} {
   puts [format "trunk: %d top registers %.1f / %.1f / %.1f ps (min / median / max); tile pins %.1f to %.1f ps" \
     $n [lindex $all 0] [lindex $all [expr {$n / 2}]] [lindex $all end] \
     [tcl::mathfunc::min {*}$tile_arrivals] [tcl::mathfunc::max {*}$tile_arrivals]]
-  puts [format "trunk: all registers, the tiles' by their view, %.1f to %.1f ps, skew %.1f ps" $low $high [expr {$high - $low}]]
+  puts [format "trunk: all registers, the tiles' by their view, %.1f to %.1f ps, skew %.1f ps; SRAM clock pins %s ps" \
+    $low $high [expr {$high - $low}] [join $macros ", "]]
 }

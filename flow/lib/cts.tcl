@@ -3,6 +3,7 @@
 # ============================================================================
 source $::env(FLOW_DIR)/lib/platform.tcl
 source $::env(FLOW_DIR)/lib/report.tcl
+source $::env(FLOW_DIR)/lib/legalize.tcl
 set out $::env(FLOW_OUT)
 
 read_db $out/3_3_place.odb
@@ -62,7 +63,7 @@ if {$trunk} {
   # since its obstruction handling moved them out of the strip.
   source $::env(FLOW_DIR)/lib/clock_trunk.tcl
   set tree_nets [lmap net [trunk::build] { $net getName }]
-  detailed_placement
+  legalize
   clock_tree_synthesis \
     -root_buf BUFx12f_ASAP7_75t_L \
     -buf_list $buffers \
@@ -119,7 +120,7 @@ if {$trunk} {
   trunk::summary
   foreach round {1 2 3} {
     set added [trunk::balance $round]
-    detailed_placement
+    legalize
     if {!$added} break
   }
   trunk::summary
@@ -128,7 +129,7 @@ estimate_parasitics -placement
 report_clock_skew -digits 1 > $out/4_1_cts.skew.txt
 report_clock_latency -digits 1 > $out/4_1_cts.latency.txt
 
-detailed_placement
+legalize
 estimate_parasitics -placement
 report_stage_timing 4_1_cts_tree
 write_db $out/4_1_cts_tree.odb
@@ -151,12 +152,12 @@ foreach round {1 2} {
   repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization $::env(FLOW_MAX_UTIL)
   repair_timing -hold -hold_margin $::env(FLOW_HOLD_MARGIN) -max_utilization $::env(FLOW_MAX_UTIL) \
     -max_buffer_percent 20
-  detailed_placement
+  legalize
   estimate_parasitics -placement
 }
 if {[llength $scan_enable]} { set_case_analysis 0 $scan_enable }
 
-detailed_placement
+legalize
 check_placement -verbose
 estimate_parasitics -placement
 report_stage_timing 4_1_cts

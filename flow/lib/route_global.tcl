@@ -3,6 +3,7 @@
 # ============================================================================
 source $::env(FLOW_DIR)/lib/platform.tcl
 source $::env(FLOW_DIR)/lib/report.tcl
+source $::env(FLOW_DIR)/lib/legalize.tcl
 set out $::env(FLOW_OUT)
 
 read_db $out/4_1_cts.odb
@@ -36,7 +37,7 @@ repair_timing -hold -hold_margin $::env(FLOW_HOLD_MARGIN) -max_utilization $::en
 if {[llength $scan_enable]} { set_case_analysis 0 $scan_enable }
 
 global_route -start_incremental
-detailed_placement
+legalize
 global_route -end_incremental -congestion_report_file $out/5_1_grt.congestion_repaired.rpt
 check_placement -verbose
 

@@ -13,8 +13,16 @@ proc microns {value} { return [expr {double($value) / $::dbu}] }
 # Across: three tile columns, the logic channel, the SRAM stack, three tile
 # columns, all abutted. Down: the south tile row (MX), the hub strip, the
 # north tile row (R0), with the four SRAMs in one stack centred on the strip.
-# The strip height comes from scripts/outline.py, which sizes it for 52% of
-# the free core from the measured cell areas.
+# The strip height is set by the strip's horizontal wiring, not by its cells.
+# The top routes over the tiles on M7 alone, which runs vertically, so every
+# wire between a tile and the hub runs along the strip on M2, M4 and M6. On
+# the first clock-tree database (runs/munising_miu_route.rst), 2,126 nets
+# cross the strip's busiest cut (x = 240 um) and 1,500 to 1,600 the cuts
+# beside the channel, against about 49 horizontal tracks per um after the
+# global router's layer adjustments; the 25.11 um strip that
+# scripts/outline.py sized for 52% of the free core overflowed global routing
+# by 552,272 gcell edges. At 62.1 um the busiest cut uses about 70% of the
+# tracks before the strip's own logic.
 set tile_master [$db findMaster miu_tile]
 set sram_master [$db findMaster fakeram7_256x256]
 set tile_width  [microns [$tile_master getWidth]]
@@ -23,7 +31,7 @@ set sram_width  [microns [$sram_master getWidth]]
 set sram_height [microns [$sram_master getHeight]]
 
 set margin       0.54
-set strip_height 25.11
+set strip_height 62.10
 set row_height   0.27
 set stack_height [expr {4 * $sram_height}]
 

@@ -1,0 +1,93 @@
+=====================================
+munising_miu: first global route
+=====================================
+
+The first clock-tree database of the top (RTL 8863322, flow be04c1a with the
+legalization fallback of the next commit, on the routed tile's views) was
+taken to global routing. It was the first global route of the top. Figures
+are from ``build/flow/munising_miu/cts.log`` and a global route of the same
+database without the stage's extra iterations (``global_route
+-congestion_iterations 0 -allow_congestion``, the layer adjustments of
+``flow/lib/route_global.tcl``).
+
+Clock tree
+==========
+
+The tree is the placed trunk of ``flow/lib/clock_trunk.tcl``: 138 gate
+copies over 16 taps, the builder below the copies only, and three rounds of
+delay pads. At SS with placement parasitics::
+
+  trunk: 12352 top registers 651.5 / 673.5 / 706.8 ps (min / median / max); tile pins 340.0 to 357.9 ps
+  trunk: all registers, the tiles' by their view, 637.0 to 734.8 ps, skew 97.7 ps
+
+The tile pins grew from 294.4 to 321.0 ps before the pads to 340.0 to
+357.9 ps after them: a pad in front of a tile buffer was slower than the
+24 ps allowed for it, and each round padded the others to the new latest
+pin. The next run pads a tile buffer only where it is more than 8 ps plus a
+whole pad early. Hold repair after the tree added 4,008 buffers for 1,529
+endpoints, and the area north of the SRAM stack (12 um of rows) then had no
+room: legalization failed with its default reach and moved cells up to
+160 um with the wider one. After repair the stage read::
+
+  wns                  -121.0 ps
+  hold_wns             -201.6 ps
+  hold_violations         283
+  utilization            60.7 %
+
+Of the 864 hold endpoints before repair (SS, placement parasitics), 217 were
+SRAM data inputs (to -80.1 ps, the SRAM's own 50 ps hold) and 647 were port
+registers (u_job_in spare_q and head_q, u_cfg_decoder in_data_q, to
+-61.1 ps). The next run clocks each SRAM 60 ps ahead of the registers.
+
+Global route
+============
+
+::
+
+  Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+  M2              354262        293705           82.91%            16 /  1 / 90729
+  M3              517799        360512           69.62%             2 / 17 / 89785
+  M4              460816        460366           99.90%            58 /  2 / 169900
+  M5              551847        343278           62.21%             2 / 16 / 88766
+  M6              498159        357929           71.85%             8 /  1 / 87591
+  M7              436373        209725           48.06%             0 /  9 / 25501
+  Total          2819256       2025515           71.85%            86 / 46 / 552272
+
+The stage's own run (50 extra iterations) had not converged after 12
+iterations and 40 minutes and was stopped. Of the first 20,000 entries of
+the congestion report, 35,091 overflow units lie over the tiles on gcells of
+zero capacity: nets that the router took straight across a tile, where the
+top has only M7, which runs vertically. The top has no horizontal layer over
+the tiles, so every wire between a tile and the hub runs along the strip.
+
+Nets whose pins span a vertical cut through the strip, counted on the same
+database:
+
+=========  ===========
+cut x, um  nets across
+=========  ===========
+30         864
+92         1,228
+150        1,558
+182        1,612
+240        2,126
+270        2,087
+330        1,373
+390        474
+=========  ===========
+
+The strip of 25.11 um has about 49 horizontal tracks per um on M2, M4 and
+M6 after the layer adjustments, 1,230 in all, so its busiest cut needs 1.7
+times its tracks before the strip's own logic is wired. The strip height
+that scripts/outline.py derives for 52% of the free core (25.11 um in this
+floorplan, 27.27 um in the outline of the specification) is therefore not
+routable: the strip height is set by the tile links, not by the hub's cells.
+
+Change
+======
+
+The strip is 62.1 um tall (``flow/munising_miu/floorplan.tcl``), where the
+busiest cut uses about 70% of the horizontal tracks. This lowers the top's
+utilization and its aspect ratio below the specification's 52% and 1.3:1,
+and the outline recorded at RTL freeze no longer holds; both stay open in
+signoff/pending.
