@@ -20,7 +20,14 @@ set_global_routing_layer_adjustment M2 0.3
 set_global_routing_layer_adjustment M3 0.25
 set_global_routing_layer_adjustment M4-$::env(FLOW_TOP_LAYER) 0.15
 pin_access
-global_route -congestion_iterations 50 -allow_congestion -verbose \
+# The top's tile pins sit inside the tiles' bloated obstructions, and the
+# top's congestion report puts most of its overflow in the gcell rows just
+# inside the tile edges that hold the pins (runs/munising_miu_route.rst).
+# The first global route of the top had not converged after 12 of 50 extra
+# iterations in 40 minutes, so the top caps them (FLOW_GRT_ITERATIONS) and
+# leaves pin access to the detailed router.
+set iterations [expr {[info exists ::env(FLOW_GRT_ITERATIONS)] ? $::env(FLOW_GRT_ITERATIONS) : 50}]
+global_route -congestion_iterations $iterations -allow_congestion -verbose \
   -congestion_report_file $out/5_1_grt.congestion.rpt
 estimate_parasitics -global_routing
 report_stage_timing 5_1_grt_routed

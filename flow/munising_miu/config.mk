@@ -47,6 +47,7 @@ munising_miu_CTS_GATES     := placed
 munising_miu_CTS_TRUNK     := 1
 munising_miu_HOLD_MARGIN   := 5
 munising_miu_TOP_LAYER     := M7
+munising_miu_GRT_ITERATIONS := 15
 munising_miu_MACRO_GDS     := $(FLOW_BUILD)/miu_tile/6_final.gds
 # Detailed routing of the top runs alone on the machine
 munising_miu_ROUTE_THREADS := 12
