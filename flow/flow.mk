@@ -126,6 +126,7 @@ flow_run = $(FLOW_STAGE) --name $(1)-$(2) --stamp $(FLOW_BUILD)/$(1)/$(2).stamp 
 	  --inputs $(FLOW_BUILD)/$*/5_1_grt.odb $(FLOW_BUILD)/$*/5_1_grt.guide $($*_SDC) $(FLOW_LIBRARY) \
 	           $(FLOW_DIR)/lib/route_detail.tcl \
 	  --env $(call flow_common,$*) 'FLOW_CORNERS=SS' \
+	        $(if $($*_DRT_ITERATIONS),'FLOW_DRT_ITERATIONS=$($*_DRT_ITERATIONS)') \
 	  --outputs $(FLOW_BUILD)/$*/5_2_route.odb \
 	  -- openroad -exit -no_init -threads $(or $($*_ROUTE_THREADS),$(FLOW_ROUTE_THREADS)) $(FLOW_DIR)/lib/route_detail.tcl
 

@@ -59,15 +59,44 @@ and legalization moved it 120 um. It reports only three obstructions
 (CTS-0201) for twelve tiles and four SRAMs, and the strip is 25 um tall, so
 many branch points of its H-tree fall over the tiles.
 
-3. Next step
-============
+3. Placed trunk
+===============
 
-The top needs a tree that stays in the strip. The plan is a trunk of placed
-buffers from the clock pin down the logic channel and east and west along
-the strip, with taps about every 50 um. The tiles' clock pins join the trunk
-taps, and the builder runs below the taps alone (clock_tree_synthesis
--clk_nets). The registers then arrive about one tile tree (331 ps mean) after
-the tile pins, which the trunk delays set. Split gates and ICGx4 did not
-lower the slowest branch, which the misplaced leaf buffers set, so neither is
-in the flow yet. The tile's clock latency must come from its final timing
-views, not from this development abstract.
+The top's tree is now built by ``flow/lib/clock_trunk.tcl`` (cts stage,
+``munising_miu_CTS_TRUNK = 1``):
+
+- A root buffer at the clk pin and repeaters down the channel to the strip
+  centre, then one chain of the same length to a node in each of the four
+  regions (west and east strip, channel north and south). No trunk buffer
+  drives more than about 140 um of wire, since M5 is estimated at 19 ohm/um.
+- From the west and east nodes, a buffer on the strip centre line at each
+  tile column drives the clk pins of its north and south tile.
+- Taps about every 46 um along the strip and the channel. Every register
+  goes to its nearest tap, and every clock gate is copied once for each tap
+  that holds some of its registers; a copy has the original's enable and
+  test inputs. Registers on the ungated clock and each SRAM get a buffer of
+  their own on the tap.
+- The tree builder runs below the gate copies and those buffers only
+  (``-clk_nets``), without its obstruction handling, which had moved its
+  buffers out of the strip.
+- Three rounds of delay pads (BUFx2, spread along the wire they delay) put
+  the tile pins within a pad of the latest one, each tap's registers at the
+  tile pins' latest arrival plus the middle of the tile's clock-tree path
+  less 10 ps, and each SRAM 60 ps ahead of them for its 50 ps input hold.
+
+On the first placed build with the 62.1 um strip (flow 0afb815, RTL 8863322,
+SS, placement parasitics, from ``build/flow/munising_miu/cts.log``)::
+
+  trunk: 60 gate copies over 16 taps
+  trunk: 12348 top registers 641.2 / 682.1 / 719.0 ps (min / median / max); tile pins 321.0 to 346.1 ps
+  trunk: all registers, the tiles' by their view, 618.1 to 723.0 ps, skew 104.9 ps; SRAM clock pins 620.8, 597.3, 603.7, 614.2 ps
+
+The tile's own clock-tree path (297.1 to 376.9 ps at SS) and the trunk to
+its pins (321.0 to 346.1 ps) together put the latest tile register at about
+723 ps, against 600 ps. The specification's split gives the top 300 ps to
+the tile pins and the tile 250 ps to its flops: the trunk misses its share by
+46 ps and the tile by 127 ps. The pads kept the skew near the limit (104.9 ps
+estimated), most of it the tile's own 79.8 ps spread. The stage then read
+WNS -44.2 ps (one endpoint) and no hold violation after 1,999 hold buffers
+(``4_1_cts.timing.txt``). Both figures are measured again on the routed
+layout by the flat clock-tree script.

@@ -49,5 +49,8 @@ munising_miu_HOLD_MARGIN   := 5
 munising_miu_TOP_LAYER     := M7
 munising_miu_GRT_ITERATIONS := 15
 munising_miu_MACRO_GDS     := $(FLOW_BUILD)/miu_tile/6_final.gds
-# Detailed routing of the top runs alone on the machine
+# Detailed routing of the top runs alone on the machine. The first full pass
+# stops the router after 24 iterations (the routed tile converged in 17), so
+# that the top reaches GDS and sign-off however many violations remain.
 munising_miu_ROUTE_THREADS := 12
+munising_miu_DRT_ITERATIONS := 24
