@@ -91,3 +91,35 @@ busiest cut uses about 70% of the horizontal tracks. This lowers the top's
 utilization and its aspect ratio below the specification's 52% and 1.3:1,
 and the outline recorded at RTL freeze no longer holds; both stay open in
 signoff/pending.
+
+Second build: the 62.1 um strip
+================================
+
+The placed database of the 62.1 um strip (flow 0afb815) was routed the same
+way without extra iterations::
+
+  Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+  M2              748381        204684           27.35%            16 /  1 / 25586
+  M3             1022883        304322           29.75%             1 / 11 / 15248
+  M4              903599        433795           48.01%            68 /  1 / 128823
+  M5              958564        248579           25.93%             2 / 15 / 20467
+  M6              781082        205452           26.30%            11 /  1 / 17694
+  M7              686369        136983           19.96%             1 /  5 / 3817
+  Total          5100878       1533815           30.07%            99 / 34 / 211635
+
+Of the first 20,000 entries of its congestion report, the strip holds 65
+overflow units west and east of the stack, 4,432 where it passes the stack,
+4,253 in the channel and 47,072 over the tiles, nearly all on gcells of zero
+capacity. Those lie in the gcell rows just inside the tile edges that face
+the strip (y = 162 to 167.67 um and 229.77 to 236 um, 42,000 units), where
+the tiles' pins sit inside their bloated obstructions, and at the north edge
+over the tile columns, where the tiles' M7 scan pins enter (y = 380 to
+397 um). The nets named most often there are the downlinks (dn_data), the
+tiles' scan pins and the SRAM data.
+
+The stage's own route of the clock-tree database ran 15 extra iterations and
+began a second round with the clock rules dropped, in 45 minutes, without
+converging, and was stopped. The top now stops global routing after 3 extra
+iterations (``munising_miu_GRT_ITERATIONS``) and leaves pin access to the
+detailed router, which is stopped after 24 iterations
+(``munising_miu_DRT_ITERATIONS``).

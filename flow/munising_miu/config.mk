@@ -47,7 +47,11 @@ munising_miu_CTS_GATES     := placed
 munising_miu_CTS_TRUNK     := 1
 munising_miu_HOLD_MARGIN   := 5
 munising_miu_TOP_LAYER     := M7
-munising_miu_GRT_ITERATIONS := 15
+# Global routing of the 62.1 um strip build ran 15 extra iterations and began
+# a second round with the clock rules dropped in 45 minutes without
+# converging, most of its overflow at the tile pins (runs/munising_miu_route.rst),
+# so the top stops after 3 and leaves the rest to the detailed router.
+munising_miu_GRT_ITERATIONS := 3
 munising_miu_MACRO_GDS     := $(FLOW_BUILD)/miu_tile/6_final.gds
 # Detailed routing of the top runs alone on the machine. The first full pass
 # stops the router after 24 iterations (the routed tile converged in 17), so
