@@ -109,12 +109,12 @@ way without extra iterations::
 
 Of the first 20,000 entries of its congestion report, the strip holds 65
 overflow units west and east of the stack, 4,432 where it passes the stack,
-4,253 in the channel and 47,072 over the tiles, nearly all on gcells of zero
-capacity. Those lie in the gcell rows just inside the tile edges that face
-the strip (y = 162 to 167.67 um and 229.77 to 236 um, 42,000 units), where
-the tiles' pins sit inside their bloated obstructions, and at the north edge
-over the tile columns, where the tiles' M7 scan pins enter (y = 380 to
-397 um). The nets named most often there are the downlinks (dn_data), the
+4,253 in the channel and 48,032 over the tiles, 47,072 of them on gcells of
+zero capacity. Of those over the tiles, 28,790 lie within 10 um of the tile
+edges that face the strip (y = 160 to 167.67 um and 229.77 to 240 um),
+where the tiles' pins sit inside their bloated obstructions, and 7,915 at
+the north edge over the tile columns (y = 370 to 397 um), where the tiles'
+M7 scan pins enter. The nets named most often there are the downlinks (dn_data), the
 tiles' scan pins and the SRAM data.
 
 The stage's own route of the clock-tree database ran 15 extra iterations and
