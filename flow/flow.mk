@@ -118,6 +118,7 @@ flow_run = $(FLOW_STAGE) --name $(1)-$(2) --stamp $(FLOW_BUILD)/$(1)/$(2).stamp 
 	  --env $(call flow_common,$*) 'FLOW_CORNERS=SS FF' 'FLOW_MAX_UTIL=$($*_MAX_UTIL)' \
 	        'FLOW_HOLD_MARGIN=$($*_HOLD_MARGIN)' 'FLOW_TOP_LAYER=$($*_TOP_LAYER)' \
 	        $(if $($*_GRT_ITERATIONS),'FLOW_GRT_ITERATIONS=$($*_GRT_ITERATIONS)') \
+	        $(if $($*_GRT_NO_NDR),'FLOW_GRT_NO_NDR=$($*_GRT_NO_NDR)') \
 	  --outputs $(FLOW_BUILD)/$*/5_1_grt.odb $(FLOW_BUILD)/$*/5_1_grt.guide \
 	  -- $(FLOW_OPENROAD) $(FLOW_DIR)/lib/route_global.tcl
 

@@ -26,6 +26,21 @@ pin_access
 # The first global route of the top had not converged after 12 of 50 extra
 # iterations in 40 minutes, so the top caps them (FLOW_GRT_ITERATIONS) and
 # leaves pin access to the detailed router.
+# The clock-tree builder gives its root nets a non-default rule (double
+# spacing). Where global routing cannot clear its overflow, it drops those
+# rules a few nets at a time and starts its extra iterations again; on the
+# top that took over an hour (runs/munising_miu_route.rst). A level with
+# FLOW_GRT_NO_NDR routes its clock nets with the default rule from the start.
+if {[info exists ::env(FLOW_GRT_NO_NDR)] && $::env(FLOW_GRT_NO_NDR)} {
+  set cleared 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+      incr cleared
+    }
+  }
+  puts "route_global: non-default rule taken off $cleared nets"
+}
 set iterations [expr {[info exists ::env(FLOW_GRT_ITERATIONS)] ? $::env(FLOW_GRT_ITERATIONS) : 50}]
 global_route -congestion_iterations $iterations -allow_congestion -verbose \
   -congestion_report_file $out/5_1_grt.congestion.rpt

@@ -52,6 +52,10 @@ munising_miu_TOP_LAYER     := M7
 # converging, most of its overflow at the tile pins (runs/munising_miu_route.rst),
 # so the top stops after 3 and leaves the rest to the detailed router.
 munising_miu_GRT_ITERATIONS := 3
+# With 3 iterations the router still dropped clock rules a few nets at a time
+# and began again, nine rounds in 36 minutes; the top's clock nets take the
+# default rule (flow/lib/route_global.tcl).
+munising_miu_GRT_NO_NDR    := 1
 munising_miu_MACRO_GDS     := $(FLOW_BUILD)/miu_tile/6_final.gds
 # Detailed routing of the top runs alone on the machine. The first full pass
 # stops the router after 24 iterations (the routed tile converged in 17), so
