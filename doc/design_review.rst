@@ -155,8 +155,14 @@ named.
        register in the collector. The busiest cut carries 845 link and control wires
        on 947 M4 and M6 tracks (section 5.6).
      - Global route of the top with no overflow, and its congestion map.
-     - To run, at the top's global route, which waits for a clock tree
-       that meets its targets. The tiles' scan wires now run on M7 over
+     - Failed. The top's first global route, on the 25.11 um strip,
+       overflowed by 552,272 gcell edges: 2,126 nets cross the strip's
+       busiest cut, not 845, since the index unit, the lanes and the link
+       registers spread along the strip. With a 62.1 um strip the overflow
+       was 211,635 before the router's extra iterations and 93,474 after
+       three, most of it over the tiles at their pins and at the north edge,
+       and where the strip passes over the SRAM stack
+       (runs/munising_miu_route.rst). The tiles' scan wires run on M7 over
        their own columns and stay out of the cut.
    * - DR-09
      - The outline did not close. Six 65 um tiles and their channels needed
@@ -184,10 +190,13 @@ named.
        (section 5.3).
      - Floorplan check script (top utilization). Sign-off hold at FF after the
        clock tree.
-     - Open. On a development placement of the stack arrangement the check
-       script measures 50.7% of the free core at floorplan and 54.8% placed,
-       and fails the floorplan figure against 52% and the 1.15 : 1 aspect.
-       Hold at FF waits for the top's clock tree.
+     - Failed. The 62.1 um strip that the top's global route needs leaves
+       the top at 24.2% of its free core at floorplan, against 52%, and the
+       die at 1.04 : 1 (check script on the floorplan of 0afb815). After the
+       top's clock tree, hold repair at SS and FF with placement parasitics
+       inserted 1,999 buffers and left no hold violation, the SRAMs clocked
+       60 ps ahead of their registers (runs/munising_miu_cts.rst). Sign-off
+       hold at FF waits for the routed top.
    * - DR-11
      - SRAM orientation. The fix of DR-08 and DR-10 placed the SRAMs R90 in one
        row. In a FinFET process the gates and fins of every cell and macro run
