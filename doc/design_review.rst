@@ -82,9 +82,11 @@ named.
      - Sign-off timing in mode shift at SS and FF, scan_en paths reported.
        Scan shift simulation through every chain.
      - Partly passed. The scan shift simulation passed the tile's stitched
-       netlist (16 chains of 336 to 337 flops) and a trial stitch of the top
-       with twelve stitched tiles (224 chains), and it fails on a cut chain.
-       Shift timing at sign-off waits for the routed layouts.
+       netlist (16 chains of 336 to 337 flops) and the top's stitched netlist
+       after its clock tree with twelve stitched tiles (224 chains of 336 to
+       386 flops, 0afb815), and it fails on a cut chain. Shift timing at
+       sign-off failed on the routed tile by 24.4 ps of hold from scan_en
+       (runs/signoff_pass2.rst) and waits for the routed top.
    * - DR-04
      - A one-cycle rst_n pulse resets the hub at one edge and the tiles at the
        next. A tile still running raises dn_credit at the first edge, and the
