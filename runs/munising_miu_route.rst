@@ -123,3 +123,43 @@ converging, and was stopped. The top now stops global routing after 3 extra
 iterations (``munising_miu_GRT_ITERATIONS``) and leaves pin access to the
 detailed router, which is stopped after 24 iterations
 (``munising_miu_DRT_ITERATIONS``).
+
+The route stage on the 62.1 um strip
+=====================================
+
+The stage (flow 12beb21) took the clock rules off 254 nets, which had made
+the router restart its iterations nine times in 36 minutes as it dropped a
+few at a time, and stopped after 3 extra iterations::
+
+  M2              748290        235550           31.48%            8 /  0 / 27282
+  M3             1022883        343144           33.55%            1 /  9 / 13890
+  M4              903599        401014           44.38%            9 /  1 / 24222
+  M5              958564        297682           31.05%            1 / 12 / 10188
+  M6              781082        300664           38.49%            6 /  1 / 14292
+  M7              686369        165380           24.09%            1 /  6 / 3600
+  Total          5100787       1743434           34.18%           26 / 29 / 93474
+
+Of the first 20,000 entries of its report, 11,534 overflow units lie over
+the tiles away from their edges, 6,354 at the north edge over the tile
+columns, 3,834 in the gcell rows at the tile edges that face the strip,
+3,660 where the strip passes over the SRAM stack, 3,108 over the stack
+elsewhere and 2,161 in the channel; the strip west and east of the stack
+holds 53. With global-route parasitics the stage read, before repair::
+
+  wns                  -162.0 ps
+  hold_wns              -33.9 ps
+  hold_violations         72
+
+The worst path runs from a tile's scan_out pin to the top's scan_out port
+over 167 um of M7, against the port's 0.333 ns budget in func. Repair then
+placed wire buffers on long nets over the tiles, where no row is free, and
+legalization moved seven of them up to 169.6 um. The incremental global
+route after repair had run for more than 40 minutes when this record was
+written.
+
+The placement picture (``runs/munising_miu_place.png``) shows the hub's
+cells gathered west of the stack and at the east end, with most of the
+62.1 um strip empty. Timing-driven placement at a density of 0.8 packs the
+index unit, the dispatcher and the store beside the SRAM pins, so the nets
+between the eastern tiles and that cluster cross over the stack on M6, the
+only horizontal layer there.
