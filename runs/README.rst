@@ -21,9 +21,17 @@ miu_tile run 3, global route     ad3fd5a  global route   -9.7 ps    -104.7 ps   
 miu_tile run 3, final            94f473b  GDS            -16.0 ps   -90.9 ps    +2.5  0         0    n/m / 10,279
 munising_miu development place   c1e1299  placement      +32.6 ps   0           n/m   n/m       n/m  n/m / 149,174
 munising_miu development tree    c1e1299  clock tree     -478.6 ps  -15,729 ps  -197  n/m       n/m  n/m / 149,174
+munising_miu 25.11 strip, tree   be04c1a  global route   -121.0 ps  -539.1 ps   -202  552,272   n/m  8,286 / 149,174
+munising_miu 62.1 strip, place   0afb815  placement      -23.6 ps   -23.6 ps    n/m   211,635   n/m  n/m / 164,483
+munising_miu 62.1 strip, tree    0afb815  clock tree     -44.2 ps   -44.2 ps    +5.0  n/m       n/m  7,896 / 164,483
+munising_miu 62.1 strip, grt     12beb21  global route   -162.0 ps  -1,316 ps   -34   93,474    n/m  n/m / 164,483
 ===============================  =======  =============  =========  ==========  ====  ========  ===  ======================
 
-n/m: not measured at that stage.
+n/m: not measured at that stage. The top's rows from be04c1a on are with the
+tree built (WNS after the tree stage, or at global route before repair) and
+give the overflow of a global route without extra iterations, except the last,
+after three. Hold is in ps. The 25.11 um strip row's tree is from be04c1a with the
+legalization fallback of 0afb815.
 
 Records
 =======
@@ -42,8 +50,10 @@ Records
 - ``miu_tile_cts.rst``: the tile's clock tree, port budgets after the tree
   and the chain order.
 - ``miu_tile_route.rst``: the tile's first global and detailed routing.
-- ``munising_miu_cts.rst``: the top's first clock trees and why they miss
-  their targets.
+- ``munising_miu_cts.rst``: the top's first clock trees, why they miss
+  their targets, and the placed trunk that replaced them.
+- ``munising_miu_route.rst``: the top's first global routes, the strip's
+  wire count and the 62.1 um strip.
 - ``signoff_pass1.rst``: the first ``signoff run`` of every check at both
   levels.
 - ``signoff_pass2.rst``: the first ``signoff run`` on the routed tile.
