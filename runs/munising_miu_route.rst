@@ -163,3 +163,15 @@ cells gathered west of the stack and at the east end, with most of the
 index unit, the dispatcher and the store beside the SRAM pins, so the nets
 between the eastern tiles and that cluster cross over the stack on M6, the
 only horizontal layer there.
+
+Placement density
+=================
+
+The top was placed again with a target density of 0.5 in place of 0.8 (same
+flow as 0afb815, ``munising_miu_PLACE_DENSITY=0.5`` on make's command line,
+in a build folder of its own). The hub's cells then spread over more of the
+strip on both sides of the stack, placed slack was -0.4 ps (one endpoint)
+against -23.6 ps, and the global route without extra iterations read a total
+overflow of 212,980 against 211,635 (M4 134,880 against 128,823). Density
+does not lower the overflow, which the gcells at the tile pins and the north
+edge dominate, so the flow keeps 0.8.
