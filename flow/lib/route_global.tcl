@@ -19,6 +19,129 @@ source $::env(FLOW_DIR)/lib/design.tcl
 set_global_routing_layer_adjustment M2 0.3
 set_global_routing_layer_adjustment M3 0.25
 set_global_routing_layer_adjustment M4-$::env(FLOW_TOP_LAYER) 0.15
+
+# ----------------------------------------------------------------------------
+# Macro views for global routing
+# ----------------------------------------------------------------------------
+# The global router takes away the layer above a macro's highest obstruction
+# as well: M7 over the tiles, whose obstructions end on M6, and M5 over the
+# SRAMs, whose obstructions end on M4. The top may use both. Global routing
+# therefore runs on views of the macros without their highest obstruction
+# layer, which a region adjustment takes away over each instance instead, and
+# the real masters return before the guides and the database are written
+# (runs/munising_miu_route.rst).
+proc write_route_view {lef_file view_file} {
+  set tech [ord::get_db_tech]
+  set source [open $lef_file]
+  set text [read $source]
+  close $source
+  set removed {}
+  set views {}
+  foreach {macro name} [regexp -all -inline {MACRO (\S+)\n.*?\nEND \1\n} $text] {
+    if {![regexp {\n  OBS\n(.*?)\n  END\n} $macro -> obstruction]} continue
+    set layer ""
+    set top_level 0
+    foreach {- name_of_layer} [regexp -all -inline {LAYER (\S+) ;} $obstruction] {
+      set level [[$tech findLayer $name_of_layer] getRoutingLevel]
+      if {$level > $top_level} { set top_level $level; set layer $name_of_layer }
+    }
+    if {$layer eq ""} continue
+    set kept {}
+    set rects {}
+    set current ""
+    foreach line [split $obstruction "\n"] {
+      if {[regexp {LAYER (\S+) ;} $line -> current]} {}
+      if {$current eq $layer} {
+        if {[regexp {RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> x0 y0 x1 y1]} { lappend rects [list $x0 $y0 $x1 $y1] }
+        continue
+      }
+      lappend kept $line
+    }
+    set view [string map [list "MACRO $name\n" "MACRO ${name}_route\n" "\nEND $name\n" "\nEND ${name}_route\n"] $macro]
+    set view [string map [list "\n  OBS\n$obstruction\n  END\n" "\n  OBS\n[join $kept "\n"]\n  END\n"] $view]
+    append views $view
+    dict set removed $name [list $layer $rects]
+  }
+  regexp {^(.*?)\nMACRO } $text -> header
+  set sink [open $view_file w]
+  puts $sink "$header\n$views\nEND LIBRARY"
+  close $sink
+  return $removed
+}
+
+# The timing engine refuses a master without a Liberty cell on swapMaster, so
+# each view gets a copy of its macro's Liberty under the view's name.
+proc read_route_view_timing {names} {
+  set index 0
+  foreach corner $::flow_corners {
+    foreach lib_file $::env(FLOW_MACRO_LIBS_$corner) {
+      set source [open $lib_file]
+      set text [read $source]
+      close $source
+      set renamed 0
+      foreach name $names {
+        set pattern "cell\\s*\\(\\s*\"?$name\"?\\s*\\)"
+        if {[regsub -all $pattern $text "cell (${name}_route)" text]} { set renamed 1 }
+      }
+      if {!$renamed} continue
+      regsub {library\s*\(\s*"?([^")]+)"?\s*\)} $text {library (\1_route)} text
+      set view_file $::env(FLOW_OUT)/route_view_[lindex $names 0]_[incr index]_$corner.lib
+      set sink [open $view_file w]
+      puts -nonewline $sink $text
+      close $sink
+      if {[llength $::flow_corners] > 1} { read_liberty -corner $corner $view_file } else { read_liberty $view_file }
+    }
+  }
+}
+
+proc swap_route_views {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set index 0
+  set ::route_view_libs {}
+  set ::route_view_swaps {}
+  foreach lef_file $::env(FLOW_MACRO_LEFS) {
+    set view_file $::env(FLOW_OUT)/route_view_[incr index].lef
+    set removed [write_route_view $lef_file $view_file]
+    if {![dict size $removed]} continue
+    read_route_view_timing [dict keys $removed]
+    read_lef -library $view_file
+    lappend ::route_view_libs [[ord::get_db] findLib [file rootname [file tail $view_file]]]
+    foreach inst [$block getInsts] {
+      set name [[$inst getMaster] getName]
+      if {![dict exists $removed $name]} continue
+      lassign [dict get $removed $name] layer rects
+      set box [$inst getBBox]
+      set width [expr {([$box xMax] - [$box xMin]) / double($dbu)}]
+      set height [expr {([$box yMax] - [$box yMin]) / double($dbu)}]
+      set left [expr {[$box xMin] / double($dbu)}]
+      set bottom [expr {[$box yMin] / double($dbu)}]
+      foreach rect $rects {
+        lassign $rect x0 y0 x1 y1
+        switch [$inst getOrient] {
+          R0   { set region [list [expr {$left + $x0}] [expr {$bottom + $y0}] [expr {$left + $x1}] [expr {$bottom + $y1}]] }
+          MX   { set region [list [expr {$left + $x0}] [expr {$bottom + $height - $y1}] [expr {$left + $x1}] [expr {$bottom + $height - $y0}]] }
+          MY   { set region [list [expr {$left + $width - $x1}] [expr {$bottom + $y0}] [expr {$left + $width - $x0}] [expr {$bottom + $y1}]] }
+          R180 { set region [list [expr {$left + $width - $x1}] [expr {$bottom + $height - $y1}] [expr {$left + $width - $x0}] [expr {$bottom + $height - $y0}]] }
+          default { error "route_global: [$inst getName] is [$inst getOrient], which the route views do not handle" }
+        }
+        set_global_routing_region_adjustment $region -layer $layer -adjustment 1.0
+      }
+      lappend ::route_view_swaps $inst [$inst getMaster]
+      if {![$inst swapMaster [[ord::get_db] findMaster ${name}_route]]} { error "route_global: no route view for [$inst getName]" }
+    }
+  }
+  puts "route_global: [expr {[llength $::route_view_swaps] / 2}] macros on their route views"
+}
+
+proc restore_macro_views {} {
+  foreach {inst master} $::route_view_swaps {
+    if {![$inst swapMaster $master]} { error "route_global: [$inst getName] did not return to [$master getName]" }
+  }
+  foreach lib $::route_view_libs { odb::dbLib_destroy $lib }
+}
+
+swap_route_views
 pin_access
 # The top's tile pins sit inside the tiles' bloated obstructions, and the
 # top's congestion report puts most of its overflow in the gcell rows just
@@ -50,29 +173,40 @@ report_stage_timing 5_1_grt_routed
 # ----------------------------------------------------------------------------
 # Repair on global-route parasitics
 # ----------------------------------------------------------------------------
-set scan_enable [get_ports -quiet scan_en]
-if {[llength $scan_enable]} { unset_case_analysis $scan_enable }
-repair_design
-repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization $::env(FLOW_MAX_UTIL)
-repair_timing -hold -hold_margin $::env(FLOW_HOLD_MARGIN) -max_utilization $::env(FLOW_MAX_UTIL) \
-  -max_buffer_percent 30
-if {[llength $scan_enable]} { set_case_analysis 0 $scan_enable }
+# A level with FLOW_GRT_REPAIR = 0 goes to the detailed router as the tree
+# left it. On the top, the incremental global route after repair had not
+# ended after two hours with the overflow above (runs/munising_miu_route.rst).
+set repair [expr {[info exists ::env(FLOW_GRT_REPAIR)] ? $::env(FLOW_GRT_REPAIR) : 1}]
+if {$repair} {
+  set scan_enable [get_ports -quiet scan_en]
+  if {[llength $scan_enable]} { unset_case_analysis $scan_enable }
+  repair_design
+  repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization $::env(FLOW_MAX_UTIL)
+  repair_timing -hold -hold_margin $::env(FLOW_HOLD_MARGIN) -max_utilization $::env(FLOW_MAX_UTIL) \
+    -max_buffer_percent 30
+  if {[llength $scan_enable]} { set_case_analysis 0 $scan_enable }
 
-global_route -start_incremental
-legalize
-global_route -end_incremental -congestion_report_file $out/5_1_grt.congestion_repaired.rpt
-check_placement -verbose
+  global_route -start_incremental
+  legalize
+  global_route -end_incremental -congestion_report_file $out/5_1_grt.congestion_repaired.rpt
+  check_placement -verbose
+}
 
 # ----------------------------------------------------------------------------
 # Antennas
 # ----------------------------------------------------------------------------
-repair_antennas -iterations 3
-check_placement -verbose
+if {$repair} {
+  repair_antennas -iterations 3
+  check_placement -verbose
+} else {
+  puts "route_global: repair and antenna repair skipped (FLOW_GRT_REPAIR = 0)"
+}
 
 estimate_parasitics -global_routing
 report_stage_timing 5_1_grt
 report_cell_counts $out/5_1_grt.cells.txt
 
+restore_macro_views
 global_connect
 set gate_stage route_global
 source $::env(FLOW_DIR)/lib/gate.tcl

@@ -47,15 +47,19 @@ munising_miu_CTS_GATES     := placed
 munising_miu_CTS_TRUNK     := 1
 munising_miu_HOLD_MARGIN   := 5
 munising_miu_TOP_LAYER     := M7
-# Global routing of the 62.1 um strip build ran 15 extra iterations and began
-# a second round with the clock rules dropped in 45 minutes without
-# converging, most of its overflow at the tile pins (runs/munising_miu_route.rst),
-# so the top stops after 3 and leaves the rest to the detailed router.
-munising_miu_GRT_ITERATIONS := 3
+# With the macros' route views (flow/lib/route_global.tcl) the global router
+# has M7 over the tiles, and its extra iterations move the last horizontal
+# runs off the tiles into the strip; it stops after 20.
+munising_miu_GRT_ITERATIONS := 20
 # With 3 iterations the router still dropped clock rules a few nets at a time
 # and began again, nine rounds in 36 minutes; the top's clock nets take the
 # default rule (flow/lib/route_global.tcl).
 munising_miu_GRT_NO_NDR    := 1
+# Repair at global route, and the antenna repair after it, each end in an
+# incremental global route, which on the top had not ended after two hours
+# (runs/munising_miu_route.rst). The top goes to the detailed router as the
+# tree left it; its slack and antennas stand at sign-off.
+munising_miu_GRT_REPAIR    := 0
 munising_miu_MACRO_GDS     := $(FLOW_BUILD)/miu_tile/6_final.gds
 # Detailed routing of the top runs alone on the machine. The first full pass
 # stops the router after 24 iterations (the routed tile converged in 17), so
