@@ -32,7 +32,7 @@ North  clk, rst_n, scan_en, cfg_in_valid, cfg_in_sop,  133    M5
 North  scan_in and scan_out 0 to 191                   384    M7
 South  cfg_out_valid, cfg_out_sop, cfg_out_data        66     M5
 West   job_valid, job_ready, job_data                  386    M4 and M6
-East   res_valid, res_ready, res_data                  258    M4 and M6
+East   res_valid, res_ready, res_data                  258    M6
 =====  ==============================================  =====  ==========
 
 The M5 pins on the north and south edges lie over the SRAM stack, between

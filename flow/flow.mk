@@ -74,6 +74,7 @@ flow_run = $(FLOW_STAGE) --name $(1)-$(2) --stamp $(FLOW_BUILD)/$(1)/$(2).stamp 
 %-place_global: %-pdn
 	@$(call flow_run,$*,place_global) \
 	  --inputs $(FLOW_BUILD)/$*/2_2_pdn.odb $($*_SDC) $(FLOW_LIBRARY) $(FLOW_DIR)/lib/place_global.tcl \
+	           $(wildcard $(FLOW_DIR)/$*/place.tcl) \
 	  --env $(call flow_common,$*) 'FLOW_CORNERS=SS' 'FLOW_PLACE_DENSITY=$($*_PLACE_DENSITY)' \
 	        'FLOW_ROUTABILITY=$($*_ROUTABILITY)' \
 	  --outputs $(FLOW_BUILD)/$*/3_1_place_global.odb \

@@ -175,3 +175,101 @@ against -23.6 ps, and the global route without extra iterations read a total
 overflow of 212,980 against 211,635 (M4 134,880 against 128,823). Density
 does not lower the overflow, which the gcells at the tile pins and the north
 edge dominate, so the flow keeps 0.8.
+
+Layers that the global router took away
+=======================================
+
+The capacities that the global router stores after a route without extra
+iterations (``dbGCellGrid``, clock-tree database of 0afb815) show every gcell
+over the tiles full on every layer, M7 included, although the tile's
+abstract obstructs only M1 to M6 and the top may route M7 over the tiles::
+
+  tile 0 (x 5 to 55, y 240 to 390 um)   M6 cap 206,096  use 206,096  full 23,144 of 23,144
+                                        M7 cap 206,192  use 206,192  full 23,144 of 23,144
+  strip west of the stack              M7 cap 183,600  use  72,726  full    816 of 20,604
+
+The router takes away the layer above a macro's highest obstruction as
+well. With a copy of the tile's abstract that leaves out the M6 obstruction,
+and a region adjustment of 1.0 on M6 over each tile in its place, the
+router's M7 resources rose from 885,775 to 3,486,960; with a copy of the
+SRAM's view without its M4 obstruction, M5 rose from 1,165,475 to
+1,370,795. Without M7 over the tiles, each of the 384 tile scan wires from
+the north edge, and every SRAM wire that spilled over a tile, counted
+overflow on every gcell it crossed.
+
+=========================================  ===========  ===========
+Global route of the same database          0 extra      3 extra
+=========================================  ===========  ===========
+Stock views                                211,635      93,474
+Tile view without its M6 obstruction       188,348      67,617
+=========================================  ===========  ===========
+
+After 3 iterations with the tile's view, the overflow left lay on the
+horizontal edges over the north tiles (scan wires that turned before they
+reached the strip, and SRAM wires north of the channel), M4 26,010 and M6
+39,068, with M7 at 815.
+
+``flow/lib/route_global.tcl`` now writes such a view of each macro (without
+its highest obstruction layer, with a copy of its Liberty under the view's
+name, which the timing engine needs to swap masters), routes on the views
+with a region adjustment of 1.0 on that layer over each instance, and swaps
+the real masters back before the guides and the database are written. The
+top runs 20 extra iterations. The repair at global route, and the antenna
+repair after it, are skipped on the top (``munising_miu_GRT_REPAIR``),
+because the incremental global route that each ends with had not finished
+after two hours on the stock views.
+
+The stage on the route views
+============================
+
+The stage (flow 8779e4f, 20 extra iterations, no repair) ended with more
+overflow than 3 iterations had left, almost all of it on M6::
+
+  M2              748290        272554           36.42%            5 /  1 / 667
+  M3             1022883        397076           38.82%            0 / 13 / 4696
+  M4              904316        399488           44.18%           11 /  1 / 4121
+  M5             1129098        452187           40.05%            2 / 11 / 6060
+  M6              798931        351452           43.99%           20 /  1 / 91480
+  M7             2699088        351745           13.03%            2 /  7 / 4728
+  Total          7302606       2224502           30.46%           40 / 34 / 111752
+
+A run of the same setup outside the flow gave 113,245. Its congestion report
+puts the overflow in the column of the SRAM stack, in the strip and above
+and below it (x = 160 to 240 um, y = 120 to 280 um), and on horizontal runs
+over the tiles beside the column. The column carries both the SRAMs' wires
+and every link of the eastern tiles, which crosses the stack on M6, the only
+horizontal layer over the SRAMs. The detailed route of that guide read
+11,190 violations at 10% of its first iteration after 4 minutes and was
+stopped.
+
+SRAM stack at the east end
+==========================
+
+The floorplan was built again with the six tile columns abutted from the
+west edge and the channel and the stack at the east end, so that only the
+result bus crosses the stack, on M6 (same netlist, experiment build).
+Placed and through the tree, its global route on the route views read::
+
+  iterations          0 extra    3 extra    6 extra    10 extra
+  total overflow      n/a        27,576     24,044     24,238
+
+After 3 iterations M3, M5 and M7 held 337 units between them and the strip
+616 of the report's entries. The rest lay on horizontal runs at the north
+edge over tile columns 3 to 5: the buffers of the tiles' scan ports, which
+stand on M7 over the tiles, had been placed at the nearest rows, the north
+end of the channel, so each port's wire ran along the north edge over the
+tiles::
+
+  scan_out[48]: output1134/Y at (372.384, 387.45), port at (202.752, 397.2)
+  scan_in[150]: input540/A at (372.384, 394.2), port at (221.44, 397.2)
+
+``flow/munising_miu/place.tcl`` now moves each of those 384 buffers into
+the strip straight below its port after global placement, and the flow
+places the stack at the east end (``flow/munising_miu/floorplan.tcl``).
+The result pins are on M6 alone, which crosses the SRAMs. The top stops
+global routing after 8 extra iterations.
+
+At the tree, the experiment build read -375.9 ps of setup slack, on the
+top's own scan input ports at the east end of the north edge into the first
+flops of their chains at the west end of the strip, against -44.2 ps with
+the stack in the middle.

@@ -29,6 +29,8 @@ global_placement {*}$placement_modes \
   -density $::env(FLOW_PLACE_DENSITY) \
   -pad_left 1 -pad_right 1
 
+if {[file exists $::env(FLOW_BLOCK_DIR)/place.tcl]} { source $::env(FLOW_BLOCK_DIR)/place.tcl }
+
 estimate_parasitics -placement
 report_stage_timing 3_1_place_global
 

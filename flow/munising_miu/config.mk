@@ -47,10 +47,10 @@ munising_miu_CTS_GATES     := placed
 munising_miu_CTS_TRUNK     := 1
 munising_miu_HOLD_MARGIN   := 5
 munising_miu_TOP_LAYER     := M7
-# With the macros' route views (flow/lib/route_global.tcl) the global router
-# has M7 over the tiles, and its extra iterations move the last horizontal
-# runs off the tiles into the strip; it stops after 20.
-munising_miu_GRT_ITERATIONS := 20
+# With the SRAM stack at the east end and the macros' route views
+# (flow/lib/route_global.tcl), the overflow after 6 extra iterations was no
+# higher than after 10 (runs/munising_miu_route.rst); the top stops after 8.
+munising_miu_GRT_ITERATIONS := 8
 # With 3 iterations the router still dropped clock rules a few nets at a time
 # and began again, nine rounds in 36 minutes; the top's clock nets take the
 # default rule (flow/lib/route_global.tcl).
@@ -62,7 +62,8 @@ munising_miu_GRT_NO_NDR    := 1
 munising_miu_GRT_REPAIR    := 0
 munising_miu_MACRO_GDS     := $(FLOW_BUILD)/miu_tile/6_final.gds
 # Detailed routing of the top runs alone on the machine. The first full pass
-# stops the router after 24 iterations (the routed tile converged in 17), so
-# that the top reaches GDS and sign-off however many violations remain.
+# stops the router after 8 iterations, since global routing left 111,752
+# gcell edges of overflow, so that the top reaches GDS and sign-off however
+# many violations remain.
 munising_miu_ROUTE_THREADS := 12
-munising_miu_DRT_ITERATIONS := 24
+munising_miu_DRT_ITERATIONS := 8

@@ -10,9 +10,9 @@ proc microns {value} { return [expr {double($value) / $::dbu}] }
 # ----------------------------------------------------------------------------
 # Die plan
 # ----------------------------------------------------------------------------
-# Across: three tile columns, the logic channel, the SRAM stack, three tile
-# columns, all abutted. Down: the south tile row (MX), the hub strip, the
-# north tile row (R0), with the four SRAMs in one stack centred on the strip.
+# Across: six tile columns, abutted, the logic channel and the SRAM stack at
+# the east end. Down: the south tile row (MX), the hub strip, the north tile
+# row (R0), with the four SRAMs in one stack centred on the strip.
 # The strip height is set by the strip's horizontal wiring, not by its cells.
 # The top routes over the tiles on M7 alone, which runs vertically, so every
 # wire between a tile and the hub runs along the strip on M2, M4 and M6. On
@@ -23,6 +23,10 @@ proc microns {value} { return [expr {double($value) / $::dbu}] }
 # scripts/outline.py sized for 52% of the free core overflowed global routing
 # by 552,272 gcell edges. At 62.1 um the busiest cut uses about 70% of the
 # tracks before the strip's own logic.
+# With the stack in the middle of the die, the links of the eastern tiles
+# crossed it on M6 alone and took the vertical tracks that the SRAM wires
+# need, and global routing overflowed most in the stack's column. At the east
+# end only the result bus crosses the stack (runs/munising_miu_route.rst).
 set tile_master [$db findMaster miu_tile]
 set sram_master [$db findMaster fakeram7_256x256]
 set tile_width  [microns [$tile_master getWidth]]
@@ -46,16 +50,13 @@ proc snap {value step} { return [expr {ceil($value / $step - 1e-6) * $step}] }
 set column_x {}
 set x [snap $margin $grid_x]
 for {set column 0} {$column < 6} {incr column} {
-  if {$column == 3} {
-    set channel_west [expr {[lindex $column_x 2] + $tile_width}]
-    set stack_west   [expr {floor(($channel_west + 10.0) / $grid_x + 1e-6) * $grid_x}]
-    set x [snap [expr {$stack_west + $sram_width}] $grid_x]
-  }
   lappend column_x $x
   set x [snap [expr {$x + $tile_width}] $grid_x]
 }
+set channel_west [expr {[lindex $column_x 5] + $tile_width}]
+set stack_west   [expr {floor(($channel_west + 10.0) / $grid_x + 1e-6) * $grid_x}]
 set channel    [expr {$stack_west - $channel_west}]
-set die_width  [expr {[lindex $column_x 5] + $tile_width + $margin}]
+set die_width  [expr {$stack_west + $sram_width + $margin}]
 set die_height [expr {2 * $margin + max(2 * $tile_height + $strip_height, $stack_height)}]
 set die_width  [snap $die_width 0.054]
 set die_height [snap $die_height $row_height]
@@ -122,10 +123,11 @@ set column_east [expr {$stack_west + $sram_width}]
 # ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
-# Jobs enter on the west edge and results leave on the east edge, both within
-# the strip, alternating M4 and M6. The chain, clock, reset, scan enable and
-# the top's own scan chains are north over the column on M5, and each cfg_out
-# pin is south at its cfg_in pin's x. Each tile's scan pins are north over its
+# Jobs enter on the west edge within the strip, alternating M4 and M6.
+# Results leave on the east edge within the strip on M6 alone, which crosses
+# the SRAMs, since their obstructions end on M4. The chain, clock, reset,
+# scan enable and the top's own scan chains are north over the channel and
+# the stack on M5, and each cfg_out pin is south at its cfg_in pin's x. Each tile's scan pins are north over its
 # tile column on M7, the layer that the top may use over the tiles, so that
 # the 384 tile scan wires stay out of the column.
 proc bus_bits {pattern} {
@@ -159,7 +161,7 @@ set job_pins [concat job_valid job_ready [bus_bits {job_data[*]}]]
 place_side $job_pins west [expr {$strip_bottom + 1}] [expr {$strip_top - 1}] {M4 M6}
 
 set result_pins [concat res_valid res_ready [bus_bits {res_data[*]}]]
-place_side $result_pins east [expr {$strip_bottom + 1}] [expr {$strip_top - 1}] {M4 M6}
+place_side $result_pins east [expr {$strip_bottom + 1}] [expr {$strip_top - 1}] {M6}
 
 # Column, west to east: the top's scan inputs, clock, reset, scan enable,
 # chain input, the top's scan outputs
