@@ -152,10 +152,10 @@ named.
        turn.
      - high
      - The collector and the dispatcher are placed in the strip. The SRAMs
-       stand in one stack at the middle of the die, so the strip keeps every
-       layer, and the uplinks of each quadrant's tiles share one lane
-       register in the collector. The busiest cut carries 845 link and control wires
-       on 947 M4 and M6 tracks (section 5.6).
+       stand in one stack at the east end of the die, so the strip keeps
+       every layer and only the result bus crosses the stack, and the uplinks
+       of each quadrant's tiles share one lane register in the collector
+       (section 5.6).
      - Global route of the top with no overflow, and its congestion map.
      - Failed. The top's first global route, on the 25.11 um strip,
        overflowed by 552,272 gcell edges: 2,126 nets cross the strip's
@@ -165,7 +165,12 @@ named.
        three, most of it over the tiles at their pins and at the north edge,
        and where the strip passes over the SRAM stack
        (runs/munising_miu_route.rst). The tiles' scan wires run on M7 over
-       their own columns and stay out of the cut.
+       their own columns and stay out of the cut. With the stack in the
+       middle, the eastern tiles' links crossed it on M6 and crowded the
+       stack's column. With the stack at the east end, and the global router
+       given M7 over the tiles and M5 over the SRAMs, the overflow was 2,345
+       after 8 extra iterations (1ae7a5a); the check stays failed until it
+       is none.
    * - DR-09
      - The outline did not close. Six 65 um tiles and their channels needed
        416 um on a 412 um die, and 0.12 um2 per cell undercounted the SDFH scan

@@ -25,12 +25,16 @@ munising_miu 25.11 strip, tree   be04c1a  global route   -121.0 ps  -539.1 ps   
 munising_miu 62.1 strip, place   0afb815  placement      -23.6 ps   -23.6 ps    n/m   211,635   n/m  n/m / 164,483
 munising_miu 62.1 strip, tree    0afb815  clock tree     -44.2 ps   -44.2 ps    +5.0  n/m       n/m  7,896 / 164,483
 munising_miu 62.1 strip, grt     12beb21  global route   -162.0 ps  -1,316 ps   -34   93,474    n/m  n/m / 164,483
+munising_miu route views, grt    8779e4f  global route   n/m        n/m         n/m   111,752   n/m  n/m / 164,483
+munising_miu east stack, tree    1ae7a5a  clock tree     -359.5 ps  -949.3 ps   +5.0  n/m       n/m  8,018 / 164,526
+munising_miu east stack, grt     1ae7a5a  global route   -728.2 ps  -2,589 ps   -75   2,345     n/m  n/m / 164,526
 ===============================  =======  =============  =========  ==========  ====  ========  ===  ======================
 
 n/m: not measured at that stage. The top's rows from be04c1a on are with the
 tree built (WNS after the tree stage, or at global route before repair) and
-give the overflow of a global route without extra iterations, except the last,
-after three. Hold is in ps. The 25.11 um strip row's tree is from be04c1a with the
+give the overflow of a global route without extra iterations, except the
+12beb21 row (three extra iterations), the route-view row (20) and the east
+stack's global route (8). Hold is in ps. The 25.11 um strip row's tree is from be04c1a with the
 legalization fallback of 0afb815.
 
 Records

@@ -100,3 +100,29 @@ estimated), most of it the tile's own 79.8 ps spread. The stage then read
 WNS -44.2 ps (one endpoint) and no hold violation after 1,999 hold buffers
 (``4_1_cts.timing.txt``). Both figures are measured again on the routed
 layout by the flat clock-tree script.
+
+Tree with the SRAM stack at the east end
+========================================
+
+With the stack, the channel and the north column pins at the east end
+(flow 1ae7a5a), clk enters about 370 um from the westernmost tiles, and the
+trunk's taps reach them late. At SS with placement parasitics the stage
+printed::
+
+  trunk: 12348 top registers 702.1 / 764.0 / 824.5 ps (min / median / max); tile pins 395.0 to 417.9 ps
+  trunk: all registers, the tiles' by their view, 692.1 to 824.5 ps, skew 132.4 ps; SRAM clock pins 750.2, 689.8, 678.8, 676.0 ps
+
+=======================  ====================  ====================
+Figure                   stack in the middle   stack at east end
+=======================  ====================  ====================
+All registers, SS        618.1 to 723.0 ps     692.1 to 824.5 ps
+Skew                     104.9 ps              132.4 ps
+Tile clock pins          321 to 346 ps         395.0 to 417.9 ps
+Stage WNS after repair   -44.2 ps              -359.5 ps
+Hold buffers             1,999                 4,235
+=======================  ====================  ====================
+
+The stage's four setup misses are the top's own scan inputs at the east end
+of the north edge into the heads of their chains at the west end of the
+strip. Moving clk to the middle of the north edge, where the trunk of the
+first build started, is the next change to the tree; it was not run.

@@ -273,3 +273,29 @@ At the tree, the experiment build read -375.9 ps of setup slack, on the
 top's own scan input ports at the east end of the north edge into the first
 flops of their chains at the west end of the strip, against -44.2 ps with
 the stack in the middle.
+
+The stage with the stack at the east end
+========================================
+
+The route stage of 1ae7a5a (8 extra iterations, no repair) left 2,345 gcell
+edges of overflow, 1,996 of them on M6, and before repair read -728.2 ps of
+setup slack at 7 endpoints, all of them the top's scan inputs into the heads
+of their chains, and -74.9 ps of hold at 127 endpoints::
+
+  M2              742274        268347           36.15%            4 /  0 / 30
+  M3             1018285        316713           31.10%            0 /  8 / 59
+  M4              899311        416213           46.28%            3 /  0 / 178
+  M5             1124989        320154           28.46%            1 /  4 / 39
+  M6              801837        301268           37.57%            4 /  1 / 1996
+  M7             2699784        178806            6.62%            0 /  4 / 43
+  Total          7286480       1801501           24.72%           12 / 17 / 2345
+
+Of the report's 1,737 entries, 1,547 horizontal units lie over the tiles on
+gcells of zero capacity, and 552 in the strip. The detailed route took
+46 minutes on 12 threads for its first pass and left 40,708 violations::
+
+  [INFO DRT-0199]   Number of violations = 40708.
+  [INFO DRT-0267] cpu time = 08:30:42, elapsed time = 00:46:26, memory = 14392.12 (MB), peak = 17938.61 (MB)
+
+Its later passes, the final stage, the GDS and the sign-off run of the top
+had not run when this record was written.

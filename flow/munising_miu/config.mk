@@ -61,9 +61,9 @@ munising_miu_GRT_NO_NDR    := 1
 # tree left it; its slack and antennas stand at sign-off.
 munising_miu_GRT_REPAIR    := 0
 munising_miu_MACRO_GDS     := $(FLOW_BUILD)/miu_tile/6_final.gds
-# Detailed routing of the top runs alone on the machine. The first full pass
-# stops the router after 8 iterations, since global routing left 111,752
-# gcell edges of overflow, so that the top reaches GDS and sign-off however
-# many violations remain.
+# Detailed routing of the top runs alone on the machine. Its first pass took
+# 46 minutes on 12 threads and left 40,708 violations, so the router stops
+# after 8 iterations and the top reaches GDS and sign-off however many
+# violations remain.
 munising_miu_ROUTE_THREADS := 12
 munising_miu_DRT_ITERATIONS := 8
