@@ -115,7 +115,7 @@ flow_run = $(FLOW_STAGE) --name $(1)-$(2) --stamp $(FLOW_BUILD)/$(1)/$(2).stamp 
 %-route_global: %-cts
 	@$(call flow_run,$*,route_global) \
 	  --inputs $(FLOW_BUILD)/$*/4_1_cts.odb $($*_SDC) $(FLOW_LIBRARY) $(FLOW_DIR)/lib/route_global.tcl \
-	           $(FLOW_DIR)/lib/legalize.tcl \
+	           $(FLOW_DIR)/lib/legalize.tcl $(wildcard $(FLOW_DIR)/$*/route_global.tcl) \
 	  --env $(call flow_common,$*) 'FLOW_CORNERS=SS FF' 'FLOW_MAX_UTIL=$($*_MAX_UTIL)' \
 	        'FLOW_HOLD_MARGIN=$($*_HOLD_MARGIN)' 'FLOW_TOP_LAYER=$($*_TOP_LAYER)' \
 	        $(if $($*_GRT_ITERATIONS),'FLOW_GRT_ITERATIONS=$($*_GRT_ITERATIONS)') \
@@ -134,11 +134,26 @@ flow_run = $(FLOW_STAGE) --name $(1)-$(2) --stamp $(FLOW_BUILD)/$(1)/$(2).stamp 
 	  -- openroad -exit -no_init -threads $(or $($*_ROUTE_THREADS),$(FLOW_ROUTE_THREADS)) $(FLOW_DIR)/lib/route_detail.tcl
 
 # ----------------------------------------------------------------------------
+# ECO on the routed database
+# ----------------------------------------------------------------------------
+# Repair on extracted parasitics in both modes, then an incremental route of
+# the nets whose pins changed.
+%-eco: %-route
+	@$(call flow_run,$*,eco) \
+	  --inputs $(FLOW_BUILD)/$*/5_2_route.odb $($*_SDC) $(FLOW_LIBRARY) $(FLOW_DIR)/lib/eco.tcl \
+	           $(FLOW_DIR)/lib/legalize.tcl \
+	  --env $(call flow_common,$*) 'FLOW_CORNERS=SS FF' 'FLOW_MAX_UTIL=$($*_MAX_UTIL)' \
+	        'FLOW_HOLD_MARGIN=$($*_HOLD_MARGIN)' \
+	        $(if $($*_DRT_ITERATIONS),'FLOW_DRT_ITERATIONS=$($*_DRT_ITERATIONS)') \
+	  --outputs $(FLOW_BUILD)/$*/5_3_eco.odb \
+	  -- openroad -exit -no_init -threads $(or $($*_ROUTE_THREADS),$(FLOW_ROUTE_THREADS)) $(FLOW_DIR)/lib/eco.tcl
+
+# ----------------------------------------------------------------------------
 # Fill, extraction and stream out
 # ----------------------------------------------------------------------------
-%-final: %-route
+%-final: %-eco
 	@$(call flow_run,$*,final) \
-	  --inputs $(FLOW_BUILD)/$*/5_2_route.odb $($*_SDC) $(FLOW_LIBRARY) $(FLOW_DIR)/lib/final.tcl \
+	  --inputs $(FLOW_BUILD)/$*/5_3_eco.odb $($*_SDC) $(FLOW_LIBRARY) $(FLOW_DIR)/lib/final.tcl \
 	  --env $(call flow_common,$*) 'FLOW_CORNERS=SS' \
 	  --outputs $(FLOW_BUILD)/$*/6_final.odb $(FLOW_BUILD)/$*/6_final.def $(FLOW_BUILD)/$*/6_final.v \
 	            $(foreach corner,SS TT FF,$(FLOW_BUILD)/$*/6_final_$(corner).spef) \
@@ -179,11 +194,25 @@ FLOW_CELL_LEFS = $(foreach vt,$($(1)_VT),$(FLOW_ORFS)/platforms/asap7/lef/asap7s
 	  --outputs $(FLOW_BUILD)/$*/$($*_TOP).lef $(foreach corner,SS TT FF,$(FLOW_BUILD)/$*/$($*_TOP)_$(corner).lib) \
 	  -- sh -c 'for corner in SS TT FF; do FLOW_CORNERS=$$corner $(FLOW_OPENROAD) $(FLOW_DIR)/lib/abstract.tcl || exit 1; done'
 
+# The early views come from the block after its clock tree, with parasitics
+# estimated from placement, so that the level above is built while the block
+# routes. Pins and outline are fixed at the floorplan, so the early and the
+# routed abstract differ only in timing; the level above is judged at
+# sign-off on the routed views.
+%-abstract_early: %-cts
+	@$(call flow_run,$*,abstract_early) \
+	  --inputs $(FLOW_BUILD)/$*/4_1_cts.odb $($*_SDC) $(FLOW_LIBRARY) $(FLOW_DIR)/lib/abstract.tcl \
+	  --env $(call flow_common,$*) 'FLOW_ABSTRACT_SOURCE=4_1_cts' 'FLOW_ABSTRACT_NAME=$($*_TOP)_early' \
+	  --outputs $(FLOW_BUILD)/$*/$($*_TOP)_early.lef $(foreach corner,SS TT FF,$(FLOW_BUILD)/$*/$($*_TOP)_early_$(corner).lib) \
+	  -- sh -c 'for corner in SS TT FF; do FLOW_CORNERS=$$corner $(FLOW_OPENROAD) $(FLOW_DIR)/lib/abstract.tcl || exit 1; done'
+
 # ----------------------------------------------------------------------------
 # Groups
 # ----------------------------------------------------------------------------
-# The top is placed on the tile's abstract.
-munising_miu-floorplan: miu_tile-abstract miu_tile-gds
+# The top is placed and routed on the tile's early views and streamed with the
+# tile's routed layout.
+munising_miu-floorplan: miu_tile-abstract_early
+munising_miu-gds: miu_tile-gds miu_tile-abstract
 
 flow: munising_miu-gds
 

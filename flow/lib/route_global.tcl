@@ -19,6 +19,7 @@ source $::env(FLOW_DIR)/lib/design.tcl
 set_global_routing_layer_adjustment M2 0.3
 set_global_routing_layer_adjustment M3 0.25
 set_global_routing_layer_adjustment M4-$::env(FLOW_TOP_LAYER) 0.15
+if {[file exists $::env(FLOW_BLOCK_DIR)/route_global.tcl]} { source $::env(FLOW_BLOCK_DIR)/route_global.tcl }
 
 # ----------------------------------------------------------------------------
 # Macro views for global routing
@@ -184,7 +185,19 @@ if {$repair} {
   repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization $::env(FLOW_MAX_UTIL)
   repair_timing -hold -hold_margin $::env(FLOW_HOLD_MARGIN) -max_utilization $::env(FLOW_MAX_UTIL) \
     -max_buffer_percent 30
-  if {[llength $scan_enable]} { set_case_analysis 0 $scan_enable }
+  # The functional constraints give scan_en no input delay, so its own paths
+  # to the scan enables are repaired in shift mode, with the shift budgets.
+  # Sign-off's shift mode had missed hold there by 24 ps on the routed tile
+  # (runs/signoff_pass2.rst).
+  if {[llength $scan_enable]} {
+    set ::env(SIGNOFF_MODE) shift
+    read_sdc $::env(FLOW_SDC)
+    unset_case_analysis $scan_enable
+    repair_timing -hold -hold_margin $::env(FLOW_HOLD_MARGIN) -max_utilization $::env(FLOW_MAX_UTIL) \
+      -max_buffer_percent 30
+    set ::env(SIGNOFF_MODE) func
+    read_sdc $::env(FLOW_SDC)
+  }
 
   global_route -start_incremental
   legalize

@@ -20,10 +20,13 @@ munising_miu_SYNTH_LIBS    := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_256
 # Floorplan
 munising_miu_SDC           := flow/sdc/munising_miu.sdc
 munising_miu_SCAN          := 1
-munising_miu_MACRO_LEFS    := $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x256.lef $(FLOW_BUILD)/miu_tile/miu_tile.lef
-munising_miu_MACRO_LIBS_SS := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_256x256.lib $(FLOW_BUILD)/miu_tile/miu_tile_SS.lib
-munising_miu_MACRO_LIBS_TT := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_256x256.lib $(FLOW_BUILD)/miu_tile/miu_tile_TT.lib
-munising_miu_MACRO_LIBS_FF := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_256x256.lib $(FLOW_BUILD)/miu_tile/miu_tile_FF.lib
+# The tiles are placed, routed and timed on the tile's early views, written
+# after its clock tree; the GDS takes the tile's routed layout, and sign-off
+# times the top on the tile's routed views (signoff/munising_miu.toml).
+munising_miu_MACRO_LEFS    := $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x256.lef $(FLOW_BUILD)/miu_tile/miu_tile_early.lef
+munising_miu_MACRO_LIBS_SS := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_256x256.lib $(FLOW_BUILD)/miu_tile/miu_tile_early_SS.lib
+munising_miu_MACRO_LIBS_TT := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_256x256.lib $(FLOW_BUILD)/miu_tile/miu_tile_early_TT.lib
+munising_miu_MACRO_LIBS_FF := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_256x256.lib $(FLOW_BUILD)/miu_tile/miu_tile_early_FF.lib
 munising_miu_SIGNAL_LAYERS := M2-M7
 munising_miu_CLOCK_LAYERS  := M5-M7
 

@@ -1,0 +1,241 @@
+# ============================================================================
+# eco.tcl  Timing and electrical repair on the routed database
+# ============================================================================
+source $::env(FLOW_DIR)/lib/platform.tcl
+source $::env(FLOW_DIR)/lib/report.tcl
+source $::env(FLOW_DIR)/lib/legalize.tcl
+set out $::env(FLOW_OUT)
+
+read_db $out/5_2_route.odb
+set ::clock_tree_built 1
+source $::env(FLOW_DIR)/lib/design.tcl
+set block [ord::get_db_block]
+set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# Each corner gets the extracted SPEF by a read_spef of its own, since one
+# read for all left the fast corner's hold off sign-off's. The port budgets
+# count from the registers' mean clock arrival, which moves with the
+# parasitics, so the constraints are read again after them.
+define_process_corner -ext_model_index 0 X
+proc read_routed_parasitics {spef_file} {
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  write_spef $spef_file
+  foreach corner $::flow_corners {
+    if {[llength $::flow_corners] > 1} { read_spef -corner $corner $spef_file } else { read_spef $spef_file }
+  }
+  read_sdc $::env(FLOW_SDC)
+}
+
+# Modes as sign-off times them: func holds scan_en at 0, shift leaves it free.
+# Reading one mode's constraints over the other's keeps the case analysis.
+proc use_mode {mode} {
+  set ::env(SIGNOFF_MODE) $mode
+  read_sdc $::env(FLOW_SDC)
+  set scan_enable [get_ports -quiet scan_en]
+  if {$mode ne "func" && [llength $scan_enable]} { unset_case_analysis $scan_enable }
+}
+
+proc report_hold {label} {
+  puts [format "eco: %-22s hold %8.1f ps at %d endpoints" $label \
+    [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::endpoint_violation_count min]]
+}
+
+proc net_terms {net} {
+  set terms {}
+  foreach pin [$net getITerms] { lappend terms [[$pin getInst] getName]/[[$pin getMTerm] getName] }
+  foreach port [$net getBTerms] { lappend terms [$port getName] }
+  return [lsort $terms]
+}
+
+proc cell_state {inst} {
+  return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+# ----------------------------------------------------------------------------
+# Routed timing
+# ----------------------------------------------------------------------------
+read_routed_parasitics $out/5_3_eco_routed.spef
+report_stage_timing 5_3_eco_routed
+report_hold "func before"
+use_mode shift
+report_hold "shift before"
+use_mode func
+
+# ----------------------------------------------------------------------------
+# Snapshot for the incremental route
+# ----------------------------------------------------------------------------
+set cells_before [dict create]
+foreach inst [$block getInsts] { dict set cells_before [$inst getName] [cell_state $inst] }
+set terms_before [dict create]
+foreach net [$block getNets] { dict set terms_before [$net getName] [net_terms $net] }
+
+global_route -start_incremental
+
+# Nets that repair touches are estimated from placement until they are routed
+# again; the others keep their extracted parasitics. Without a source, repair
+# warns EST-0027 and times the touched nets on wire-load models.
+est::set_parasitics_src placement
+
+# ----------------------------------------------------------------------------
+# Clock leaves
+# ----------------------------------------------------------------------------
+# Sign-off holds register clock pins to 60 ps at TT on asap7. Where a leaf
+# net's wire alone breaks that, the driver's size does not help: the loads
+# are split at the widest gap along the net's longer side, and each half gets
+# a buffer at its centre. The slew is judged at the slowest corner loaded,
+# which reads above TT.
+set clock_slew_limit 60
+set leaves [dict create]
+foreach pin [all_registers -clock_pins] {
+  if {[get_property $pin slew_max] <= $clock_slew_limit} continue
+  set net [get_nets -of_objects $pin]
+  dict set leaves [get_full_name $net] $net
+}
+set split 0
+dict for {name net} $leaves {
+  set loads {}
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    set box [[sta::sta_to_db_inst [$pin instance]] getBBox]
+    lappend loads [list $pin [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  }
+  if {[llength $loads] < 2} continue
+  set xs [lmap load $loads { lindex $load 1 }]
+  set ys [lmap load $loads { lindex $load 2 }]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set loads [lsort -real -index $axis $loads]
+  set cut 0
+  set widest -1
+  for {set i 1} {$i < [llength $loads]} {incr i} {
+    set gap [expr {[lindex $loads $i $axis] - [lindex $loads $i-1 $axis]}]
+    if {$gap > $widest} { set widest $gap; set cut $i }
+  }
+  foreach group [list [lrange $loads 0 $cut-1] [lrange $loads $cut end]] {
+    set x [expr {[tcl::mathfunc::sum {*}[lmap load $group { lindex $load 1 }]] / [llength $group]}]
+    set y [expr {[tcl::mathfunc::sum {*}[lmap load $group { lindex $load 2 }]] / [llength $group]}]
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins [lmap load $group { lindex $load 0 }] \
+      -location [list $x $y] -buffer_name eco_clock_buffer -net_name eco_clock_net
+  }
+  puts [format "eco: clock leaf %s split in two at a gap of %.1f um" $name $widest]
+  incr split
+}
+if {$split} { read_sdc $::env(FLOW_SDC) }
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+# Touched nets are timed on estimates until they are routed again. Slew gets
+# 10% and setup 10 ps against that, hold the level's margin, which leaves
+# room for the flat timing of the level above as well.
+repair_design -slew_margin 10 -max_utilization $::env(FLOW_MAX_UTIL)
+repair_timing -setup -setup_margin 10 -repair_tns 100 -max_utilization $::env(FLOW_MAX_UTIL)
+repair_timing -hold -hold_margin $::env(FLOW_HOLD_MARGIN) -max_utilization $::env(FLOW_MAX_UTIL)
+report_hold "func repaired"
+
+# The flow repairs hold with scan_en free but without its shift budget, so
+# the paths from scan_en itself are repaired only here, in shift mode.
+use_mode shift
+repair_timing -hold -hold_margin $::env(FLOW_HOLD_MARGIN) -max_utilization $::env(FLOW_MAX_UTIL)
+report_hold "shift repaired"
+use_mode func
+report_stage_timing 5_3_eco_estimated
+
+# ----------------------------------------------------------------------------
+# Placement of new and resized cells
+# ----------------------------------------------------------------------------
+# Only new and resized cells may move, so every other placed cell is locked
+# while they are legalized.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells_before $name]} continue
+  if {[dict get $cells_before $name] ne [cell_state $inst]} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+legalize
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement -verbose
+global_connect
+
+# ----------------------------------------------------------------------------
+# Incremental route
+# ----------------------------------------------------------------------------
+# A net keeps its wire only if its pins and their cells are as they were.
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+  set changed [expr {[dict get $terms_before [$net getName]] ne [net_terms $net]}]
+  foreach pin [$net getITerms] {
+    if {$changed} break
+    set name [[$pin getInst] getName]
+    set changed [expr {![dict exists $cells_before $name] || [dict get $cells_before $name] ne [cell_state [$pin getInst]]}]
+  }
+  if {!$changed} continue
+  odb::dbWire_destroy [$net getWire]
+  incr rerouted
+}
+puts "eco: wires of $rerouted changed nets taken off"
+global_route -end_incremental -allow_congestion -congestion_report_file $out/5_3_eco.congestion.rpt
+
+# The router can stop with DRT-1231 on a pin without an access point, on a
+# net that the repair did not touch. The wires of the nets named in its
+# messages are taken off as well, and it starts again.
+set iterations [expr {[info exists ::env(FLOW_DRT_ITERATIONS)] ? $::env(FLOW_DRT_ITERATIONS) : 64}]
+foreach attempt {1 2 3 4} {
+  set failed [catch {
+    tee -variable route_messages [list detailed_route -output_drc $out/5_3_eco.drc.rpt -droute_end_iter $iterations -verbose 1]
+  } message]
+  if {!$failed} break
+  if {$attempt == 4 || ![string match *DRT-1231* $message]} { error "eco: detailed route failed: $message" }
+  set nets {}
+  foreach line [regexp -all -inline -line {^.*DRT-1231.*$} $route_messages] {
+    foreach word [regexp -all -inline {[^\s()]+} $line] {
+      set word [string trimright $word .,:]
+      set pin [$block findITerm $word]
+      set inst [$block findInst $word]
+      if {$pin ne "NULL" && [$pin getNet] ne "NULL"} { lappend nets [$pin getNet] }
+      if {$inst ne "NULL"} {
+        foreach inst_pin [$inst getITerms] {
+          if {[$inst_pin getNet] ne "NULL" && [[$inst_pin getNet] getSigType] ni {POWER GROUND}} { lappend nets [$inst_pin getNet] }
+        }
+      }
+    }
+  }
+  set cleared 0
+  foreach net [lsort -unique $nets] {
+    if {[$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
+  }
+  if {!$cleared} { error "eco: DRT-1231 named no routed net: $message" }
+  puts "eco: DRT-1231, wires of $cleared more nets taken off, route attempt [expr {$attempt + 1}]"
+}
+
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+# Rerouted long nets can break the antenna rules again.
+foreach round {1 2} {
+  if {![check_antennas -report_file $out/5_3_eco.antennas.txt]} break
+  repair_antennas
+  check_placement -verbose
+  detailed_route -output_drc $out/5_3_eco.drc.rpt -droute_end_iter $iterations -verbose 1
+}
+check_antennas -report_file $out/5_3_eco.antennas.txt
+if {![design_is_routed]} { error "eco: nets left unrouted" }
+
+# ----------------------------------------------------------------------------
+# Repaired timing
+# ----------------------------------------------------------------------------
+read_routed_parasitics $out/5_3_eco.spef
+report_stage_timing 5_3_eco
+report_hold "func after"
+use_mode shift
+report_hold "shift after"
+use_mode func
+report_cell_counts $out/5_3_eco.cells.txt
+
+global_connect
+set gate_stage eco
+source $::env(FLOW_DIR)/lib/gate.tcl
+write_db $out/5_3_eco.odb
