@@ -7,6 +7,14 @@ source $::env(FLOW_DIR)/lib/legalize.tcl
 set out $::env(FLOW_OUT)
 
 read_db $out/5_2_route.odb
+
+# A level with FLOW_ECO = 0 passes its routed database on unchanged.
+if {[info exists ::env(FLOW_ECO)] && !$::env(FLOW_ECO)} {
+  puts "eco: skipped for this level (FLOW_ECO = 0), routed database passed on"
+  write_db $out/5_3_eco.odb
+  exit 0
+}
+
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/lib/design.tcl
 set block [ord::get_db_block]

@@ -64,9 +64,15 @@ munising_miu_GRT_NO_NDR    := 1
 # tree left it; its slack and antennas stand at sign-off.
 munising_miu_GRT_REPAIR    := 0
 munising_miu_MACRO_GDS     := $(FLOW_BUILD)/miu_tile/6_final.gds
-# Detailed routing of the top runs alone on the machine. Its first pass took
-# 46 minutes on 12 threads and left 40,708 violations, so the router stops
-# after 8 iterations and the top reaches GDS and sign-off however many
-# violations remain.
-munising_miu_ROUTE_THREADS := 12
-munising_miu_DRT_ITERATIONS := 8
+# Detailed routing of the top runs beside the tile's, which starts from the
+# tile's tree stage, so each router has half the machine (8 threads here).
+# The top's first pass took 46 minutes on 12 threads and left 40,708
+# violations, the second 39 minutes and 10,464 (runs/munising_miu_route.rst);
+# the router stops after 4 iterations and the top reaches GDS and sign-off
+# however many violations remain.
+munising_miu_ROUTE_THREADS := 8
+munising_miu_DRT_ITERATIONS := 4
+# The ECO ends in an incremental global route, which on the top had not ended
+# after two hours with the overflow above; the top's routed database goes to
+# the final stage as it is until that overflow is gone.
+munising_miu_ECO           := 0
