@@ -7,14 +7,18 @@
 # detailed router spent most of its 4 h 33 min on M2 and M3 spacing and
 # end-of-line faults in the interior, while M4 to M6 stayed at 7 to 27%
 # (runs/miu_tile_route.rst). The interior, north of a 10 um band along the
-# pin edge, is derated to 0.45 on M2 and 0.4 on M3, so that more of its
-# wiring goes up to M4 and M5.
+# pin edge, is derated to 0.45 on M2 and 0.4 on M3 in all, so that more of
+# its wiring goes up to M4 and M5. A region's adjustment applies to what the
+# layer's adjustment left: 0.2 on M2 and M3 there gives 1 - 0.7 x 0.8 = 0.44
+# and 1 - 0.75 x 0.8 = 0.4. Region values of 0.45 and 0.4 had derated the
+# interior to 0.62 and 0.55, and the first global route overflowed into
+# extra iterations.
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set die   [$block getDieArea]
 set pin_band 10.0
 set interior [list [expr {[$die xMin] / double($dbu)}] [expr {[$die yMin] / double($dbu) + $pin_band}] \
                    [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
-set_global_routing_region_adjustment $interior -layer M2 -adjustment 0.45
-set_global_routing_region_adjustment $interior -layer M3 -adjustment 0.4
-puts [format "route_global: interior (%.1f %.1f) to (%.1f %.1f) um derated to 0.45 on M2 and 0.4 on M3" {*}$interior]
+set_global_routing_region_adjustment $interior -layer M2 -adjustment 0.2
+set_global_routing_region_adjustment $interior -layer M3 -adjustment 0.2
+puts [format "route_global: interior (%.1f %.1f) to (%.1f %.1f) um derated to 0.44 on M2 and 0.4 on M3 in all" {*}$interior]
