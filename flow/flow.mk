@@ -142,7 +142,7 @@ flow_run = $(FLOW_STAGE) --name $(1)-$(2) --stamp $(FLOW_BUILD)/$(1)/$(2).stamp 
 	@$(call flow_run,$*,eco) \
 	  --inputs $(FLOW_BUILD)/$*/5_2_route.odb $($*_SDC) $(FLOW_LIBRARY) $(FLOW_DIR)/lib/eco.tcl \
 	           $(FLOW_DIR)/lib/legalize.tcl \
-	  --env $(call flow_common,$*) 'FLOW_CORNERS=SS FF' 'FLOW_MAX_UTIL=$($*_MAX_UTIL)' \
+	  --env $(call flow_common,$*) 'FLOW_CORNERS=SS TT FF' 'FLOW_MAX_UTIL=$($*_MAX_UTIL)' \
 	        'FLOW_HOLD_MARGIN=$($*_HOLD_MARGIN)' \
 	        $(if $($*_DRT_ITERATIONS),'FLOW_DRT_ITERATIONS=$($*_DRT_ITERATIONS)') \
 	        $(if $($*_ECO),'FLOW_ECO=$($*_ECO)') \

@@ -90,15 +90,25 @@ est::set_parasitics_src placement
 # Sign-off holds register clock pins to 60 ps at TT on asap7. Where a leaf
 # net's wire alone breaks that, the driver's size does not help: the loads
 # are split at the widest gap along the net's longer side, and each half gets
-# a buffer at its centre. The slew is judged at the slowest corner loaded,
-# which reads above TT.
+# a buffer at its centre. The stage loads TT for this judgement, so that
+# only the leaves that sign-off's corner finds over the limit are split.
 set clock_slew_limit 60
+proc pin_slew {pin scene} {
+  tee -quiet -variable text [list report_slews -scenes $scene $pin]
+  set worst ""
+  foreach {- value} [regexp -all -inline {[-0-9.]+:([-0-9.]+)} $text] {
+    if {$worst eq "" || $value > $worst} { set worst $value }
+  }
+  if {$worst eq ""} { error "eco: no slew read for [get_full_name $pin] at $scene: $text" }
+  return $worst
+}
 set leaves [dict create]
 foreach pin [all_registers -clock_pins] {
-  if {[get_property $pin slew_max] <= $clock_slew_limit} continue
+  if {[pin_slew $pin TT] <= $clock_slew_limit} continue
   set net [get_nets -of_objects $pin]
   dict set leaves [get_full_name $net] $net
 }
+puts "eco: [dict size $leaves] clock leaf nets over $clock_slew_limit ps at TT"
 set split 0
 dict for {name net} $leaves {
   set loads {}
@@ -118,8 +128,12 @@ dict for {name net} $leaves {
     if {$gap > $widest} { set widest $gap; set cut $i }
   }
   foreach group [list [lrange $loads 0 $cut-1] [lrange $loads $cut end]] {
-    set x [expr {[tcl::mathfunc::sum {*}[lmap load $group { lindex $load 1 }]] / [llength $group]}]
-    set y [expr {[tcl::mathfunc::sum {*}[lmap load $group { lindex $load 2 }]] / [llength $group]}]
+    set x 0.0
+    set y 0.0
+    foreach load $group {
+      set x [expr {$x + [lindex $load 1] / double([llength $group])}]
+      set y [expr {$y + [lindex $load 2] / double([llength $group])}]
+    }
     insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins [lmap load $group { lindex $load 0 }] \
       -location [list $x $y] -buffer_name eco_clock_buffer -net_name eco_clock_net
   }
