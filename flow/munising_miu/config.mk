@@ -65,13 +65,14 @@ munising_miu_GRT_NO_NDR    := 1
 munising_miu_GRT_REPAIR    := 0
 munising_miu_MACRO_GDS     := $(FLOW_BUILD)/miu_tile/6_final.gds
 # Detailed routing of the top runs beside the tile's, which starts from the
-# tile's tree stage, so each router has half the machine (8 threads here).
-# The top's first pass took 46 minutes on 12 threads and left 40,708
-# violations, the second 39 minutes and 10,464 (runs/munising_miu_route.rst);
-# the router stops after 4 iterations and the top reaches GDS and sign-off
-# however many violations remain.
-munising_miu_ROUTE_THREADS := 8
-munising_miu_DRT_ITERATIONS := 4
+# tile's tree stage. The tile's router is the longer of the two and the top's
+# GDS waits for the tile's, so the top has 5 threads and the tile 10. The
+# top's first pass took 46 minutes on 12 threads and left 40,708 violations,
+# the second 39 minutes and 10,464 (runs/munising_miu_route.rst); for the
+# first pass to GDS and sign-off the router stops after those two, and the
+# violations that remain stand at sign-off's drc check.
+munising_miu_ROUTE_THREADS := 5
+munising_miu_DRT_ITERATIONS := 2
 # The ECO ends in an incremental global route, which on the top had not ended
 # after two hours with the overflow above; the top's routed database goes to
 # the final stage as it is until that overflow is gone.
