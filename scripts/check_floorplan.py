@@ -36,6 +36,7 @@ SCAN_FLOP = re.compile(r"^SDFH")
 PLAIN_FLOP = re.compile(r"^(DFF|DHL|DLL)")
 BUFFER = re.compile(r"^(BUF|HB)")
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+FILL     = re.compile(r"^(FILLER|DECAP)")
 
 
 # ----------------------------------------------------------------------------
@@ -192,7 +193,10 @@ def bus(block, name):
 
 
 def utilization(block):
-    """Standard cells and taps over the core that the macros leave free, in %."""
+    """Standard cells and taps over the core that the macros leave free, in %.
+
+    Fill and decap cells, which the final stage adds to close the rows, are
+    not counted."""
     core = block.getCoreArea()
     free = core.dx() * core.dy()
     used = 0
@@ -201,7 +205,7 @@ def utilization(block):
         if master.isBlock():
             box = inst.getBBox()
             free -= box.getDX() * box.getDY()
-        else:
+        elif not FILL.match(master.getName()):
             used += master.getWidth() * master.getHeight()
     return 100.0 * used / free
 
@@ -523,7 +527,7 @@ def stage_of(path):
         return "floorplan"
     if name.startswith("3_1_"):
         return "global"
-    if re.match(r"^[3-6]_\d+_", name):
+    if re.match(r"^([3-6]_\d+_|6_final)", name):
         return "placed"
     return None
 
