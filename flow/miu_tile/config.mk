@@ -32,3 +32,8 @@ miu_tile_MAX_UTIL      := 75
 miu_tile_HOLD_MARGIN   := 5
 miu_tile_TOP_LAYER     := M6
 miu_tile_MACRO_GDS     :=
+# The ECO stage's detailed route stopped with a crash (exit -11) after
+# "pin not visited" on guides of the ECO session's own global route, on
+# nets it had not touched; the tile goes to the final stage as routed until
+# the stage routes the tile (runs/miu_tile_route.rst).
+miu_tile_ECO           := 0
