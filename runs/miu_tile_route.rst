@@ -119,3 +119,80 @@ onto M2 and M3 in the tile's interior. The next run should derate M2 and M3
 more in the interior than along the pin edge. The 21 up_grant endpoints are
 left for the ECO stage on the routed database, where the hold buffers on that
 path can be resized against the routed parasitics.
+
+Run 4: the rebuild of 9642599
+=============================
+
+Run 4 took the same RTL (freeze 8863322) from synthesis to GDS again on a
+new build folder, with the flow of commits c79a987 to 9642599: shift-mode
+hold repair of scan_en at global route, the ECO stage, and the early views
+for the top. Stages up to the tree used four threads and the router ten.
+
+Global route, and the interior derating that was dropped
+--------------------------------------------------------
+
+Following section 4 of run 3, a first try derated the interior (north of a
+10 um band along the pin edge) harder than the edge. The region values of
+0.45 on M2 and 0.4 on M3 apply on top of the layer's own 0.3 and 0.25, so
+the interior was derated to 0.62 and 0.55. The demand on M2 and M3 fell by
+15% (92,244 and 175,711 against 108,074 and 207,875), but 50 gcell edges
+still overflowed after 50 extra iterations (12 on M3, 10 on M5, 28 on M6),
+setup before repair read -93.5 ps at 432 endpoints and hold -61.3 ps, repair
+inserted 328 hold buffers, and the incremental route after repair was still
+dropping clock rules for congestion after 10 minutes. The run was stopped
+and the flow returned to one derating over the whole tile (452ac93)::
+
+  Total          1318321        459908           34.89%             0 /  0 /  0
+  wns before repair  -54.3 ps, hold -20.7 ps
+  wns after repair    -9.0 ps, hold  +5.1 ps; 110 hold buffers in func, 4 in shift
+
+Detailed route
+--------------
+
+On ten threads the router ended with no violation after 1 h 54 min (run 3:
+4 h 33 min on six), with 3,899 violations after iteration 1, 3,441 after
+iteration 2, 608 after iteration 3 and 350 after iteration 4. The route log
+of this run was overwritten by a stage that was started again by mistake
+and stopped at once; the database was restored from a copy, and the figures
+above are those read from the log while the router ran.
+
+ECO stage
+---------
+
+On extracted parasitics the routed tile read -21.5 ps of setup at 43
+endpoints and +0.7 ps of hold in both modes, so the shift-mode repair at
+global route had cleared the scan_en hold miss of pass 2. The ECO split one
+clock leaf over 60 ps at TT, repaired 9 slew nets and 7 cells (+10.2 ps on
+estimates for the touched nets) and took the wires off 36 nets. Its
+detailed route then printed "pin not visited" for about 7,000 untouched
+nets and stopped with a crash (exit -11). A second try with the route
+stage's layer adjustments and pin access in the ECO session ended the same
+way. The ECO stage is off for the tile (``miu_tile_ECO = 0``) until it
+routes; the final stage takes the routed database as it is.
+
+Final stage and views
+---------------------
+
+The flow's own timing after extraction (SS and FF) read -15.9 ps of setup
+at 25 endpoints and +1.7 ps of hold. The routed views give a clock-tree path
+of 296.2 to 377.5 ps at SS and 175.9 to 228.5 ps at FF. The early views
+written after the tree, on which the top was built, gave 297.8 to 364.4 ps
+and 175.7 to 217.0 ps: the routed tile's latest flops are 13.1 ps (SS) and
+11.5 ps (FF) later than the top allowed for.
+
+Why the up_grant endpoints miss
+-------------------------------
+
+The setup misses are all u_tx/up_data_q bits, which sit on the tile's
+ungated register tree (DR-01) behind a chain of 17 delay buffers that the
+tree builder added to balance it against the gated tree with its two clock
+gates. The two branches scale differently with the corner. On global-route
+parasitics at SS these flops are clocked at 375.2 ps against the registers'
+mean of 425.3 ps, so the up_grant budget loses 50 ps; at FF they are clocked
+at 229.9 ps against 148.4 ps for the gated u_tx entry registers that feed
+them, so hold repair puts buffers on their D pins, which the up_grant path
+then crosses (up to five hold buffers on one path). Balancing the ungated
+branch with cells that scale like the clock gates, or driving these
+registers from a gated branch whose enable is held, is the next change to
+the tile's tree; the ECO stage cannot take the buffers out while the
+corners disagree.
