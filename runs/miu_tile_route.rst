@@ -192,7 +192,6 @@ mean of 425.3 ps, so the up_grant budget loses 50 ps; at FF they are clocked
 at 229.9 ps against 148.4 ps for the gated u_tx entry registers that feed
 them, so hold repair puts buffers on their D pins, which the up_grant path
 then crosses (up to five hold buffers on one path). Balancing the ungated
-branch with cells that scale like the clock gates, or driving these
-registers from a gated branch whose enable is held, is the next change to
+branch with cells that scale like the clock gates is the next change to
 the tile's tree; the ECO stage cannot take the buffers out while the
 corners disagree.
