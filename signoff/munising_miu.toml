@@ -97,3 +97,10 @@ macro_mw.fakeram7_256x256 = 2.5
 workload = "test=workload"
 from_ns  = "steady_start_ns"
 to_ns    = "steady_end_ns"
+
+# Bits 383:363 of job_data are reserved and ignored (interface
+# specification, section 3.1), so the routed netlist leaves them unread.
+[[allow]]
+what   = "unread_input"
+names  = ["job_data[363]", "job_data[364]", "job_data[365]", "job_data[366]", "job_data[367]", "job_data[368]", "job_data[369]", "job_data[370]", "job_data[371]", "job_data[372]", "job_data[373]", "job_data[374]", "job_data[375]", "job_data[376]", "job_data[377]", "job_data[378]", "job_data[379]", "job_data[380]", "job_data[381]", "job_data[382]", "job_data[383]"]
+reason = "job_data bits 383:363 are reserved and ignored by the interface specification, section 3.1"
