@@ -299,3 +299,39 @@ gcells of zero capacity, and 552 in the strip. The detailed route took
 
 Its later passes, the final stage, the GDS and the sign-off run of the top
 had not run when this record was written.
+
+First detailed route, on the tile's early views (9642599)
+=========================================================
+
+The top is now placed, routed and timed on the tile's early views, written
+after the tile's tree with placement parasitics (``miu_tile-abstract_early``),
+so that it is built while the tile routes; the GDS takes the tile's routed
+layout and sign-off times the top on the tile's routed views. The early views
+gave a tile tree path of 297.8 to 364.4 ps at SS; the routed views give 296.2
+to 377.5 ps (``runs/miu_tile_route.rst``, run 4).
+
+The tree stage placed the trunk as before::
+
+  trunk: 12348 top registers 721.0 / 765.9 / 827.2 ps (min / median / max); tile pins 409.6 to 432.5 ps
+  trunk: all registers, the tiles' by their view, 707.4 to 827.2 ps, skew 119.9 ps; SRAM clock pins 754.7, 690.1, 697.4, 694.3 ps
+
+Global route (8 extra iterations, no repair) left 2,194 gcell edges of
+overflow, 1,837 of them on M6, and read -110.7 ps of setup at 5 endpoints
+(scan_out[195], [199] and [197], the scan input of u_job_in.head_q[347] and
+one clock-gate enable) and -48.7 ps of hold at 125 endpoints::
+
+  M2              775865        264595           34.10%             5 /  1 / 27
+  M3             1060405        321024           30.27%             0 /  9 / 70
+  M4              931102        419695           45.08%             3 /  0 / 206
+  M5             1155439        330455           28.60%             1 /  3 / 34
+  M6              821794        300847           36.61%             5 /  0 / 1837
+  M7             2699784        160477            5.94%             0 /  2 / 20
+  Total          7444389       1797093           24.14%            14 / 15 / 2194
+
+The router ran beside the tile's on five threads and stopped after two
+iterations, as set for this first pass: 41,136 violations after the first
+(42 min) and 9,504 after the second (45 min), in 1 h 48 min with the
+database written, and no antenna violation in its own check. The ECO stage
+is off for the top (``munising_miu_ECO = 0``). The final stage's timing at SS
+and FF on the early tile views read -108.9 ps of setup at 36 endpoints and
+-80.7 ps of hold at 267 endpoints. The GDS merges the routed tile.
