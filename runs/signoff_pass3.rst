@@ -1,0 +1,94 @@
+==========================================
+Sign-off pass 3: the routed tile and top
+==========================================
+
+Pass 3 ran ``signoff run`` with every check, ``--record``, on the builds of
+flow 9642599 (RTL freeze 8863322): the tile of run 4 (``runs/miu_tile_route.rst``)
+with six jobs, and then the first routed top (``runs/munising_miu_route.rst``)
+with nine. Both wrote their figures to ``runs/signoff.csv``.
+
+The tile
+========
+
+The tile's run took 21 minutes and ended SIGNOFF OPEN: 23 checks passed,
+and slack, clocks and electrical stand open in ``signoff/pending``. Hold now
+passes in func and shift at SS, TT and FF: the shift-mode hold repair of
+scan_en at global route cleared the 24.4 ps miss of pass 2. DRC ran on 36
+of the die's 119 windows with no violation outside the 14 rules that stock
+blocks break too, and LVS, routing, power (15.13 mW at TT), IR drop,
+gate-level simulation and mutants passed::
+
+  fail slew/func/SS: 16 pins over; worst u_opfile/_17174_/A 0.3293 ns (at most 0.32)
+  fail setup/func/SS: -0.020534 ns (at least 0), up_grant to u_tx/up_data_q[126]$_SDFF_PP0_/D; 41 of 10846 endpoints miss
+  fail slew/func/TT: 73.96 ps (at most 60), u_seq/write_row_q[24]$_SDFF_PN0_/CLK; 20 of 5389 pins over
+
+=====================  ==========  ==========  ==========
+Figure                 SS          TT          FF
+=====================  ==========  ==========  ==========
+Setup WNS, func        -20.5 ps    met         met
+Hold WNS, func         met         met         +0.7 ps
+Hold WNS, shift        met         met         met
+=====================  ==========  ==========  ==========
+
+The top
+=======
+
+The top's run is the first on a routed top. Of the checks whose rows said
+that no routed top existed, 14 pass and left the list: gatesim, equiv,
+structure (once the reserved job_data bits were allowed, see below),
+crossings, placement, grid, antenna, power, IR drop, corners, parasitics,
+sdc, constrained and exceptions. The bench and coverage pass as before.
+The checks that fail stand in ``signoff/pending`` with these figures::
+
+  fail slew/func/SS: 722 pins over; worst _61271_/A 1.549 ns (at most 0.32)
+  fail capacitance/func/SS: 15 pins over; worst u_dispatch.g_lane[1].fraction_q[13]$_DFFE_PP_/QN 82.31 fF (at most 46.08)
+  fail setup/func/SS: -0.10835 ns (at least 0), scan_in[194] to u_job_in.head_q[29]$_DFFE_PP_/SI; 73 of 27644 endpoints miss
+  fail output_setup/func/SS: -0.07206 ns (at least 0), u_dispatch.g_lane[0].ray_q[141]$_DFFE_PP_/QN to scan_out[202]
+  fail hold/func/SS: -0.046524 ns (at least 0), scan_in[222] to u_collect.fifo_q[3][92]$_DFFE_PP_/SI; 202 of 27644 endpoints miss
+  fail hold/func/FF: -0.011023 ns (at least 0), scan_in[222] to u_collect.fifo_q[3][92]$_DFFE_PP_/SI; 33 of 27644 endpoints miss
+  fail lef/miu_tile: 10 differences from the LEF that the layout was made with: the obstructions on LVTN, ... M1 and 5 more
+  fail shorts: 284 shorts: VDD to VSS to _00038_ to _00265_, job_data[277] to net14345, ...
+  fail port_skew/func/SS/clk: 0.069147 ns (at most 0.05555), u_dispatch.g_lane[0].record_0_q[237]$_DFFE_PP_/CLK
+  fail slew/func/TT: 67.409 ps (at most 60), u_kf_store.odd_q[424]$_DFFE_PP_/CLK; 1 of 12348 pins over
+  fail rules/Lef58EolKeepOut/M2: 936 in routing/violations.txt (37 of 41 rule items fail)
+  fail registers: 6119 of 12258 registers' next states differ from the RTL
+  fail macros: 256 of 2880 macro inputs differ from the RTL
+
+What the figures say
+--------------------
+
+- Slew, capacitance and the scan-input setup misses come from the top going
+  from its tree to the router without repair (``munising_miu_GRT_REPAIR = 0``,
+  ``munising_miu_ECO = 0``): the long wires from the top's scan ports at the
+  east end of the north edge to the heads of chains at the west end are
+  unbuffered.
+- Shorts and the routing rules are the 9,504 violations that the router left
+  after the two iterations of this first pass; the shorts were not traced
+  one by one.
+- The tile LEF that sign-off reads (routed) differs from the early LEF that
+  the top was placed and routed with. The top's final stage has to take the
+  routed views before the next run.
+- The rtl check pairs 95 RTL registers and 80 netlist registers with no
+  partner, among them u_kf_store.swap_q and the dn_valid registers; 6,119
+  registers' next states differ. It has not been explained yet, and equiv
+  (netlist against synthesis) passes.
+- structure found job_data[383:363] unread. The interface specification
+  (section 3.1) reserves and ignores those bits, so they are now allowed;
+  ``signoff run --only structure`` on the same build then passed.
+
+Project's own checks on the same builds
+=======================================
+
+- ``make scan-sim SCAN_STAGE=6_final``: the tile's 16 chains (336 to 337
+  flops) and the top's 224 chains (336 to 386 flops, 77,016 flops) shift
+  through the routed netlists: SCAN PASS at both levels.
+- ``make reset-x``: RESET-X PASS, 3 runs.
+- Flat timing (``scripts/sta_flat.py``, both netlists, each tile's SPEF,
+  SS and FF, func and shift): FAIL, setup -102.76 ps and hold -77.84 ps at
+  SS, hold -7.84 ps at FF; the worst path across a tile's edge has +12.90 ps
+  of hold into the tile at FF.
+- Floorplan checks on both routed databases (``scripts/check_floorplan.py``):
+  the tile passes every item at 62.8%; the top fails its outline (1.04 : 1)
+  and its utilization (28.1% of logic in the free core). The chain pin check
+  (``scripts/chain_pins.py``) finds 0 differences between the tile LEF and
+  the top's pins in all six columns.
