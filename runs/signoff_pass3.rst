@@ -26,9 +26,12 @@ gate-level simulation and mutants passed::
 Figure                 SS          TT          FF
 =====================  ==========  ==========  ==========
 Setup WNS, func        -20.5 ps    met         met
-Hold WNS, func         met         met         +0.7 ps
+Hold WNS, func         met         met         met
 Hold WNS, shift        met         met         met
 =====================  ==========  ==========  ==========
+
+The recorded hold slack, the worst over both modes and every corner, is
++0.66 ps.
 
 The top
 =======
