@@ -55,9 +55,10 @@ named.
      - Bench run gaps with the credit assertion in miu_dispatch. Four-state
        reset simulation. Gate-level simulation from random and all-ones
        starts (signoff gatesim).
-     - Bench run gaps passed. The four-state reset simulation passed, with
-       every tile's up_valid and dn_credit known from the third reset cycle.
-       Gate-level simulation to run, after layout.
+     - Passed. Bench run gaps passed. The four-state reset simulation
+       passed, with every tile's up_valid and dn_credit known from the third
+       reset cycle. Gate-level simulation (signoff gatesim) passed on the
+       routed tile and on the first routed top (runs/signoff_pass3.rst).
    * - DR-02
      - A keyframe write cut by a reset, or an unknown opcode of unknown length,
        leaves the next copy out of frame. It takes the next header as data and
@@ -84,9 +85,13 @@ named.
      - Partly passed. The scan shift simulation passed the tile's stitched
        netlist (16 chains of 336 to 337 flops) and the top's stitched netlist
        after its clock tree with twelve stitched tiles (224 chains of 336 to
-       386 flops, 0afb815), and it fails on a cut chain. Shift timing at
-       sign-off failed on the routed tile by 24.4 ps of hold from scan_en
-       (runs/signoff_pass2.rst) and waits for the routed top.
+       386 flops, 0afb815), and it fails on a cut chain; it passed again on
+       both routed netlists (6a10b77). Shift timing at sign-off passes on
+       the routed tile since scan_en is repaired in shift mode at global
+       route (it had missed hold by 24.4 ps, runs/signoff_pass2.rst). On the
+       first routed top, shift hold fails by 46.5 ps at SS at 202 endpoints,
+       on paths from the top's scan inputs, which the top's flow does not
+       repair yet (runs/signoff_pass3.rst).
    * - DR-04
      - A one-cycle rst_n pulse resets the hub at one edge and the tiles at the
        next. A tile still running raises dn_credit at the first edge, and the
@@ -99,10 +104,11 @@ named.
      - Bench run reset (pulses of one and more cycles in mid-traffic, a job
        and a chain beat in the first cycle after reset) with the credit
        assertion. Four-state reset simulation.
-     - Bench run reset passed. The four-state reset simulation passed for
-       one-cycle pulses at cycles 0 and 6 and a four-cycle pulse, each
-       followed by a one-cycle pulse in traffic. Gate-level simulation to
-       run, after layout.
+     - Passed. Bench run reset passed. The four-state reset simulation
+       passed for one-cycle pulses at cycles 0 and 6 and a four-cycle pulse,
+       each followed by a one-cycle pulse in traffic. Gate-level simulation
+       (signoff gatesim) passed on the routed tile and the first routed top
+       (runs/signoff_pass3.rst).
    * - DR-05
      - Two slots cannot carry three FMA pipes. A slot was held from its first
        beat through the uplink, about 111 cycles against 96 at 48-cycle
@@ -169,8 +175,8 @@ named.
        middle, the eastern tiles' links crossed it on M6 and crowded the
        stack's column. With the stack at the east end, and the global router
        given M7 over the tiles and M5 over the SRAMs, the overflow was 2,345
-       after 8 extra iterations (1ae7a5a); the check stays failed until it
-       is none.
+       after 8 extra iterations (1ae7a5a), and 2,194 in the build of 9642599,
+       1,837 of them on M6; the check stays failed until it is none.
    * - DR-09
      - The outline did not close. Six 65 um tiles and their channels needed
        416 um on a 412 um die, and 0.12 um2 per cell undercounted the SDFH scan
@@ -202,8 +208,11 @@ named.
        die at 1.04 : 1 (check script on the floorplan of 0afb815). After the
        top's clock tree, hold repair at SS and FF with placement parasitics
        inserted 1,999 buffers and left no hold violation, the SRAMs clocked
-       60 ps ahead of their registers (runs/munising_miu_cts.rst). Sign-off
-       hold at FF waits for the routed top.
+       60 ps ahead of their registers (runs/munising_miu_cts.rst). On the
+       first routed top, sign-off hold at FF fails by 11.0 ps at 33
+       endpoints, the worst from the top's scan inputs; no SRAM pin is among
+       the worst paths that the report lists, and the rest were not read
+       (runs/signoff_pass3.rst).
    * - DR-11
      - SRAM orientation. The fix of DR-08 and DR-10 placed the SRAMs R90 in one
        row. In a FinFET process the gates and fins of every cell and macro run
