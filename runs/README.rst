@@ -8,33 +8,40 @@ cells and nets and SDFH scan flops. Hold, overflow and DRC are not measured
 before the clock tree and routing. Each record below gives the tool lines,
 the diagnosis and the fix.
 
-===============================  =======  =============  =========  ==========  ====  ========  ===  ======================
-Run                              Commit   Stage reached  WNS        TNS         Hold  Overflow  DRC  Area (cell / die um2)
-===============================  =======  =============  =========  ==========  ====  ========  ===  ======================
-miu_fma trial                    4c3f3aa  placement      +22.6 ps   0           n/m   n/m       n/m  1,161 / 2,116
-miu_tile first placement, run 3  4db0cd7  placement      +19.0 ps   0           n/m   n/m       n/m  6,029 (synth) / 10,323
-munising_miu placement, run 2    4db0cd7  placement      -7.1 ps    -7.1 ps     n/m   n/m       n/m  n/m / 176,484
-munising_miu, gated flow         e488a86  placement      -578.5 ps  -73,774 ps  n/m   n/m       n/m  n/m / 176,484
-miu_tile, gated flow             06a97dd  placement      +21.1 ps   0           n/m   n/m       n/m  5,928 / 10,323
-munising_miu, timing-only place  06a97dd  placement      -32.6 ps   -336.5 ps   n/m   n/m       n/m  8,663 / 176,484
-miu_tile run 3, global route     ad3fd5a  global route   -9.7 ps    -104.7 ps   +5.1  0         n/m  n/m / 10,279
-miu_tile run 3, final            94f473b  GDS            -16.0 ps   -90.9 ps    +2.5  0         0    n/m / 10,279
-munising_miu development place   c1e1299  placement      +32.6 ps   0           n/m   n/m       n/m  n/m / 149,174
-munising_miu development tree    c1e1299  clock tree     -478.6 ps  -15,729 ps  -197  n/m       n/m  n/m / 149,174
-munising_miu 25.11 strip, tree   be04c1a  global route   -121.0 ps  -539.1 ps   -202  552,272   n/m  8,286 / 149,174
-munising_miu 62.1 strip, place   0afb815  placement      -23.6 ps   -23.6 ps    n/m   211,635   n/m  n/m / 164,483
-munising_miu 62.1 strip, tree    0afb815  clock tree     -44.2 ps   -44.2 ps    +5.0  n/m       n/m  7,896 / 164,483
-munising_miu 62.1 strip, grt     12beb21  global route   -162.0 ps  -1,316 ps   -34   93,474    n/m  n/m / 164,483
-munising_miu route views, grt    8779e4f  global route   n/m        n/m         n/m   111,752   n/m  n/m / 164,483
-munising_miu east stack, tree    1ae7a5a  clock tree     -359.5 ps  -949.3 ps   +5.0  n/m       n/m  8,018 / 164,526
-munising_miu east stack, grt     1ae7a5a  global route   -728.2 ps  -2,589 ps   -75   2,345     n/m  n/m / 164,526
-===============================  =======  =============  =========  ==========  ====  ========  ===  ======================
+===============================  =======  =============  =========  ==========  ====  ========  =====  ======================
+Run                              Commit   Stage reached  WNS        TNS         Hold  Overflow  DRC    Area (cell / die um2)
+===============================  =======  =============  =========  ==========  ====  ========  =====  ======================
+miu_fma trial                    4c3f3aa  placement      +22.6 ps   0           n/m   n/m       n/m    1,161 / 2,116
+miu_tile first placement, run 3  4db0cd7  placement      +19.0 ps   0           n/m   n/m       n/m    6,029 (synth) / 10,323
+munising_miu placement, run 2    4db0cd7  placement      -7.1 ps    -7.1 ps     n/m   n/m       n/m    n/m / 176,484
+munising_miu, gated flow         e488a86  placement      -578.5 ps  -73,774 ps  n/m   n/m       n/m    n/m / 176,484
+miu_tile, gated flow             06a97dd  placement      +21.1 ps   0           n/m   n/m       n/m    5,928 / 10,323
+munising_miu, timing-only place  06a97dd  placement      -32.6 ps   -336.5 ps   n/m   n/m       n/m    8,663 / 176,484
+miu_tile run 3, global route     ad3fd5a  global route   -9.7 ps    -104.7 ps   +5.1  0         n/m    n/m / 10,279
+miu_tile run 3, final            94f473b  GDS            -16.0 ps   -90.9 ps    +2.5  0         0      n/m / 10,279
+munising_miu development place   c1e1299  placement      +32.6 ps   0           n/m   n/m       n/m    n/m / 149,174
+munising_miu development tree    c1e1299  clock tree     -478.6 ps  -15,729 ps  -197  n/m       n/m    n/m / 149,174
+munising_miu 25.11 strip, tree   be04c1a  global route   -121.0 ps  -539.1 ps   -202  552,272   n/m    8,286 / 149,174
+munising_miu 62.1 strip, place   0afb815  placement      -23.6 ps   -23.6 ps    n/m   211,635   n/m    n/m / 164,483
+munising_miu 62.1 strip, tree    0afb815  clock tree     -44.2 ps   -44.2 ps    +5.0  n/m       n/m    7,896 / 164,483
+munising_miu 62.1 strip, grt     12beb21  global route   -162.0 ps  -1,316 ps   -34   93,474    n/m    n/m / 164,483
+munising_miu route views, grt    8779e4f  global route   n/m        n/m         n/m   111,752   n/m    n/m / 164,483
+munising_miu east stack, tree    1ae7a5a  clock tree     -359.5 ps  -949.3 ps   +5.0  n/m       n/m    8,018 / 164,526
+munising_miu east stack, grt     1ae7a5a  global route   -728.2 ps  -2,589 ps   -75   2,345     n/m    n/m / 164,526
+miu_tile run 4, global route     9642599  global route   -9.0 ps    -84.5 ps    +5.1  0         n/m    n/m / 10,279
+miu_tile run 4, final            6a10b77  GDS            -15.9 ps   -197.7 ps   +1.7  0         0      6,247 / 10,279
+munising_miu early views, tree   9642599  clock tree     -355.4 ps  -917.2 ps   +5.0  n/m       n/m    n/m / 164,526
+munising_miu early views, grt    9642599  global route   -110.7 ps  -213.6 ps   -49   2,194     n/m    n/m / 164,526
+munising_miu first route, final  6a10b77  GDS            -108.9 ps  -1,394 ps   -81   2,194     9504   8,034 / 164,526
+===============================  =======  =============  =========  ==========  ====  ========  =====  ======================
 
 n/m: not measured at that stage. The top's rows from be04c1a on are with the
 tree built (WNS after the tree stage, or at global route before repair) and
 give the overflow of a global route without extra iterations, except the
 12beb21 row (three extra iterations), the route-view row (20) and the east
-stack's global route (8). Hold is in ps. The 25.11 um strip row's tree is from be04c1a with the
+stack's global route (8). The rows from 9642599 on build the top on the
+tile's early views; their final rows give the flow's own timing at SS and FF
+after extraction, and the DRC column there is the router's count. Hold is in ps. The 25.11 um strip row's tree is from be04c1a with the
 legalization fallback of 0afb815.
 
 Records
@@ -61,3 +68,5 @@ Records
 - ``signoff_pass1.rst``: the first ``signoff run`` of every check at both
   levels.
 - ``signoff_pass2.rst``: the first ``signoff run`` on the routed tile.
+- ``signoff_pass3.rst``: ``signoff run`` on the routed tile of run 4 and on
+  the first routed top, with the own checks on the same builds.
