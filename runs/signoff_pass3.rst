@@ -41,6 +41,11 @@ that no routed top existed, 14 pass and left the list: gatesim, equiv,
 structure (once the reserved job_data bits were allowed, see below),
 crossings, placement, grid, antenna, power, IR drop, corners, parasitics,
 sdc, constrained and exceptions. The bench and coverage pass as before.
+The run took 48 minutes, most of it in drc (2,892 s). Power at TT over the
+bench's workload is 214.7 mW and the static IR drop 0.41% on VDD and 0.45%
+on VSS against 1.4%, both estimates since the SRAMs have a typical model
+only. The verdict was SIGNOFF FAIL only because 14 pending rows no longer
+matched a failure and the record row was stale; those rows are removed.
 The checks that fail stand in ``signoff/pending`` with these figures::
 
   fail slew/func/SS: 722 pins over; worst _61271_/A 1.549 ns (at most 0.32)
@@ -56,6 +61,8 @@ The checks that fail stand in ``signoff/pending`` with these figures::
   fail rules/Lef58EolKeepOut/M2: 936 in routing/violations.txt (37 of 41 rule items fail)
   fail registers: 6119 of 12258 registers' next states differ from the RTL
   fail macros: 256 of 2880 macro inputs differ from the RTL
+  fail rule/M4.AUX.3: 709 of 'M4 may not bend' (15 of 18 drc items fail, on 336 of 1680 windows)
+  fail levels/miu_tile: build/signoff/miu_tile/report.json says OPEN
 
 What the figures say
 --------------------
