@@ -167,8 +167,12 @@ estimates for the touched nets) and took the wires off 36 nets. Its
 detailed route then printed "pin not visited" for about 7,000 untouched
 nets and stopped with a crash (exit -11). A second try with the route
 stage's layer adjustments and pin access in the ECO session ended the same
-way. The ECO stage is off for the tile (``miu_tile_ECO = 0``) until it
-routes; the final stage takes the routed database as it is.
+way. A third try ran a full global route (with those adjustments and pin
+access) before the incremental one: its detailed route printed no "pin not
+visited" and was still in its first iteration on four threads, after 10
+minutes, when this record was written; its end is not known. The ECO stage
+is off for the tile (``miu_tile_ECO = 0``) until it routes; the final stage
+takes the routed database as it is.
 
 Final stage and views
 ---------------------
