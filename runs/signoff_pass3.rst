@@ -102,3 +102,16 @@ Project's own checks on the same builds
   and its utilization (28.1% of logic in the free core). The chain pin check
   (``scripts/chain_pins.py``) finds 0 differences between the tile LEF and
   the top's pins in all six columns.
+- Clock tree over every flop (``scripts/clock_latency.py``, routed
+  parasitics): FAIL, 764.8 to 930.8 ps at SS with 165.9 ps of skew, and
+  469.1 to 560.8 ps at FF with 91.7 ps, against 600 ps and 100 ps.
+- Utilization (``scripts/util_density.py``): the tile passes at 58.0% at the
+  start (62.3% final); the top fails at 23.7% at the start against 52%.
+- SLVT share (``scripts/vt_share.py``): 0.45% in the tile, 0.32% in the top,
+  but 56 SLVT flops or clock gates in the tile and 3 in the top, against the
+  rule that flops stay LVT: FAIL.
+- Idle power (``scripts/power_idle.py``, TT, the bench's activity on both
+  routed netlists): PASS, 9.688 mW idle against 193.710 mW at full load
+  (5.0%, limit 15%); an estimate, since the SRAMs have a typical model only.
+- Timing views against the routed tile (``scripts/sta_model.py``): PASS,
+  worst difference 5.66 ps on the dn_credit clock arc at FF (limit 8.66 ps).
