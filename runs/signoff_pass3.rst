@@ -46,6 +46,10 @@ bench's workload is 214.7 mW and the static IR drop 0.41% on VDD and 0.45%
 on VSS against 1.4%, both estimates since the SRAMs have a typical model
 only. The verdict was SIGNOFF FAIL only because 14 pending rows no longer
 matched a failure and the record row was stale; those rows are removed.
+A run with ``--only`` on the same build and the updated list (gatesim,
+equiv, crossings, placement, grid, antenna, power, ir, corners, parasitics,
+sdc, constrained, exceptions, structure and levels) then passed all but
+levels, which stands open, and read SIGNOFF PARTIAL.
 The checks that fail stand in ``signoff/pending`` with these figures::
 
   fail slew/func/SS: 722 pins over; worst _61271_/A 1.549 ns (at most 0.32)
