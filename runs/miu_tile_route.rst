@@ -169,8 +169,8 @@ nets and stopped with a crash (exit -11). A second try with the route
 stage's layer adjustments and pin access in the ECO session ended the same
 way. A third try ran a full global route (with those adjustments and pin
 access) before the incremental one: its detailed route printed no "pin not
-visited" and was still in its first iteration on four threads, after 10
-minutes, when this record was written; its end is not known. The ECO stage
+visited", but after its first iteration it reported broken connectivity on
+6,598 nets (dn_data[0] among them) and stopped as the first try had. The ECO stage
 is off for the tile (``miu_tile_ECO = 0``) until it routes; the final stage
 takes the routed database as it is.
 
