@@ -170,7 +170,7 @@ stage's layer adjustments and pin access in the ECO session ended the same
 way. A third try ran a full global route (with those adjustments and pin
 access) before the incremental one: its detailed route printed no "pin not
 visited", but after its first iteration it reported broken connectivity on
-6,598 nets (dn_data[0] among them) and stopped as the first try had. The ECO stage
+6,598 nets (dn_data[0] among them) and ended without writing a database. The ECO stage
 is off for the tile (``miu_tile_ECO = 0``) until it routes; the final stage
 takes the routed database as it is.
 
