@@ -152,10 +152,24 @@ flow_run = $(FLOW_STAGE) --name $(1)-$(2) --stamp $(FLOW_BUILD)/$(1)/$(2).stamp 
 # ----------------------------------------------------------------------------
 # Fill, extraction and stream out
 # ----------------------------------------------------------------------------
-%-final: %-eco
+# A level routed on early views of its macros takes their final views here.
+%-views: %-eco
+	@$(call flow_run,$*,views) \
+	  --inputs $(FLOW_BUILD)/$*/5_3_eco.odb $(FLOW_DIR)/lib/platform.tcl $(FLOW_DIR)/lib/views.tcl \
+	           $($*_FINAL_MACRO_LEFS) \
+	  --env $(call flow_common,$*) 'FLOW_CORNERS=SS' 'FLOW_FINAL_MACRO_LEFS=$($*_FINAL_MACRO_LEFS)' \
+	  --outputs $(FLOW_BUILD)/$*/5_4_views.odb \
+	  -- sh -c 'FLOW_VIEWS_STEP=def $(FLOW_OPENROAD) $(FLOW_DIR)/lib/views.tcl && \
+	            FLOW_VIEWS_STEP=db $(FLOW_OPENROAD) $(FLOW_DIR)/lib/views.tcl'
+
+flow_final_views = 'FLOW_MACRO_LEFS=$(or $($(1)_FINAL_MACRO_LEFS),$($(1)_MACRO_LEFS))' \
+                   'FLOW_MACRO_LIBS_SS=$(or $($(1)_FINAL_MACRO_LIBS_SS),$($(1)_MACRO_LIBS_SS))'
+
+%-final: %-views
 	@$(call flow_run,$*,final) \
-	  --inputs $(FLOW_BUILD)/$*/5_3_eco.odb $($*_SDC) $(FLOW_LIBRARY) $(FLOW_DIR)/lib/final.tcl \
-	  --env $(call flow_common,$*) 'FLOW_CORNERS=SS' \
+	  --inputs $(FLOW_BUILD)/$*/5_4_views.odb $($*_SDC) $(FLOW_LIBRARY) $(FLOW_DIR)/lib/final.tcl \
+	           $($*_FINAL_MACRO_LIBS_SS) \
+	  --env $(call flow_common,$*) $(call flow_final_views,$*) 'FLOW_CORNERS=SS' \
 	  --outputs $(FLOW_BUILD)/$*/6_final.odb $(FLOW_BUILD)/$*/6_final.def $(FLOW_BUILD)/$*/6_final.v \
 	            $(foreach corner,SS TT FF,$(FLOW_BUILD)/$*/6_final_$(corner).spef) \
 	  -- $(FLOW_OPENROAD) $(FLOW_DIR)/lib/final.tcl
@@ -174,7 +188,7 @@ FLOW_CELL_LEFS = $(foreach vt,$($(1)_VT),$(FLOW_ORFS)/platforms/asap7/lef/asap7s
 	              --template $(FLOW_ORFS)/platforms/asap7/KLayout/asap7.lyt \
 	              --output $(FLOW_BUILD)/$*/klayout.lyt \
 	              --lef-files $(FLOW_ORFS)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
-	                          $(call FLOW_CELL_LEFS,$*) $($*_MACRO_LEFS) \
+	                          $(call FLOW_CELL_LEFS,$*) $(or $($*_FINAL_MACRO_LEFS),$($*_MACRO_LEFS)) \
 	              --reference-dir $(FLOW_BUILD)/$* && \
 	            klayout -zz -rd design_name=$($*_TOP) -rd in_def=$(FLOW_BUILD)/$*/6_final.def \
 	              -rd in_files="$(call FLOW_CELL_GDS,$*) $($*_MACRO_GDS)" -rd seal_file= \
@@ -210,9 +224,10 @@ FLOW_CELL_LEFS = $(foreach vt,$($(1)_VT),$(FLOW_ORFS)/platforms/asap7/lef/asap7s
 # ----------------------------------------------------------------------------
 # Groups
 # ----------------------------------------------------------------------------
-# The top is placed and routed on the tile's early views and streamed with the
-# tile's routed layout.
+# The top is placed and routed on the tile's early views, and takes the tile's
+# routed views and layout from the final stage on.
 munising_miu-floorplan: miu_tile-abstract_early
+munising_miu-views: miu_tile-abstract
 munising_miu-gds: miu_tile-gds miu_tile-abstract
 
 flow: munising_miu-gds

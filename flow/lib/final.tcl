@@ -5,7 +5,7 @@ source $::env(FLOW_DIR)/lib/platform.tcl
 source $::env(FLOW_DIR)/lib/report.tcl
 set out $::env(FLOW_OUT)
 
-read_db $out/5_3_eco.odb
+read_db $out/5_4_views.odb
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/lib/design.tcl
 

@@ -64,6 +64,13 @@ munising_miu_GRT_NO_NDR    := 1
 # tree left it; its slack and antennas stand at sign-off.
 munising_miu_GRT_REPAIR    := 0
 munising_miu_MACRO_GDS     := $(FLOW_BUILD)/miu_tile/6_final.gds
+
+# Final views
+# Sign-off compares the tile master in the top's database with the routed
+# tile's LEF, so the final stage takes the routed views in place of the early
+# ones that placement and routing used.
+munising_miu_FINAL_MACRO_LEFS    := $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x256.lef $(FLOW_BUILD)/miu_tile/miu_tile.lef
+munising_miu_FINAL_MACRO_LIBS_SS := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_256x256.lib $(FLOW_BUILD)/miu_tile/miu_tile_SS.lib
 # Detailed routing of the top runs beside the tile's, which starts from the
 # tile's tree stage. The tile's router is the longer of the two and the top's
 # GDS waits for the tile's, so the top has 5 threads and the tile 10. The
