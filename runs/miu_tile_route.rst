@@ -199,3 +199,60 @@ then crosses (up to five hold buffers on one path). Balancing the ungated
 branch with cells that scale like the clock gates is the next change to
 the tile's tree; the ECO stage cannot take the buffers out while the
 corners disagree.
+
+Run 5: steps ahead of global routing (d8c4046)
+=============================================
+
+Run 5 started from the run-4 tree database (unchanged) with the tile's
+steps ahead of global routing (``flow/miu_tile/route_global.tcl``), which
+answer the three open items of pass 3 and the SLVT flops. Sequential SLVT
+cells are kept out of the repair. The three clock leaves over 38 ps at SS on
+placement parasitics were split with a copy of their driver, so that no sink
+gains a stage (on an experiment build, a split with an added buffer read
+-10.9 ps of setup on the FMA paths that these leaves launch, against -4.1 ps
+with the copy). The 274 hold buffers on up_grant paths
+with less than 30 ps of setup slack were taken out, and hold was repaired
+again with a 30 ps setup margin, which inserted 500. Slew was repaired with a
+20% margin (15 buffers in 8 nets). The table compares the stage with run 4.
+
+==============================  =============  =============
+Figure                          Run 4          Run 5
+==============================  =============  =============
+Setup before global routing     +2.4 ps        -4.1 ps
+Overflow after global routing   0              0
+Setup before repair (grt)       -54.3 ps       -60.4 ps
+up_data_q setup before repair   -40.9 ps       not among the 329 misses
+Hold before repair (grt)        -20.7 ps       -26.2 ps
+Setup after repair (grt)        -9.0 ps        +0.5 ps
+Hold after repair (grt)         +5.1 ps        +5.0 ps
+Hold buffers at global route    114            209
+Utilization                     62.8%          63.1%
+SLVT cells                      not counted    219 (0.4%), no new flops
+==============================  =============  =============
+
+Global routing dropped the non-default rule of clknet_0_clk_regs to clear
+its overflow. Its congestion report before the extra iterations put the
+overflow at the tile's south-west pin edge, among the dn_data and u_rx nets.
+
+The detailed route did not converge. On ten threads it left 4,939
+violations after iteration 1 (run 4: 3,899), 1,660 after iteration 3 (run
+4: 608) and then fell slowly, to 417 after iteration 16, with most
+iterations running on one thread in a few windows::
+
+  iteration   0      1      2      3      4      8      12     16     17     18
+  violations  17744  4939   4296   1660   1219   1003   580    417    2285   892
+
+The violations after iteration 18 were mostly end-of-line keep-outs on M4
+(172) and M5 (91), metal spacing on M3 (81) and shorts on M3 (66). The run
+was stopped after 3 h 10 min, in iteration 19, so that the session could end
+between runs; no routed database was written, so the windows that held the
+violations were not located. The build folder was returned to the run-4
+databases, on which pass 3 was recorded.
+
+The likely cause is the extra hold buffers: the re-repair with a setup
+margin put about four buffers on each of the 113 endpoints that it had to
+fix, against 274 shared ones before, and the stage ended with about 320
+more hold buffers than run 4 (226 from the re-repair and 95 more at global
+route) in a tile whose M3 was already 62% used. The next run
+should keep the re-repair to the up_grant endpoints and judge the stage at
+global route by the local demand at the pin edge as well as by overflow.
