@@ -33,6 +33,8 @@ miu_tile run 4, final            6a10b77  GDS            -15.9 ps   -197.7 ps   
 munising_miu early views, tree   9642599  clock tree     -355.4 ps  -917.2 ps   +5.0  n/m       n/m    n/m / 164,526
 munising_miu early views, grt    9642599  global route   -110.7 ps  -213.6 ps   -49   2,194     n/m    n/m / 164,526
 munising_miu first route, final  6a10b77  GDS            -108.9 ps  -1,394 ps   -81   2,194     9504   8,034 / 164,526
+miu_tile run 5, global route     d8c4046  global route   +0.5 ps    0           +5.0  0         n/m    n/m / 10,279
+miu_tile run 5, detailed route   d8c4046  route stopped  n/m        n/m         n/m   0         892    n/m / 10,279
 ===============================  =======  =============  =========  ==========  ====  ========  =====  ======================
 
 n/m: not measured at that stage. The top's rows from be04c1a on are with the
@@ -42,7 +44,8 @@ give the overflow of a global route without extra iterations, except the
 stack's global route (8). The rows from 9642599 on build the top on the
 tile's early views; their final rows give the flow's own timing at SS and FF
 after extraction, and the DRC column there is the router's count. Hold is in ps. The 25.11 um strip row's tree is from be04c1a with the
-legalization fallback of 0afb815.
+legalization fallback of 0afb815. The tile's run-5 route row gives the router's count after
+iteration 18, where the run was stopped.
 
 Records
 =======
@@ -60,7 +63,8 @@ Records
   52% utilization, by arithmetic from the measured areas.
 - ``miu_tile_cts.rst``: the tile's clock tree, port budgets after the tree
   and the chain order.
-- ``miu_tile_route.rst``: the tile's first global and detailed routing.
+- ``miu_tile_route.rst``: the tile's global and detailed routing, runs 3
+  to 5, and the ECO stage's tries.
 - ``munising_miu_cts.rst``: the top's first clock trees, why they miss
   their targets, and the placed trunk that replaced them.
 - ``munising_miu_route.rst``: the top's first global routes, the strip's
@@ -70,3 +74,5 @@ Records
 - ``signoff_pass2.rst``: the first ``signoff run`` on the routed tile.
 - ``signoff_pass3.rst``: ``signoff run`` on the routed tile of run 4 and on
   the first routed top, with the own checks on the same builds.
+- ``munising_miu_rtl.rst``: why the top's RTL comparison fails, and the
+  synthesis change that keeps the RTL's register names.

@@ -201,7 +201,7 @@ the tile's tree; the ECO stage cannot take the buffers out while the
 corners disagree.
 
 Run 5: steps ahead of global routing (d8c4046)
-=============================================
+==============================================
 
 Run 5 started from the run-4 tree database (unchanged) with the tile's
 steps ahead of global routing (``flow/miu_tile/route_global.tcl``), which

@@ -119,3 +119,35 @@ Project's own checks on the same builds
   (5.0%, limit 15%); an estimate, since the SRAMs have a typical model only.
 - Timing views against the routed tile (``scripts/sta_model.py``): PASS,
   worst difference 5.66 ps on the dn_credit clock arc at FF (limit 8.66 ps).
+
+Recheck of the top on its routed tile views
+===========================================
+
+The views stage (afd87f3) gives the top's final database the routed tile's
+LEF in place of the early one, by a DEF round trip after the routed
+database. The top's views, final and GDS stages were run again on the same
+routed top and tile, and ``signoff run --only
+macros,placement,grid,structure,equiv,routing,lvs`` was run on that build
+(build/signoff/top_views). The table compares the rechecked items with
+pass 3.
+
+============  ===================================  =====================
+Check         Pass 3                               Recheck
+============  ===================================  =====================
+macros        open, 10 LEF items differ            pass (11 of 11 items)
+placement     pass                                 pass
+grid          pass                                 pass
+structure     pass                                 pass
+equiv         pass                                 pass
+lvs           open, 284 shorts                     open, 284 shorts
+routing       open, 37 of 41 rule items            open, 39 of 43 items
+============  ===================================  =====================
+
+The macro row leaves signoff/pending. The routing check lists 7,557
+violations against 6,996, and 886 of them involve a tile instance against
+325, among them two new rule items (corner spacing on M3 next to u_tile_5).
+The top was routed on the early view, whose obstructions differ from the
+routed tile's, so its wires near the tile edges now meet obstructions that
+the router did not see. The early view should carry the routed view's
+obstructions before the top is routed again. The other checks of the top
+were not run again on this build.
