@@ -147,7 +147,10 @@ The macro row leaves signoff/pending. The routing check lists 7,557
 violations against 6,996, and 886 of them involve a tile instance against
 325, among them two new rule items (corner spacing on M3 next to u_tile_5).
 The top was routed on the early view, whose obstructions differ from the
-routed tile's, so its wires near the tile edges now meet obstructions that
-the router did not see. The early view should carry the routed view's
-obstructions before the top is routed again. The other checks of the top
+routed tile's. The routed view blocks x = 0.025 to 61.043 um on every layer
+up to M6, the early view 0.528 to 60.966 um, because fill reaches the row
+ends only in the final stage. The top's wires in those two edge strips now
+meet obstructions that its router did not see. An early view written after
+a fill placement in the abstract session alone would block the same
+extent, and is needed before the top is routed again. The other checks of the top
 were not run again on this build.
