@@ -52,3 +52,7 @@ min = 187.5                          # three jobs every 16 cycles
 [[goal]]
 figure = "bench_max_uncontended_latency_cycles"
 max = 144
+
+[[goal]]
+figure = "die_area_um2"
+max = 151150                         # outline at RTL freeze: 443.2 x 341.0 um, tiles at 58% and the top at 52%
