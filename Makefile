@@ -50,6 +50,7 @@ early: flow-ci munising_miu-synth
 	signoff run signoff/munising_miu.toml --early build/flow/munising_miu/1_synth.v -j $(SIGNOFF_CORES)
 
 -include flow/flow.mk
+include flow/handoff.mk
 include tests/verify.mk
 include scripts/checks.mk
 

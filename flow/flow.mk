@@ -31,7 +31,8 @@ flow_synth = 'FLOW_HOME=$(FLOW_ORFS)' 'FLOW_OUT=$(FLOW_BUILD)/$(1)' 'FLOW_TOP=$(
              'FLOW_RTL=$($(1)_RTL)' 'FLOW_KEEP=$($(1)_KEEP)' 'FLOW_BLACKBOXES=$($(1)_BLACKBOXES)' \
              'FLOW_MACRO_LIBS=$($(1)_SYNTH_LIBS)' 'FLOW_SYNTH_VT=$($(1)_SYNTH_VT)' \
              'FLOW_ABC_SCRIPT=$(FLOW_DIR)/lib/abc_delay.script' 'FLOW_ABC_DELAY=$($(1)_ABC_DELAY)' \
-             'FLOW_GATE_MIN=$($(1)_GATE_MIN)' 'FLOW_BOOTH=$($(1)_BOOTH)'
+             'FLOW_GATE_MIN=$($(1)_GATE_MIN)' 'FLOW_BOOTH=$($(1)_BOOTH)' \
+             $(if $($(1)_MEMORY_FLOPS),'FLOW_MEMORY_FLOPS=$($(1)_MEMORY_FLOPS)')
 
 # The platform's config.mk is an input of every stage, so a missing or
 # changed platform stops or reruns the flow.

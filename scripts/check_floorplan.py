@@ -23,9 +23,12 @@ TILE_UTILIZATION  = {"floorplan": (57.0, 59.5), "global": (57.0, 61.0)}
 TOP_UTILIZATION   = 52.0
 TOP_ASPECT        = (1.25, 1.35)
 SLVT_SHARE_MAX    = 32.0
-SRAM_ORIENTATIONS = {"R0", "MY", "MX", "R180"}
 KEEPOUT           = 2.0
 CHANNEL_MAX       = 10.0
+CORRIDOR          = (5.5, 6.5)
+CORRIDOR_LAYERS   = ("M4", "M6")
+CLOCK_OFFSET_MAX  = 1.0
+GAP_MIN           = 1.0
 TILE_CHAINS       = 16
 TILE_COUNT        = 12
 TOP_CHAINS        = 224
@@ -385,10 +388,17 @@ def tile(block, rules, stage, settings):
     die = block.getDieArea()
     width, height = microns(die.dx(), block), microns(die.dy(), block)
     shapes = pin_shapes(block)
-    misplaced = [name for name, shape in shapes.items() if shape is None or edge_of(shape[1], shape[2], width, height) != "south"]
-    rules.judge("pins/side", shapes and not misplaced, f"{len(shapes)} signal pins, {len(misplaced)} off the south edge{first(misplaced)}")
+    misplaced = [name for name, shape in shapes.items() if shape is None or edge_of(shape[1], shape[2], width, height) != "east"]
+    rules.judge("pins/side", shapes and not misplaced, f"{len(shapes)} signal pins, {len(misplaced)} off the east edge{first(misplaced)}")
     layers = sorted({shape[0] for shape in shapes.values() if shape})
-    rules.judge("pins/layers", layers and set(layers) <= {"M3", "M5"}, f"signal pins on {', '.join(layers) or 'nothing'} (M3 and M5 allowed)")
+    rules.judge("pins/layers", layers == ["M6"], f"signal pins on {', '.join(layers) or 'nothing'} (M6 only)")
+    clock = shapes.get("clk")
+    core = block.getCoreArea()
+    middle = microns((core.yMin() + core.yMax()) / 2, block)
+    rules.judge("pins/clock", clock is not None and abs(clock[2] - middle) <= CLOCK_OFFSET_MAX,
+                f"clk at y {clock[2]:.3f} um, the edge's middle at {middle:.3f} um (within {CLOCK_OFFSET_MAX:g})" if clock
+                else "no clk pin")
+    corridor(block, shapes, rules)
     supplies = {box.getTechLayer().getName() for term in block.getBTerms() if term.getSigType() in ("POWER", "GROUND")
                 for pin in term.getBPins() for box in pin.getBoxes()}
     rules.judge("supply/layer", supplies == {"M6"}, f"supply pins on {', '.join(sorted(supplies)) or 'nothing'} (M6 only)")
@@ -398,6 +408,54 @@ def tile(block, rules, stage, settings):
     limit = settings["max_util"] if settings and settings["max_util"] else 0.0
     low, high = TILE_UTILIZATION.get(stage, (0.0, limit))
     rules.judge("utilization", low < high and low <= share <= high, f"{share:.1f}% at stage {stage} ({low:g} to {high:g}%)")
+
+
+def corridor(block, shapes, rules):
+    """M4 and M6 stay empty along the south edge, across the full width."""
+    die = block.getDieArea()
+    tops = {}
+    for obstruction in block.getObstructions():
+        box = obstruction.getBBox()
+        layer = box.getTechLayer().getName()
+        if box.xMin() <= die.xMin() and box.xMax() >= die.xMax() and box.yMin() <= die.yMin():
+            tops[layer] = max(tops.get(layer, 0.0), microns(box.yMax(), block))
+    height = min((tops.get(layer, 0.0) for layer in CORRIDOR_LAYERS), default=0.0)
+    rules.judge("corridor/obstruction", CORRIDOR[0] <= height <= CORRIDOR[1],
+                f"M4 and M6 obstructed over the full width up to {height:.3f} um "
+                f"({CORRIDOR[0]:g} to {CORRIDOR[1]:g} wanted)")
+    limit = round(height * block.getDbUnitsPerMicron())
+    inside = 0
+    for net in block.getNets():
+        for swire in net.getSWires():
+            for wire in swire.getWires():
+                if wire.isVia():
+                    via = wire.getTechVia() or wire.getBlockVia()
+                    layers = [via.getTopLayer(), via.getBottomLayer()]
+                else:
+                    layers = [wire.getTechLayer()]
+                if wire.yMin() < limit and any(layer.getName() in CORRIDOR_LAYERS for layer in layers):
+                    inside += 1
+        if net.getWire() is not None:
+            for shape in odb_wire_boxes(net):
+                if shape[0] in CORRIDOR_LAYERS and shape[1] < limit:
+                    inside += 1
+    pins = [name for name, shape in shapes.items() if shape and shape[2] < height]
+    rules.judge("corridor/empty", height > 0 and inside == 0 and not pins,
+                f"{inside} supply or signal shapes on M4 or M6 and {len(pins)} pins below {height:.3f} um{first(pins)}")
+
+
+def odb_wire_boxes(net):
+    """(layer, yMin) of the routed segments of a net's wire."""
+    import odb
+    boxes = []
+    decoder = odb.dbWireShapeItr()
+    decoder.begin(net.getWire())
+    shape = odb.dbShape()
+    while decoder.next(shape):
+        if shape.isVia():
+            continue
+        boxes.append((shape.getTechLayer().getName(), shape.yMin()))
+    return boxes
 
 
 # ----------------------------------------------------------------------------
@@ -432,28 +490,34 @@ def top(block, rules, stage, settings):
     rules.judge("pins/layers", layers and set(layers) <= {"M4", "M5", "M6", "M7"}, f"signal pins on {', '.join(layers) or 'nothing'} (M4 to M7 allowed)")
     straps_under_pins(block, rules)
 
-    # North tiles are R0 and south tiles MX, so every tile's pin edge lies on the strip.
-    wrong, edges, tiles, srams = [], set(), 0, 0
+    # West tiles are R0 above the gap and MX below it, east tiles MY and R180,
+    # so that every tile's pin edge faces the spine and its corridor the gap.
+    wrong, tiles, srams, stack = [], [], 0, set()
     for inst in block.getInsts():
         master = inst.getMaster().getName()
-        orientation = inst.getOrient()
-        box = inst.getBBox()
         if master == "fakeram7_256x256":
             srams += 1
-            if orientation not in SRAM_ORIENTATIONS:
-                wrong.append(f"{inst.getName()} {orientation}")
+            stack.add(round(microns(inst.getBBox().xMin(), block), 3))
+            if inst.getOrient() != "R0":
+                wrong.append(f"{inst.getName()} {inst.getOrient()}")
         if master == "miu_tile":
-            tiles += 1
-            north = microns(box.yMin(), block) > height / 2
-            if orientation != ("R0" if north else "MX"):
-                wrong.append(f"{inst.getName()} {orientation}")
-            edges.add(round(microns(box.yMin() if north else box.yMax(), block), 3))
+            tiles.append(inst)
         if master in ("fakeram7_256x256", "miu_tile") and inst.getPlacementStatus() not in ("FIRM", "LOCKED", "COVER"):
             wrong.append(f"{inst.getName()} not fixed")
-    rules.judge("macros", tiles == TILE_COUNT and srams == 4 and not wrong and len(edges) == 2,
-                f"{tiles} tiles, {srams} SRAMs, {len(wrong)} wrongly oriented or not fixed{first(wrong)}, "
-                f"tile pin edges at y {', '.join(f'{edge:.3f}' for edge in sorted(edges)) or 'none'} um")
-    channels(block, rules)
+    stack_west = min(stack, default=0.0)
+    middle = height / 2
+    for inst in tiles:
+        box = inst.getBBox()
+        west = microns(box.xMax(), block) <= stack_west
+        north = microns(box.yMin(), block) > middle
+        wanted = {(True, True): "R0", (True, False): "MX", (False, True): "MY", (False, False): "R180"}[(west, north)]
+        if inst.getOrient() != wanted:
+            wrong.append(f"{inst.getName()} {inst.getOrient()}")
+    rules.judge("macros", len(tiles) == TILE_COUNT and srams == 4 and len(stack) == 1 and not wrong,
+                f"{len(tiles)} tiles, {srams} SRAMs in {len(stack)} stack column(s), "
+                f"{len(wrong)} wrongly oriented or not fixed{first(wrong)}")
+    gaps = channels(block, tiles, rules)
+    pin_bands(block, shapes, tiles, gaps, stack_west, rules)
 
     core = block.getCoreArea()
     occupied = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in block.getInsts())
@@ -502,20 +566,48 @@ def straps_under_pins(block, rules):
                 + (f" ({others} in line on lower layers)" if others else ""))
 
 
-def channels(block, rules):
-    """Neighbouring macros in a row stand at most CHANNEL_MAX apart and never overlap."""
-    boxes = sorted((inst.getBBox() for inst in block.getInsts() if inst.getMaster().isBlock()), key=lambda box: box.xMin())
-    widest, overlaps = 0.0, 0
-    for index, box in enumerate(boxes):
-        for other in boxes[index + 1:]:
-            if other.yMin() >= box.yMax() or box.yMin() >= other.yMax():
-                continue
-            gap = microns(other.xMin() - box.xMax(), block)
-            overlaps += gap < 0
-            widest = max(widest, gap)
-            break
-    rules.judge("channels", overlaps == 0 and widest <= CHANNEL_MAX,
-                f"widest channel between macros {widest:.3f} um (at most {CHANNEL_MAX:g}), {overlaps} overlaps")
+def channels(block, tiles, rules):
+    """Tiles of a column abut but for one gap, at the same height in both columns.
+
+    Tiles of a quadrant stand 0.016 um apart to keep their pins on the top's
+    tracks; only a spacing over GAP_MIN counts as a gap."""
+    columns = {}
+    for inst in tiles:
+        box = inst.getBBox()
+        columns.setdefault(round(microns(box.xMin(), block), 3), []).append(box)
+    widest, overlaps, gaps = 0.0, 0, []
+    for boxes in columns.values():
+        boxes.sort(key=lambda box: box.yMin())
+        for lower, upper in zip(boxes, boxes[1:]):
+            channel = microns(upper.yMin() - lower.yMax(), block)
+            overlaps += channel < 0
+            widest = max(widest, channel)
+            if channel > GAP_MIN:
+                gaps.append((round(microns(lower.yMax(), block), 3), round(microns(upper.yMin(), block), 3)))
+    same = len(columns) == 2 and len(gaps) == 2 and gaps[0] == gaps[1]
+    rules.judge("channels", overlaps == 0 and widest <= CHANNEL_MAX and same,
+                f"{len(columns)} tile columns, widest channel {widest:.3f} um (at most {CHANNEL_MAX:g}), "
+                f"{overlaps} overlaps, gaps {', '.join(f'{low:.3f} to {high:.3f}' for low, high in gaps) or 'none'} um")
+    return gaps[0] if same else None
+
+
+def pin_bands(block, shapes, tiles, gap, stack_west, rules):
+    """Job and result pins across the gap and its corridors, north pins over the spine."""
+    if gap is None:
+        rules.judge("pins/bands", False, "no common gap to hold the job and result pins to")
+        rules.judge("pins/spine", False, "no common gap, so the spine was not judged")
+        return
+    low, high = gap[0] - CORRIDOR[1], gap[1] + CORRIDOR[1]
+    outside = [name for name, shape in shapes.items()
+               if shape and name.startswith(("job_", "res_")) and not low <= shape[2] <= high]
+    rules.judge("pins/bands", not outside,
+                f"{len(outside)} job or result pins outside {low:.3f} to {high:.3f} um{first(outside)}")
+    west = max(microns(inst.getBBox().xMax(), block) for inst in tiles if microns(inst.getBBox().xMax(), block) <= stack_west)
+    east = min(microns(inst.getBBox().xMin(), block) for inst in tiles if microns(inst.getBBox().xMin(), block) >= stack_west)
+    astray = [name for name, shape in shapes.items()
+              if shape and name.startswith(("cfg_", "scan_", "clk", "rst_n")) and not west <= shape[1] <= east]
+    rules.judge("pins/spine", not astray,
+                f"{len(astray)} chain, scan, clock or reset pins outside the spine, {west:.3f} to {east:.3f} um{first(astray)}")
 
 
 # ----------------------------------------------------------------------------

@@ -33,6 +33,49 @@ set scan_enable [get_ports -quiet scan_en]
 if {[llength $scan_enable]} { unset_case_analysis $scan_enable }
 
 write_timing_model -library_name ${top}_$corner -cell_name $top $out/${name}_$corner.lib
-if {$corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $out/$name.lef
+if {$corner ne "SS"} { exit 0 }
+write_abstract_lef -bloat_occupied_layers $out/$name.lef
+
+# ----------------------------------------------------------------------------
+# Obstructions
+# ----------------------------------------------------------------------------
+# The bloated obstruction of a layer is the box around its shapes, which the
+# fill at the row ends widens after routing, so the early and the routed view
+# blocked different extents. Each layer is blocked over the whole outline
+# instead, less the block's own routing obstructions that run across its full
+# width from an edge (the tile's corridor on M4 and M6), which the level above
+# may route through.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set die   [$block getDieArea]
+set open_bands [dict create]
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  set layer [[$box getTechLayer] getName]
+  if {[$box xMin] > [$die xMin] || [$box xMax] < [$die xMax]} {
+    error "abstract: the $layer obstruction does not span the outline's width"
+  }
+  if {[$box yMin] == [$die yMin]} {
+    dict set open_bands $layer [list [expr {[$box yMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
+  } elseif {[$box yMax] == [$die yMax]} {
+    dict set open_bands $layer [list [expr {[$die yMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+  } else {
+    error "abstract: the $layer obstruction does not start at the outline's edge"
+  }
 }
+set handle [open $out/$name.lef]
+set text [read $handle]
+close $handle
+if {![regexp {\n  OBS\n(.*?)\n  END\n} $text -> obstruction]} { error "abstract: no OBS in $out/$name.lef" }
+set lines {}
+foreach {- layer} [regexp -all -inline {LAYER (\S+) ;} $obstruction] {
+  lassign [expr {[dict exists $open_bands $layer] ? [dict get $open_bands $layer] : \
+    [list [expr {[$die yMin] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]}] low high
+  lappend lines "    LAYER $layer ;" [format "     RECT  %.3f %.3f %.3f %.3f ;" \
+    [expr {[$die xMin] / double($dbu)}] $low [expr {[$die xMax] / double($dbu)}] $high]
+}
+set text [string map [list "\n  OBS\n$obstruction\n  END\n" "\n  OBS\n[join $lines "\n"]\n  END\n"] $text]
+set handle [open $out/$name.lef w]
+puts -nonewline $handle $text
+close $handle
+puts "abstract: obstructions over the outline, open bands [dict keys $open_bands]"

@@ -1,19 +1,19 @@
 # ============================================================================
 # clock_trunk.tcl  The top's clock trunk, tap nets and gate copies
 # ============================================================================
-# Sourced by cts.tcl for a level with FLOW_CTS_TRUNK set, after the SRAM
-# clock pins are held off. The tree builder alone put branch buffers over the
-# tiles, where no row is free, and legalization moved them up to 120 um
-# (runs/munising_miu_cts.rst). Here the upper tree is placed by hand in the
-# strip and the logic channel, where the top's registers are:
+# Sourced by cts.tcl for a level with FLOW_CTS_TRUNK set. The tree builder
+# alone put branch buffers over the tiles, where no row is free, and
+# legalization moved them far (runs/munising_miu_cts.rst). Here the upper
+# tree is placed by hand in the spine's logic column and the gaps, where the
+# top's registers are:
 #
-#   clk pin -> root buffer -> repeaters down the channel -> strip centre
-#   strip centre -> repeaters -> west, east, north and south region nodes
-#   region node -> tile buffer between a north and a south tile clock pin
-#   tile buffer -> (delay pad) -> the two tile clock pins
-#   region node -> (delay pad) -> tap buffer -> (delay pad) -> gate copies
-#   tap buffer -> (delay pad) -> buffer -> registers clocked directly
-#   tap buffer -> (delay pad) -> buffer -> an SRAM's clock pin
+#   clk pin -> root buffer -> repeaters down the column -> column at the gaps
+#   centre -> repeaters -> north, south, west-gap and east-gap region nodes
+#   centre -> half node at the middle tile row -> one buffer per tile clock
+#   pin, beside the pin
+#   region node -> (pad) -> tap buffer -> (pad) -> gate copies
+#   tap buffer -> (pad) -> buffer -> registers clocked directly
+#   tap buffer -> (pad) -> buffer -> an SRAM's clock pin
 #
 # Wires on M5 are estimated at 19 ohm/um and 0.17 fF/um, so a trunk buffer
 # drives at most about 130 um of wire, where its own delay and the wire's are
@@ -22,9 +22,11 @@
 # registers; a copy has the original's clock, enable and test inputs, so the
 # logic is unchanged. The tree builder then runs below the gate copies and the
 # direct-register buffers only (clock_tree_synthesis -clk_nets), and
-# trunk::balance pads each branch with delay buffers so that the top's
-# registers arrive one tile tree (the middle of the tile view's clock-tree
-# path) after the tile pins, and the tile pins together.
+# trunk::balance pads each branch with clock buffers so that the top's
+# registers arrive inside the window of the tiles' registers (the tile view's
+# clock-tree path after the tile pins), and the tile pins together. The pads are buffers
+# of the kind that the tiles' own trees use, so that they scale with the
+# corner as the tiles' branches do.
 
 namespace eval trunk {
   variable dbu    [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -32,7 +34,7 @@ namespace eval trunk {
   variable strong BUFx16f_ASAP7_75t_L
   variable segment 140.0
   variable tap_cell BUFx12f_ASAP7_75t_L
-  variable delay  BUFx2_ASAP7_75t_L
+  variable delay  BUFx4_ASAP7_75t_L
   variable made   0
   variable taps   {}
   variable tile_buffers {}
@@ -91,7 +93,7 @@ proc trunk::centre {iterms} {
 }
 
 # ----------------------------------------------------------------------------
-# Geometry: strip, channel and tap points
+# Geometry: spine, gaps and tap points
 # ----------------------------------------------------------------------------
 proc trunk::geometry {} {
   variable block
@@ -103,56 +105,50 @@ proc trunk::geometry {} {
     if {![$master isBlock]} continue
     if {[$master getName] eq "miu_tile"} { lappend tiles $inst } else { lappend srams $inst }
   }
-  set strip_bottom 0; set strip_top 1e12
-  foreach tile $tiles {
-    set box [$tile getBBox]
-    if {[$tile getOrient] eq "MX"} {
-      set strip_bottom [expr {max($strip_bottom, [$box yMax])}]
-    } else {
-      set strip_top [expr {min($strip_top, [$box yMin])}]
-    }
-  }
   set stack_west 1e12; set stack_east 0
   foreach sram $srams {
     set box [$sram getBBox]
     set stack_west [expr {min($stack_west, [$box xMin])}]
     set stack_east [expr {max($stack_east, [$box xMax])}]
   }
-  set channel_west 0
+  set column_west 0
+  set gap_low 0; set gap_high 1e12
   foreach tile $tiles {
     set box [$tile getBBox]
-    if {[$box xMax] <= $stack_west} { set channel_west [expr {max($channel_west, [$box xMax])}] }
+    if {[$box xMax] <= $stack_west} { set column_west [expr {max($column_west, [$box xMax])}] }
+    if {[$tile getOrient] in {MX R180}} {
+      set gap_low [expr {max($gap_low, [$box yMax])}]
+    } else {
+      set gap_high [expr {min($gap_high, [$box yMin])}]
+    }
   }
   dict set g core_west  [um [$core xMin]]
   dict set g core_east  [um [$core xMax]]
   dict set g core_south [um [$core yMin]]
   dict set g core_north [um [$core yMax]]
-  dict set g strip_bottom [um $strip_bottom]
-  dict set g strip_top    [um $strip_top]
-  dict set g strip_y      [um [expr {($strip_bottom + $strip_top) / 2}]]
-  dict set g channel_west [um $channel_west]
-  dict set g channel_x    [um [expr {($channel_west + $stack_west) / 2}]]
+  dict set g gap_y        [um [expr {($gap_low + $gap_high) / 2}]]
+  dict set g column_west  [um $column_west]
+  dict set g column_x     [um [expr {($column_west + $stack_west) / 2}]]
   dict set g stack_west   [um $stack_west]
   dict set g stack_east   [um $stack_east]
   dict set g tiles $tiles
   return $g
 }
 
-# Tap points about every 46 um along the strip west and east of the stack, and
-# along the channel north and south of the strip. Each is {name region x y}.
+# Tap points about every 46 um along the column north and south of the gaps,
+# and along the west and east gaps. Each is {name region x y}.
 proc trunk::tap_points {g pitch} {
   set points {}
-  set y [dict get $g strip_y]
-  foreach {region low high} [list W [dict get $g core_west] [dict get $g channel_west] \
+  set y [dict get $g gap_y]
+  foreach {region low high} [list W [dict get $g core_west] [dict get $g column_west] \
                                   E [dict get $g stack_east] [dict get $g core_east]] {
     set count [expr {max(1, round(($high - $low) / $pitch))}]
     for {set i 0} {$i < $count} {incr i} {
       lappend points [list "$region$i" $region [expr {$low + ($i + 0.5) * ($high - $low) / $count}] $y]
     }
   }
-  set x [dict get $g channel_x]
-  foreach {region low high} [list S [dict get $g core_south] [dict get $g strip_bottom] \
-                                  N [dict get $g strip_top] [dict get $g core_north]] {
+  set x [dict get $g column_x]
+  foreach {region low high} [list S [dict get $g core_south] $y N $y [dict get $g core_north]] {
     set count [expr {max(1, round(($high - $low) / $pitch))}]
     for {set i 0} {$i < $count} {incr i} {
       lappend points [list "$region$i" $region $x [expr {$low + ($i + 0.5) * ($high - $low) / $count}]]
@@ -253,20 +249,46 @@ proc trunk::build {} {
   }
   puts "trunk: $copies gate copies over [llength $points] taps"
 
-  # Root at the clock pin, repeaters down the channel to the strip centre
+  # Root at the clock pin, repeaters down the column to the centre between
+  # the gaps
   foreach iterm $tile_pins { $iterm disconnect }
   variable segment
   set port_box [[$block findBTerm clk] getBBox]
   set root_x [um [expr {([$port_box xMin] + [$port_box xMax]) / 2}]]
-  set channel_x [dict get $g channel_x]
-  set strip_y [dict get $g strip_y]
+  set centre_x [dict get $g column_x]
+  set centre_y [dict get $g gap_y]
   set root_y [expr {[dict get $g core_north] - 2.0}]
-  set root [buffer trunk_root $strong $clock_net $root_x $root_y]
-  set down [expr {abs($root_x - $channel_x) + abs($root_y - $strip_y)}]
-  set centre [chain trunk_channel $root $root_x $root_y $channel_x $strip_y [expr {max(1, int(ceil($down / ($segment / 1.5))))}]]
+  set root [buffer trunk_root BUFx24_ASAP7_75t_L $clock_net $root_x $root_y]
+  set down [expr {abs($root_x - $centre_x) + abs($root_y - $centre_y)}]
+  set centre [chain trunk_column $root $root_x $root_y $centre_x $centre_y [expr {max(1, int(ceil($down / $segment)))}]]
 
-  # Region nodes at the middle of each region's taps, all the same number of
-  # stages from the centre
+  # Tile pins: the tile branch is the shortest path from the clock pin, since
+  # the tile's own tree comes on top of it. From the centre, one node in each
+  # half of the column at its middle tile row drives one buffer beside each
+  # tile clock pin of that half.
+  set halves [dict create]
+  foreach iterm $tile_pins {
+    lassign [$iterm getAvgXY] found x y
+    dict lappend halves [expr {[um $y] < $centre_y ? "S" : "N"}] $iterm
+  }
+  set index 0
+  set column_west [dict get $g column_west]
+  set stack_west [dict get $g stack_west]
+  dict for {half members} $halves {
+    set rows [lsort -real -unique [lmap iterm $members { lindex [$iterm getAvgXY] 2 }]]
+    set node_y [um [lindex $rows [expr {[llength $rows] / 2}]]]
+    set node [chain trunk_half_$half $centre $centre_x $centre_y $centre_x $node_y 1]
+    foreach iterm $members {
+      lassign [$iterm getAvgXY] found x y
+      set bx [expr {[um $x] < $centre_x ? $column_west + 2.5 : $stack_west - 2.5}]
+      set net [buffer "trunk_tiles_[incr index]" $strong $node $bx [um $y]]
+      $iterm connect $net
+      lappend ::trunk::tile_buffers [[$net getFirstOutput] getInst]
+    }
+  }
+
+  # Register branch: region nodes at the middle of each region's taps, all
+  # the same number of stages from the centre
   set nodes [dict create]
   set stages 1
   foreach region {W E S N} {
@@ -277,27 +299,13 @@ proc trunk::build {} {
       set sx [expr {$sx + $x}]; set sy [expr {$sy + $y}]; incr n
     }
     dict set nodes $region [list [expr {$sx / $n}] [expr {$sy / $n}]]
-    set reach [expr {abs($sx / $n - $channel_x) + abs($sy / $n - $strip_y)}]
+    set reach [expr {abs($sx / $n - $centre_x) + abs($sy / $n - $centre_y)}]
     set stages [expr {max($stages, int(ceil($reach / $segment)))}]
   }
   set drivers [dict create]
   dict for {region node} $nodes {
     lassign $node nx ny
-    dict set drivers $region [chain trunk_$region $centre $channel_x $strip_y $nx $ny $stages]
-  }
-
-  # Tile pins: one leaf driver for each pair that shares an x
-  set columns [dict create]
-  foreach iterm $tile_pins {
-    lassign [$iterm getAvgXY] found x y
-    dict lappend columns $x $iterm
-  }
-  set index 0
-  dict for {x members} $columns {
-    set region [expr {[um $x] < $channel_x ? "W" : "E"}]
-    set net [buffer "trunk_tiles_[incr index]" $strong [dict get $drivers $region] [um $x] $strip_y]
-    foreach iterm $members { $iterm connect $net }
-    lappend ::trunk::tile_buffers [[$net getFirstOutput] getInst]
+    dict set drivers $region [chain trunk_$region $centre $centre_x $centre_y $nx $ny $stages]
   }
   set ::trunk::tile_pins $tile_pins
 
@@ -409,19 +417,22 @@ proc trunk::tile_tree {} {
 }
 
 # Pads the branches whose registers arrive early. The tile pins are brought
-# to the latest tile pin, and the top's registers to the tile pins' latest
-# arrival plus the middle of the tile's own tree, less 10 ps, since the
-# tile's latest registers set the insertion delay. A tap's shared pad, in
-# front of its tap buffer, brings its latest branch to the target, and each
-# branch's own pad brings it to that branch. Returns the buffers added.
-proc trunk::balance {round {per_buffer 24.0}} {
+# to the latest tile pin, and the top's registers to 15 ps past the tile pins'
+# latest arrival plus the shortest path of the tile's own tree. The tile's
+# latest registers set the insertion delay and its earliest the skew, so the
+# top's registers need only land inside that window, and its low end costs
+# the fewest pads. A tap's shared pad, in front of its tap buffer, brings its
+# latest branch towards the target, and each branch's own pad brings it to
+# that branch. Pads are rounded down, so a round never overshoots, and the
+# next round takes up what is left. Returns the buffers added.
+proc trunk::balance {round {per_buffer 18.0}} {
   variable taps
   variable tile_pins
   estimate_parasitics -placement
   set tile_arrivals [lmap iterm $tile_pins { arrival $iterm }]
   lassign [tile_tree] tree_min tree_max
   set tile_latest [tcl::mathfunc::max {*}$tile_arrivals]
-  set target [expr {$tile_latest + ($tree_min + $tree_max) / 2.0 - 10.0}]
+  set target [expr {$tile_latest + $tree_min + 15.0}]
   puts [format "trunk: round %d, tile pins %.1f to %.1f ps, tile tree %.1f to %.1f ps, register target %.1f ps" \
     $round [tcl::mathfunc::min {*}$tile_arrivals] $tile_latest $tree_min $tree_max $target]
   # A tile pin is padded in front of its tile buffer, whose input is light;
@@ -453,9 +464,9 @@ proc trunk::balance {round {per_buffer 24.0}} {
     }
     set latest [tcl::mathfunc::max {*}$means]
     if {$latest > $target + 20} { incr late }
-    lappend plan [list [$inst findITerm A] [expr {int(round(($target - $latest) / $per_buffer))}] trunk_delay_$name]
+    lappend plan [list [$inst findITerm A] [expr {int(floor(($target - $latest) / $per_buffer))}] trunk_delay_$name]
     foreach iterm $branches mean $means {
-      lappend plan [list $iterm [expr {int(round(($latest - $mean) / $per_buffer))}] trunk_delay_$name]
+      lappend plan [list $iterm [expr {int(floor(($latest - $mean) / $per_buffer))}] trunk_delay_$name]
     }
   }
   set added 0
@@ -468,6 +479,41 @@ proc trunk::balance {round {per_buffer 24.0}} {
   }
   puts "trunk: round $round, $added delay buffers, $late taps over 20 ps late"
   return $added
+}
+
+# The pads come in steps of one buffer, so the tile pins still spread by up to
+# a step. Each tile buffer that leaves its pin more than 2 ps ahead of the
+# latest is stepped down in drive until its pin comes within 2 ps, or the
+# weakest buffer is reached.
+proc trunk::trim_tiles {} {
+  variable tile_buffers
+  set drives {BUFx16f BUFx12f BUFx10 BUFx8 BUFx6f BUFx5 BUFx4f BUFx4 BUFx3 BUFx2}
+  estimate_parasitics -placement
+  set pins {}
+  foreach buffer $tile_buffers {
+    foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal]} { lappend pins $buffer $iterm }
+    }
+  }
+  set latest [tcl::mathfunc::max {*}[lmap {buffer iterm} $pins { arrival $iterm }]]
+  set stepped 0
+  foreach {buffer iterm} $pins {
+    set drive [lsearch $drives [string map {_ASAP7_75t_L {}} [[$buffer getMaster] getName]]]
+    while {$drive >= 0 && $drive < [llength $drives] - 1 && $latest - [arrival $iterm] > 2.0} {
+      set before [arrival $iterm]
+      $buffer swapMaster [[ord::get_db] findMaster [lindex $drives [incr drive]]_ASAP7_75t_L]
+      estimate_parasitics -placement
+      incr stepped
+      if {[arrival $iterm] > $latest + 2.0} {
+        $buffer swapMaster [[ord::get_db] findMaster [lindex $drives [incr drive -1]]_ASAP7_75t_L]
+        estimate_parasitics -placement
+        break
+      }
+    }
+  }
+  set arrivals [lmap {buffer iterm} $pins { arrival $iterm }]
+  puts [format "trunk: tile pins trimmed in %d steps, %.1f to %.1f ps" $stepped \
+    [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
 }
 
 proc trunk::summary {} {

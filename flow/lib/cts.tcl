@@ -118,11 +118,13 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 if {$trunk} {
   trunk::summary
-  foreach round {1 2 3} {
+  foreach round {1 2 3 4} {
     set added [trunk::balance $round]
     legalize
     if {!$added} break
   }
+  trunk::trim_tiles
+  legalize
   trunk::summary
 }
 estimate_parasitics -placement

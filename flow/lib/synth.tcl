@@ -30,6 +30,15 @@ foreach module $::env(FLOW_BLACKBOXES) { lappend slang_args --blackboxed-module 
 read_slang {*}$slang_args {*}$::env(FLOW_RTL)
 hierarchy -check -top $top
 
+# A level with FLOW_MEMORY_FLOPS maps its register arrays to one register per
+# element before synthesis's memory passes widen them, so that every flop
+# keeps its RTL name for the comparison at sign-off (runs/munising_miu_rtl.rst).
+if {[info exists ::env(FLOW_MEMORY_FLOPS)] && $::env(FLOW_MEMORY_FLOPS)} {
+  yosys proc
+  memory_collect
+  memory_map
+}
+
 # Only the units named in FLOW_KEEP stay modules. Everything else, and every
 # module in a flat run, is flattened into its parent. The frontend names each
 # instance's module UNIT$PATH, so a unit can stand for several modules.

@@ -31,6 +31,11 @@ miu_tile_MAX_UTIL      := 75
 # Clock tree and routing
 miu_tile_HOLD_MARGIN   := 5
 miu_tile_TOP_LAYER     := M6
+# On the wide tile the global router cleared its overflow in five extra
+# iterations with the clock nets on the default rule, but with the tree's
+# double-spacing rules it dropped them a few nets at a time and started its
+# iterations again, for over 20 minutes (runs/miu_tile_route.rst).
+miu_tile_GRT_NO_NDR    := 1
 miu_tile_MACRO_GDS     :=
 # The ECO stage's detailed route stopped with a crash (exit -11) after
 # "pin not visited" on guides of the ECO session's own global route, on

@@ -1,5 +1,5 @@
 # ============================================================================
-# floorplan.tcl  Tile outline and south-edge pins
+# floorplan.tcl  Tile outline, corridor and east-edge pins
 # ============================================================================
 set block [ord::get_db_block]
 set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -7,18 +7,16 @@ set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
 # ----------------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------------
-# The core holds the synthesized cells, scan flops included, at 58%. Its
-# shape comes from the die's arrangement at 1.3 : 1. Across the die lie six
-# tile columns, four 4 um channels, the 84.5 um SRAM column (two 33.25 um
-# SRAMs, their 10 um logic channel and a 4 um gap to the tiles on each side)
-# and two 4 um edges. Down the die lie two tile rows, the 26 um hub strip and
-# two 4 um edges. With core width w, height h and margin m:
-#   6 (w + 2m) + 108.5 = 1.3 (2 (h + 2m) + 34),  w h = core area
+# The tile is wide and short, with all its pins on the east edge, which faces
+# the hub spine. Its height is fixed by the top: six tiles and one gap of
+# just under 10 um stand beside the 336 um SRAM stack, and the tile is a whole
+# number of the top's 5.4 um M6 strap pitch, so that the top's straps in the
+# spine line up with the tile's own and leave the tile's pin tracks free.
+# 196 rows and two 0.54 um margins give 54.0 um. The width holds the
+# synthesized cells, scan flops included, at 58%.
 set utilization 0.58
 set margin      0.54
-set across      108.5
-set down        34.0
-set die_aspect  1.3
+set rows        196
 set site_width  0.054
 set row_height  0.27
 
@@ -27,11 +25,8 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
-set core_area [expr {$cell_area / $utilization}]
-set linear [expr {12 * $margin - 4 * $die_aspect * $margin + $across - $die_aspect * $down}]
-set width  [expr {(-$linear + sqrt($linear * $linear + 48 * $die_aspect * $core_area)) / 12}]
-set core_width  [expr {floor($width / $site_width) * $site_width}]
-set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
+set core_height [expr {$rows * $row_height}]
+set core_width  [expr {floor($cell_area / $utilization / $core_height / $site_width) * $site_width}]
 set die_width   [expr {$core_width + 2 * $margin}]
 set die_height  [expr {$core_height + 2 * $margin}]
 puts [format "tile: cells %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um" \
@@ -43,12 +38,28 @@ initialize_floorplan -site asap7sc7p5t \
 source $::env(FLOW_HOME)/platforms/asap7/openRoad/make_tracks.tcl
 
 # ----------------------------------------------------------------------------
+# Corridor
+# ----------------------------------------------------------------------------
+# The tiles beside a column's gap face it with their south edge, and the top
+# routes the job and result buses over that edge on M4 and M6. The tile keeps
+# both layers empty there: routing obstructions for its own router, no M6
+# strap (pdn.tcl) and no M4 via pad, since the grid reaches the rows there
+# through M3 alone. The abstract leaves the corridor open on M4 and M6.
+set corridor 6.0
+foreach layer {M4 M6} {
+  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+    0 0 [expr {round($die_width * $dbu)}] [expr {round($corridor * $dbu)}]
+}
+
+# ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
-# Every signal pin sits on the south edge, which faces the hub strip (north
-# tiles are R0, south tiles MX, so x is the same in both rows). Groups run
-# west to east in the order below, with the clock near the middle. Links are
-# on M5, scan on M3, each pin on its layer's track.
+# Every signal pin and clk are on M6 on the east edge, so that one abstract
+# serves the west column (R0, MX) and the east column (MY, R180), where the
+# tiles face the SRAM stack and the top reaches them on M6 over it. clk is at
+# the middle of the edge. The pins stay out of the corridor and keep 0.2 um
+# clear of the M6 strap pairs of pdn.tcl, whose tracks the top's own straps
+# in the spine share.
 proc bus_bits {pattern} {
   set bits [lmap port [get_ports $pattern] { get_name $port }]
   return [lsort -command {apply {{x y} {
@@ -58,40 +69,44 @@ proc bus_bits {pattern} {
   }}} $bits]
 }
 
-set pin_groups [list \
-  M5 [concat dn_valid [bus_bits {dn_data[*]}]] \
-  M5 dn_credit \
-  M5 rst_n \
-  M5 clk \
-  M5 up_grant \
-  M5 [concat up_valid [bus_bits {up_data[*]}]] \
-  M3 [concat scan_en [bus_bits {scan_in[*]}] [bus_bits {scan_out[*]}]]]
+# South to north
+set pins [concat [bus_bits {scan_in[*]}] dn_valid [bus_bits {dn_data[*]}] rst_n dn_credit \
+  clk up_grant up_valid [bus_bits {up_data[*]}] scan_en [bus_bits {scan_out[*]}]]
 
-set group_gap  4
-set pin_count  0
-foreach {layer pins} $pin_groups { incr pin_count [llength $pins] }
-set slots      [expr {$pin_count + $group_gap * ([llength $pin_groups] / 2 - 1)}]
-set m5_pitch   0.048
-set m5_offset  0.012
-set m3_pitch   0.036
-set m3_offset  0.009
-set first_track [expr {int(ceil(($margin - $m5_offset) / $m5_pitch))}]
-set last_track  [expr {int(floor(($die_width - $margin - $m5_offset) / $m5_pitch))}]
-set step        [expr {($last_track - $first_track) / $slots}]
-if {$step < 2} { error "tile: $pin_count pins do not fit on the south edge" }
-
-set slot 0
-foreach {layer pins} $pin_groups {
-  foreach pin $pins {
-    set x [expr {$m5_offset + ($first_track + $slot * $step) * $m5_pitch}]
-    set size {0.024 0.240}
-    if {$layer eq "M3"} {
-      set x [expr {$m3_offset + round(($x - $m3_offset) / $m3_pitch) * $m3_pitch}]
-      set size {0.018 0.240}
-    }
-    place_pin -pin_name $pin -layer $layer -location [list $x 0.12] -pin_size $size -force_to_die_boundary
-    incr slot
-  }
-  incr slot $group_gap
+set strap_first  8.164
+set strap_pitch  5.4
+set strap_pair   0.672
+set strap_clear  0.2
+set m6_pitch     0.064
+set m6_offset    0.016
+set tracks {}
+for {set track 0} {$m6_offset + $track * $m6_pitch < $die_height - $margin} {incr track} {
+  set y [expr {$m6_offset + $track * $m6_pitch}]
+  if {$y < $corridor + $strap_clear} continue
+  set phase [expr {fmod($y - $strap_first + 10 * $strap_pitch, $strap_pitch)}]
+  if {$phase > $strap_pair + $strap_clear && $phase < $strap_pitch - $strap_clear} { lappend tracks $y }
 }
-puts "tile: $pin_count pins on the south edge, every $step M5 tracks"
+set step [expr {double([llength $tracks]) / [llength $pins]}]
+if {$step < 1.5} { error "tile: [llength $pins] pins on [llength $tracks] free M6 tracks" }
+
+# Slots are spread evenly, and clk takes the free track nearest the middle.
+set clock_index [lsearch -exact $pins clk]
+set middle [expr {$margin + ($die_height - 2 * $margin) / 2}]
+set clock_track 0
+foreach y $tracks {
+  if {abs($y - $middle) < abs([lindex $tracks $clock_track] - $middle)} { set clock_track [lsearch -exact $tracks $y] }
+}
+set below [expr {double($clock_track) / $clock_index}]
+set above [expr {double([llength $tracks] - 1 - $clock_track) / ([llength $pins] - 1 - $clock_index)}]
+set x [expr {$die_width - 0.12}]
+for {set i 0} {$i < [llength $pins]} {incr i} {
+  if {$i <= $clock_index} {
+    set track [expr {$clock_track - int(round(($clock_index - $i) * $below))}]
+  } else {
+    set track [expr {$clock_track + int(round(($i - $clock_index) * $above))}]
+  }
+  place_pin -pin_name [lindex $pins $i] -layer M6 -location [list $x [lindex $tracks $track]] \
+    -pin_size {0.240 0.032} -force_to_die_boundary
+}
+puts [format "tile: %d pins on %d free M6 tracks of the east edge, clk at y %.3f um" \
+  [llength $pins] [llength $tracks] [lindex $tracks $clock_track]]

@@ -15,6 +15,8 @@ munising_miu_SYNTH_VT      := LVT
 munising_miu_ABC_DELAY     := 850
 munising_miu_GATE_MIN      := 8
 munising_miu_BOOTH         := 0
+# Register arrays become flops under their RTL names (runs/munising_miu_rtl.rst)
+munising_miu_MEMORY_FLOPS  := 1
 munising_miu_SYNTH_LIBS    := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_256x256.lib
 
 # Floorplan

@@ -27,13 +27,27 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ----------------------------------------------------------------------------
 # The vertical M7 straps run over the whole die and are the top's supply pins.
 # The chip's horizontal M8 straps cross them and feed the grid there. M5 and
-# M6 serve the strip and the channel, since the tiles own those layers under
-# their outlines.
+# M6 serve the spine and the gaps, since the tiles own those layers under
+# their outlines. The M6 pairs take the phase of the tiles' own pairs, 1.964 um
+# above the origin of the south tiles beside the gaps, every 5.4 um, so that the tile pin tracks between
+# them stay free where the links leave the tiles.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set south_y ""
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "miu_tile" || [$inst getOrient] ne "MX"} continue
+  set y [expr {[[$inst getBBox] yMin] / double($dbu)}]
+  if {$south_y eq "" || $y > $south_y} { set south_y $y }
+}
+if {$south_y eq ""} { error "pdn: no south tile (MX) found" }
+set core_south [expr {[[$block getCoreArea] yMin] / double($dbu)}]
+set m6_offset  [expr {fmod($south_y + 1.964 + 0.144 - $core_south + 5.4, 5.4)}]
+
 define_pdn_grid -name top -voltage_domains CORE -pins M7
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12  -spacing 0.072 -pitch 2.7  -offset 0.3
-add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset $m6_offset
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.128 -pitch 5.4  -offset 1.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
@@ -50,7 +64,7 @@ add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.078 0.078}
 # straps cross them. The tile's 0.54 um margin is free of obstructions, and
 # without the halo the core grid would leave unconnected M5 and M6 pieces
 # there.
-define_pdn_grid -name tiles -voltage_domains CORE -macro -cells miu_tile -orient {R0 MX} \
+define_pdn_grid -name tiles -voltage_domains CORE -macro -cells miu_tile -orient {R0 MX MY R180} \
   -halo {0.6 0.6 0.6 0.6}
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch {0.078 0.078}
 
