@@ -267,3 +267,106 @@ named.
      - Schedule generator report (SLOT_RELEASE). Bench run backpressure
        followed by bench run workload.
      - Passed. The report gives SLOT_RELEASE 48 and an 80-cycle window.
+
+Floorplan revision 2
+====================
+
+A second review round of the floorplan revision, which replaced the hub strip
+with the hub spine, found the five faults below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 26 7 26 17 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - DR-15
+     - If the gaps held only the buses, the top's cells would have to fit the
+       logic column alone. 7,465 um2 of cells in a column of about
+       31.95 x 341 um (10,895 um2) is 68.5% against 52%, and the busiest cut
+       would be routed at that density.
+     - high
+     - The gaps are free core for the top's cells as well as a path for the
+       buses, and the logic column's width is solved with the gaps counted,
+       so the top's cells fill 52% of the free core (section 5.4). The
+       floorplan is accepted only on a global route of the placed top with no
+       overflow (section 5.6).
+     - Floorplan check script (scripts/check_floorplan.py), rule utilization
+       on the top. The top's global route record on the spine, with its
+       congestion map.
+     - Partly passed. The utilization rule passes on the spine floorplan
+       build at 52.6% of the free core. The top's global route on the spine
+       has not run yet.
+   * - DR-16
+     - A 10 um gap has 208 M4 and 156 M6 tracks, 364 in all, fewer than the
+       386 job pins even at one pin per track. The result bus crosses the
+       SRAM stack, where M6 is the only horizontal layer, on 156 tracks for
+       258 wires.
+     - high
+     - Every tile keeps M4 and M6 free of its own routing, straps and via
+       pads in a 6 um corridor along its south edge, and the tiles beside each
+       gap face it with that edge (MX and R180 below the gap). The gap and the
+       two corridors give each bus 21.952 um with 204 free M4 and 283 free M6
+       tracks (sections 5.2 and 5.5).
+     - Floorplan check script, rules corridor/obstruction and corridor/empty
+       on the tile, and macros, channels, pins/bands and pins/spine on the
+       top. The top's global route record, with no overflow at the gaps and
+       over the stack. The tile's route with the corridor.
+     - Partly passed. On the spine floorplan build, corridor/obstruction
+       (6.000 um) and corridor/empty pass on the tile's power grid database,
+       and macros passes on the top's. channels fails, because the rule counts
+       the 0.016 um between the tiles of a quadrant as gaps and finds five
+       per column where it expects one, so pins/bands fails with no gap to
+       judge against and pins/spine is not judged. The job and result pins
+       lie from 157.904 to 179.408 um, inside the band of 157.680 to
+       179.632 um. The routes of both levels have not run yet.
+   * - DR-17
+     - The clock split assumed a tile tree of 330 ps with 50 ps of spread.
+       With the measured tile (377 ps, 81 ps of spread), a 220 ps trunk gives
+       597 ps and 96 ps of skew, with no margin, and the 189 um wide tile is
+       longer from its clk pin. The top's registers would need about 277 ps
+       of padding after their tap.
+     - high
+     - The tile's tree is built first on its new shape, and the trunk is set
+       from the tile's measured latency and spread, so that trunk and tile
+       stay within 570 ps and the skew within 90 ps at SS. The pads that bring
+       the top's registers into the tiles' window are clock buffers of the
+       kind that the tiles' own trees use, so that they scale with the corner
+       as the tiles' branches do. Hold on the links is checked at FF with both
+       ends' clocks propagated.
+     - Clock-tree script over every flop (scripts/clock_latency.py) on routed
+       parasitics at SS and FF. Flat timing with hold on the links at FF.
+     - To run. Neither level of the spine build has been routed.
+   * - DR-18
+     - The east tiles (MY) abut the SRAM stack, which blocks M1 to M4, and the
+       top has only M7 over a tile, so a tile pin on M4 in the east column
+       cannot be reached, about 880 pins in all.
+     - medium
+     - Every tile signal pin, clk included, is on M6 on the edge that faces
+       the spine, 295 pins on 589 free M6 tracks, and one abstract serves both
+       columns (section 5.2).
+     - Floorplan check script, rules pins/side, pins/layers and pins/clock on
+       the tile. Global and detailed route of the top with no unconnected
+       tile pin.
+     - Partly passed. The three rules pass on the tile of the spine floorplan
+       build: 295 pins on the east edge, all on M6, clk at y = 27.024 um
+       against the edge's middle at 27.000 um. The top's routes have not run
+       yet.
+   * - DR-19
+     - The fallback of two gaps per column does not fit. Six tiles and two
+       gaps of 10 um need 6 x 54.000 + 2 x 10 = 344 um, more than the
+       336.150 um core that the SRAM stack sets, so two gaps would share the
+       12.1 um that one gap leaves and add no capacity.
+     - medium
+     - The fallback is dropped. Each column has exactly one gap, and the
+       corridors of DR-16 give the ports their tracks (section 5.4).
+     - Outline arithmetic in section 5.4, repeated by scripts/outline.py
+       (rule channels). Floorplan check script, rule channels on the top.
+     - Partly passed. scripts/outline.py passes on the databases of the
+       spine floorplan build, with one 9.952 um gap per column and a tile
+       column of 334.016 um in the 336.150 um core. The check script's
+       channels rule fails as given under DR-16.

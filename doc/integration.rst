@@ -9,67 +9,183 @@ Macro
 =====
 
 Munising-MIU is delivered as one hard macro, ``munising_miu``, which the GPU
-places 64 times, once per ray-tracing core. Its outline follows from the
-measured cell areas of the tile and the hub and is fixed at RTL freeze. From
-the present areas it is 439.128 x 338.310 um (1.30 : 1). The macro routes on
-M1 to M7 and leaves M8 and M9 to the chip.
+places 64 times, once per ray-tracing core. Twelve tiles stand in two columns
+of six, west and east of a hub spine that runs from the north edge to the
+south edge. The spine holds the hub logic and a stack of the four keyframe
+SRAMs. Jobs enter on the west edge and results leave on the east edge. The
+clock, reset, scan enable, chain input and all scan pins are on the north
+edge over the spine, and the chain output is on the south edge.
 
-Twelve tiles stand in two rows, six north and six south of a hub strip that
-runs across the middle of the macro. The four keyframe SRAMs form one stack
-at the middle, from south to north across the strip, so the strip is split
-into a west and an east half.
+The outline is about 443.2 x 341.0 um (1.30 : 1), as the Munising-MIU
+specification, section 5.4, derives it. The exact outline is to be measured
+on the spine build. The macro routes on M1 to M7 and leaves M8 and M9 to the
+chip.
 
-Pins
-====
+The figures in these notes name the build that gave them. The last recorded
+sign-off, pass 3, ran on the earlier band floorplan, in which the hub ran
+across the middle of the die between two rows of six tiles, and its figures
+are marked as such. Figures that rest on the SRAM's typical-only timing model
+or on the tile's timing models are estimates.
 
-The pins are placed by edge as listed below.
+Placement
+=========
 
-=====  ==============================================  =====  ==========
-Edge   Ports                                           Pins   Layer
-=====  ==============================================  =====  ==========
-North  clk, rst_n, scan_en, cfg_in_valid, cfg_in_sop,  133    M5
-       cfg_in_data, scan_in and scan_out 192 to 223
-North  scan_in and scan_out 0 to 191                   384    M7
-South  cfg_out_valid, cfg_out_sop, cfg_out_data        66     M5
-West   job_valid, job_ready, job_data                  386    M4 and M6
-East   res_valid, res_ready, res_data                  258    M6
-=====  ==============================================  =====  ==========
+Outline and orientation
+-----------------------
 
-The M5 pins on the north and south edges lie over the SRAM stack, between
-x = 198.96 and 240.19 um. Scan chains 16t to 16t + 15 belong to tile t, and
-their 32 pins lie over tile column t (t below 6) or t - 6 (t from 6), clear
-of the M7 supply straps. The job and result pins lie within the hub strip,
-between y = 157.60 and 180.71 um on the west and east edges. The pin map
-delivered with the views gives every pin's position.
+Each copy is placed by the rules below.
 
-Configuration chain
-===================
+=========================  ====================================================
+Item                       Rule
+=========================  ====================================================
+Outline                    about 443.2 x 341.0 um, to be measured on the spine
+                           build
+Orientation                R0 or MY, the same for all copies of one chain
+Placement keep-out         2 um around the outline, as the top keeps around
+                           its tiles and SRAMs
+Routing over the macro     M8 and M9 only, because the LEF blocks M1 to M7 over
+                           the whole outline
+Vertical pitch of copies   a multiple of 21.6 um, to meet the chip's M8 grid
+                           (section 6.2)
+=========================  ====================================================
 
-The chain runs from cfg_out of one copy to cfg_in of the next. Each cfg_in pin
-sits at the same x offset and on the same layer as its cfg_out pin, so copies
-placed one below the other in the same orientation connect by straight M5
-wires, or by abutment when the south edge of one meets the north edge of the
-next. All copies of one chain are placed R0, or all MY. MX and R180 would
-turn the chain input to the south edge.
+MX and R180 are not used, because they would turn the chain input to the
+south edge and move the feed points of section 6.2 off the chip's grid.
 
-cfg_out is driven from a flop and cfg_in goes to a flop. The budget on each
-side is 390 ps of the 1.111 ns period outside the macro, counted from the
-mean clock arrival at the chain registers. The path between two copies
-(clock to output in one, the wire, and the input path in the next) must also
-close with the clock arrival difference of the two copies. The macro's own
-pin delays are not yet measured.
+Chain between copies
+--------------------
+
+The copies of one chain are placed in a column, each one directly south of
+the one before it and at the same x. Each cfg_out pin lies on the south edge
+at the x and on the layer of its cfg_in pin on the north edge, so each of the
+66 chain wires runs straight down from one copy to the next.
+
+The copies are not abutted. The LEF blocks M1 to M7 over the whole outline, so
+clk, rst_n, scan_en and the scan pins on the north edge can only be reached
+from outside it. A routing channel is therefore left between the south edge of
+one copy and the north edge of the next, as wide as the chip's wiring to those
+pins needs, and the chain wires cross it straight.
 
 A packet for the copy k positions down the chain (the first copy is 0) carries
-hop count k, and a broadcast packet reaches every copy. Each copy delays a
-forwarded beat by 3 cycles from pin to pin. The last copy's cfg_out may be
-left open.
+hop count k, and a broadcast packet reaches all copies. The hop count has
+6 bits, so a packet can address the first 64 copies of a chain. A forwarded beat is on cfg_out
+3 cycles after it was on cfg_in, as the Munising-MIU interface specification,
+section 5.1, gives. The last copy's cfg_out may be left open. The chain has no
+back-pressure and the beats of a packet may have gaps, so a chain wire that
+is too long for one cycle (from the foot of one column to the head of the
+next, for example) can be registered on the chip.
+
+Timing
+======
+
+Port budgets
+------------
+
+Every data port is registered inside the macro, and no path runs from an
+input to an output. The delay outside the macro is counted from the mean clock
+arrival at the macro's port registers. The GPU's logic and wiring must meet
+the outside delays listed below. The macro's share is the period less the
+outside delay and the 33 ps setup uncertainty (Munising-MIU specification,
+section 8.2). Minimum delays are 0.
+
+========================================  =========  =====  ========
+Ports                                     Direction  Mode   Outside
+========================================  =========  =====  ========
+job_valid, job_data                       in         func   555 ps
+job_ready                                 out        func   555 ps
+res_ready                                 in         func   500 ps
+res_valid, res_data                       out        func   500 ps
+cfg_in_valid, cfg_in_sop, cfg_in_data     in         func   390 ps
+cfg_out_valid, cfg_out_sop, cfg_out_data  out        func   390 ps
+rst_n                                     in         func   555 ps
+scan_in, scan_out                         in, out    func   333 ps
+scan_in, scan_out                         in, out    shift  3000 ps
+scan_en                                   in         shift  2000 ps
+========================================  =========  =====  ========
+
+In shift, the job, result, chain and reset ports keep their functional
+delays. Inputs are timed with a BUFx4_ASAP7_75t_L driver and outputs with a
+10 fF load.
+
+Between two copies, the path from the cfg_out register of one to the cfg_in
+register of the next is the clock-to-output arc of the first, the channel
+wire and the setup arc of the second. It must close within 1.111 ns less
+33 ps, together with the difference between the clock arrivals of the two
+copies, and hold must be met with 8 ps. The Liberty models give both arcs at
+each corner.
+
+Clock
+-----
+
+clk enters on the north edge over the spine. The insertion delay from the clk
+pin to any flop, tiles included, is at most 600 ps and the skew over all flops
+at most 100 ps, so the GPU can balance its copies against one figure. The
+Liberty models include the insertion delay in their clock arcs, with a source
+latency of 0. The measured figures are listed below. They rest on the routed
+parasitics and are estimates, because the SRAM clock pins load the tree
+through the SRAM's typical-only model.
+
+======  ===================  ==============  ===============================
+Corner  Insertion delay      Skew            Build
+======  ===================  ==============  ===============================
+SS      764.8 to 930.8 ps    165.9 ps        sign-off pass 3, band floorplan
+TT      to be measured       to be measured  spine build
+FF      469.1 to 560.8 ps    91.7 ps         sign-off pass 3, band floorplan
+======  ===================  ==============  ===============================
+
+The pass-3 tree misses both limits at SS. The spine build has a new tree, and
+its figures replace these.
+
+Reset
+=====
+
+rst_n is synchronous to clk and active low, and a pulse of one cycle is
+enough. If rst_n is sampled low at the edges that end cycles a to b,
+job_ready, res_valid and cfg_out_valid are low from cycle a + 1 to b + 9, and
+the first job or chain beat is accepted in cycle b + 10 (Munising-MIU
+interface specification, section 9).
+
+The GPU offers its first job after reset when job_ready is high. The chain has
+no ready signal, so the first chain beat is sent to the head of the chain in
+cycle b + 10 or later. A beat that reaches a copy in reset is lost for that
+copy and for the copies after it, and a packet cut this way is discarded at
+its next header. The chip therefore sends no chain traffic while a copy of
+the chain is in reset. The keyframe store keeps its contents
+through reset, but its contents after power-up are undefined, so keyframes
+are written over the chain before the first job that reads them.
+
+Scan
+====
+
+The macro has 224 scan chains. Chain k runs from scan_in[k] to scan_out[k],
+and all 448 scan pins are on the north edge. While scan_en is high, the
+chains shift at up to 100 MHz, all clock gates are open and the SRAMs are not
+written. scan_en is low in functional operation. The chains are listed below
+with their lengths on the pass-3 build, which held 77,016 flops in all.
+
+============  =============  ==============================  ====================
+Chains        Flops          Ports                           Build
+============  =============  ==============================  ====================
+0 to 191      336 to 337     scan_in and scan_out [191:0],   sign-off pass 3,
+                             16t to 16t + 15 in tile t       band floorplan
+192 to 223    385 to 386     scan_in and scan_out [223:192]  sign-off pass 3,
+                                                             band floorplan
+============  =============  ==============================  ====================
+
+No chain may hold more than 500 flops. The shift replaces the contents of all
+flops, so rst_n must be low in the first cycle after scan_en falls, and the
+keyframes are written again unless the last shifted data leaves the store's
+write requests clear (Munising-MIU interface specification, section 10).
 
 Power
 =====
 
+Supply pins
+-----------
+
 The macro's supply pins are its vertical M7 straps, VDD and VSS, which run
-the full height of the core, 0.53 um inside the south and north edges. Every
-5.4 um carries one pair, as listed below, with x measured from the macro's
+the full height of the core, 0.53 um inside the south and north edges. One
+pair stands in each 5.4 um, as listed below, with x measured from the macro's
 west edge.
 
 =====  =====================  =========
@@ -79,13 +195,16 @@ VSS    x = 1.540 + 5.4 k um   0.544 um
 VDD    x = 2.212 + 5.4 k um   0.544 um
 =====  =====================  =========
 
+Chip grid
+---------
+
 The macro is fed only from above. The chip's horizontal M8 straps connect to
 the macro's grid through V7 vias where they cross an M7 strap of the same
 net, and each such crossing is a feed point. The feed points assumed inside
 the macro come from the M8 straps listed below, with y measured from the
-macro's south edge. Copies are placed at a y that is a multiple of 21.6 um,
-so that a uniform chip grid meets every copy at the same points. A sparser
-M8 grid raises the drop inside the macro.
+macro's south edge. Because the copies stand on a 21.6 um pitch (section
+2.1), a uniform chip grid meets all copies at the same points. A sparser M8
+grid raises the drop inside the macro.
 
 =====  =====================  =========
 Net    Strap centres          Width
@@ -94,56 +213,122 @@ VDD    y = 5.4 + 21.6 k um    1.6 um
 VSS    y = 16.2 + 21.6 k um   1.6 um
 =====  =====================  =========
 
-Static IR drop inside the macro is at most 2% per rail, 0.6% in the tiles
-and 1.4% in the top, counted from the feed points. The chip's own drop down
-to the M8 straps is outside that figure. The power that the drop is analysed
-with is listed below.
+IR drop
+-------
 
-================================  ============================================
-Load                              Power
-================================  ============================================
-SRAM, each of the four            2.5 mW, 10 mW in all
-Standard cells, tiles and hub     sustained workload of the testbench, at TT
-================================  ============================================
+Static IR drop is at most 2% per rail. The drops of the two levels add, so
+the limit is shared between them as listed below, counted from the feed
+points. The chip's own drop down to the M8 straps is outside these figures.
+The measured drops are estimates, since the SRAMs have a typical model only.
 
-The SRAM figure is the specification's allowance for each SRAM and is an
-estimate. The macro's power at sustained load and at idle, and its IR drop,
-are not yet measured.
+===========================================  =====  ======================  ===============================
+Part                                         Limit  Measured                Build
+===========================================  =====  ======================  ===============================
+Tile, M6 supply pins to its cells            0.6%   0.21%                   sign-off pass 3, tile run 4
+Top, M7 supply pins to tiles, cells, SRAMs   1.4%   0.41% VDD, 0.45% VSS    sign-off pass 3, band floorplan
+Sum                                          2.0%
+===========================================  =====  ======================  ===============================
 
-Clock, reset and scan
-=====================
+Power at full load and idle
+---------------------------
 
-clk enters on the north edge. The insertion delay from the clk pin to any
-flop is at most 600 ps and the skew at most 100 ps, so the GPU can balance its
-copies against one figure. The insertion delay is not yet measured and will
-be given with the Liberty models.
+The drop is analysed with the power of the testbench's sustained workload at
+TT. Each SRAM is counted at 2.5 mW on top of its model's own power, 10 mW for
+the four. The power figures are listed below. All are estimates, because the
+SRAMs have a typical model only.
 
-rst_n is synchronous to clk, active low, and registered once inside. A pulse
-of one cycle is enough. If rst_n is low up to cycle b, the block accepts jobs
-and chain beats again from cycle b + 10, as the interface specification,
-section 9, gives.
+==========================================  =============  ===============================
+Load at TT                                  Power          Build
+==========================================  =============  ===============================
+Whole macro, full load                      214.7 mW       sign-off pass 3, band floorplan
+Standard cells of both levels, full load    193.7 mW       sign-off pass 3, band floorplan
+Standard cells of both levels, idle         9.7 mW (5.0%)  sign-off pass 3, band floorplan
+==========================================  =============  ===============================
 
-The 224 scan chains have their inputs and outputs on the north edge and hold
-at most 500 flops each. They shift at up to 100 MHz with scan_en high.
+The idle figure is taken with no job in flight and is limited to 15% of the
+full-load figure.
 
 Hand-off views
 ==============
 
-The views delivered to the GPU integrator are listed below. None is built
-yet.
+Views
+-----
 
-==========================  =================================================
-View                        Content
-==========================  =================================================
-GDS                         layout of the macro, tiles and SRAMs included
-LEF abstract                outline, pins, blockages on M1 to M7
-Liberty, SS, TT and FF      timing models whose port arcs agree with routed
-                            timing within 5 ps or 3%
-Netlist                     flat Verilog netlist with scan stitched
-SPEF                        parasitics of the routed macro
-SDC                         constraints of modes func and shift
-Pin map                     every pin's name, edge, layer and position
-==========================  =================================================
+``make handoff`` builds the views into ``build/handoff/`` from the routed
+databases of both levels. They are listed below.
 
-The SRAM's timing model is typical only, so the Liberty arcs that pass
-through it are estimates.
+===============================  ====================================================
+File                             Content
+===============================  ====================================================
+munising_miu.gds                 layout of the macro with its tiles, SRAM cells empty
+munising_miu.lef                 outline, pins, M7 supply pins, blockages on M1 to M7
+munising_miu_SS.lib, _TT, _FF    timing models, one per corner
+munising_miu.v, miu_tile.v       Verilog netlists of the top and the tile, scan
+                                 stitched, without fill, decap and tap cells
+munising_miu_SS.spef, _TT, _FF   parasitics of the top's nets
+miu_tile_SS.spef, _TT, _FF       parasitics inside one tile
+munising_miu_func.sdc, _shift    constraints of modes func and shift
+munising_miu_pins.csv            pin map (section 7.3)
+===============================  ====================================================
+
+The SRAM cells in the GDS are empty, because the platform's SRAM has no
+layout. The chip merges the SRAM's layout into them.
+
+Corners and modes
+-----------------
+
+A Liberty model and a SPEF file are delivered for each corner listed below.
+The SRAM has a typical timing model only, which is used at all three corners
+with a derate of 10% both ways.
+
+======  =======  ===========  ==========================
+Corner  Supply   Temperature  Checked at sign-off
+======  =======  ===========  ==========================
+SS      0.63 V   100 C        setup and hold
+TT      0.70 V   25 C         power and IR drop
+FF      0.77 V   0 C          hold
+======  =======  ===========  ==========================
+
+The kit gives one extraction rule set, so the three SPEF files of a level
+hold the same parasitics. Mode func runs at 1.111 ns with scan_en held at 0.
+Mode shift runs at 10 ns with scan_en free. The SDC of each mode is written
+by openroad from the project's constraints on the routed top, with
+propagated clocks and times in ps. Each port delay is referred to the clock
+pin of one register near the mean clock arrival, which the SDC names, so the
+SDC applies to the netlist with its SPEF. The Liberty models are written in
+mode func, one corner per openroad session, from the routed top and its
+parasitics. The scan ports in shift are timed on the netlists with the shift
+SDC.
+
+The Liberty models are estimates. They time the tiles on the tile's
+routed models and the SRAMs on their typical model. The GDS, LEF, netlists,
+SPEF and pin map rest on neither. Each port arc of the models must agree with
+routed timing of the netlists and SPEF within 5 ps or 3%. For the top's
+models this is to be measured on the spine build.
+
+Pin map
+-------
+
+The pin map lists one row per pin shape, with the name, direction, edge,
+layer, centre x and y and the width along the edge in um. Supply straps are
+listed with edge none. It is generated by scripts/pin_map.py from the routed
+database of the top, whose name and die size it gives in its first line, and
+the script fails on a pin with no shape or a signal pin off the die edge.
+
+The summary below was generated by scripts/pin_map.py from the routed top of
+sign-off pass 3 on the band floorplan (die 413.964 x 397.440 um). The spine
+build places the same pins on the same edges, and its layers per edge are to
+be measured on the spine build.
+
+=====  =====  =====
+Edge   Layer  Pins
+=====  =====  =====
+North  M5       133
+North  M7       384
+South  M5        66
+West   M4       193
+West   M6       193
+East   M6       258
+=====  =====  =====
+
+The same build has 77 VDD and 77 VSS straps on M7.
