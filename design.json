@@ -57,7 +57,8 @@
       "+test=kforder",
       "+test=enables",
       "+test=special",
-      "+test=random"
+      "+test=random",
+      "+test=scan"
     ]
   },
   "spec": "doc/specification.rst",

@@ -259,7 +259,7 @@ Every accepted job gives exactly one result, unless a reset discards it.
 Results leave in no fixed order, and the receiver matches them to jobs by
 tag. The block neither checks nor uses the tag. When two tiles complete a
 result in the same cycle, the collector takes them in round-robin order, and
-which leaves first is free.
+which leaves first is free. Each of the two leaves exactly once.
 
 While res_ready is low, results wait in the result FIFO and then in the tiles'
 result buffers. A tile with both result entries reserved starts no job, its
@@ -349,6 +349,21 @@ hold the top's flops. No chain holds more than 500 flops, and the stitched
 lengths are reported with the netlist. While scan_en is 1, the chains shift
 at up to 100 MHz, every clock gate is open and the SRAMs are not written.
 scan_en is 0 in functional operation.
+
+If scan_en rises while jobs, results or chain packets are in flight, the
+shift replaces the contents of every flop. Everything in flight is lost, the
+tile-enable mask included, and the ports carry no defined values from the
+first cycle with scan_en at 1 until reset holds job_ready, res_valid and
+cfg_out_valid low. rst_n must therefore be low in the first cycle after
+scan_en falls. A keyframe write whose eighth beat is on cfg_in in cycle c
+would write the store at the edge that ends cycle c + 3, and it is not
+written if scan_en is 1 in that cycle. A packet that is partly received when
+scan_en rises is lost.
+
+In the cycles after scan_en falls, the flops still hold the shifted data
+until the reset takes hold. A write request among that data can write the
+store, so the store keeps its contents through a scan test only if the data
+shifted in last leaves the write requests clear.
 
 Arithmetic special cases
 ========================
@@ -447,9 +462,14 @@ keyframe write and job read in one cycle           write first, read one cycle l
 keyframe write and a job in flight on its record   seen if 16 cycles apart (section 6), else free
 two keyframe writes to one address                 the later one in chain order stays
 mask change and a job already in a lane            the job keeps the tiles captured at its load
-two tiles complete in one cycle                    round-robin, order of the results free
+tile disabled while it holds jobs                  they complete and return, no later job
+two tiles complete in one cycle                    round-robin, order free, each result once
 two lanes empty for the next job                   round-robin
 equal credits in a lane's tiles                    the lowest tile index
+reset and traffic in flight                        all discarded, the store kept (section 9.2)
 reset and a transfer at the same edge              the transfer completes, then reset discards the job
+reset and a transfer in cycle b + 10               job and chain beat taken, no result (section 9.3)
 reset and a keyframe write                         section 9.2
+rst_n low between two rising edges                 no effect
+scan_en and traffic in flight                      all lost, no store write during shift (section 10)
 =================================================  ==================================================

@@ -29,6 +29,8 @@ module munising_miu_tb;
   localparam logic [7:0] OP_RESET    = 8'd8;
   localparam logic [7:0] OP_BLOCKED  = 8'd9;
   localparam logic [7:0] OP_MARK     = 8'd10;
+  localparam logic [7:0] OP_SCAN     = 8'd11;
+  localparam logic [7:0] OP_GLITCH   = 8'd12;
   localparam logic [7:0] OP_HEADER   = 8'd15;
 
   localparam int MARK_STEADY_START = 1;
@@ -36,6 +38,11 @@ module munising_miu_tb;
   localparam int MARK_IDLE_START   = 3;
   localparam int MARK_IDLE_END     = 4;
   localparam int MARK_LATENCY      = 5;
+  localparam int MARK_STALL_START  = 6;
+  localparam int MARK_STALL_END    = 7;
+
+  localparam int FLAG_ABSOLUTE = 3;
+  localparam int FLAG_EDGE     = 4;
 
   localparam int READY_HIGH   = 0;
   localparam int READY_RANDOM = 1;
@@ -147,6 +154,12 @@ module munising_miu_tb;
   int         ready_mode;
   int         ready_percent;
   bit         reset_level;
+  bit         scan_level;
+  bit         scan_before;
+  bit         quiet;
+  bit         glitch_now;
+  int         glitch_phase;
+  bit         result_transfer;
 
   bit         beat_now;
   bit         beat_sop;
@@ -251,7 +264,7 @@ module munising_miu_tb;
       job_free_cycle = cycle;
     end
 
-    if (!job_valid && job_queue.size() > 0) begin
+    if (!job_valid && job_queue.size() > 0 && !scan_level && !scan_before) begin
       entry = job_queue[0];
       if (entry.absolute) begin
         earliest = entry.enqueued + entry.delay;
@@ -272,7 +285,8 @@ module munising_miu_tb;
   endtask
 
   task automatic drive_inputs();
-    rst_n = reset_level;
+    rst_n   = reset_level;
+    scan_en = scan_level;
 
     if (beat_now) begin
       cfg_in_valid = 1'b1;
@@ -291,6 +305,33 @@ module munising_miu_tb;
       READY_RANDOM: res_ready = ($urandom % 100) < ready_percent;
       default:      res_ready = 1'b0;
     endcase
+
+    // Nothing is taken from the result port while the flops may hold
+    // shifted data.
+    if (scan_level || scan_before) res_ready = 1'b0;
+  endtask
+
+  // The pulse lies inside one clock phase, so no rising edge samples it.
+  real glitch_delay;
+  real glitch_width;
+
+  task automatic pulse_reset();
+    if (glitch_phase == 0) begin
+      glitch_delay = low_ns / 4.0;
+      glitch_width = low_ns / 2.0;
+    end else begin
+      glitch_delay = low_ns + high_ns / 4.0;
+      glitch_width = high_ns / 2.0;
+    end
+    fork
+      begin
+        #(glitch_delay);
+        rst_n = 1'b0;
+        #(glitch_width);
+        rst_n = 1'b1;
+      end
+    join_none
+    glitch_now = 1'b0;
   endtask
 
   // ==========================================================================
@@ -378,7 +419,7 @@ module munising_miu_tb;
       if (cycle - k >= 1 && hub_history[int'((cycle - k) % 8)]) lost = 1'b1;
     end
 
-    if (expected && !lost) begin
+    if (!quiet && expected && !lost) begin
       if (!cfg_out_valid) begin
         fail($sformatf("cfg_out beat of cycle %0d missing (expected sop %0d data %016h)",
                        expect_from[slot], expect_sop[slot], expect_data[slot]));
@@ -386,7 +427,7 @@ module munising_miu_tb;
         fail($sformatf("cfg_out beat of cycle %0d: expected sop %0d data %016h, got sop %0d data %016h",
                        expect_from[slot], expect_sop[slot], expect_data[slot], cfg_out_sop, cfg_out_data));
       end
-    end else if (cfg_out_valid) begin
+    end else if (!quiet && cfg_out_valid) begin
       fail($sformatf("cfg_out beat with sop %0d data %016h where none is forwarded", cfg_out_sop, cfg_out_data));
     end
 
@@ -417,12 +458,20 @@ module munising_miu_tb;
       if (res_valid)     fail("res_valid high while the hub is in reset");
       if (cfg_out_valid) fail("cfg_out_valid high while the hub is in reset");
     end
-    if (hub_reset_before && !hub_reset && job_valid && !job_ready) begin
-      fail("job not accepted in the first cycle after reset");
+    if (hub_reset_before && !hub_reset) begin
+      if (job_valid && !job_ready) fail("job not accepted in the first cycle after reset");
+      if (res_valid)               fail("res_valid high in the first cycle after reset");
+    end
+
+    // Shift replaces the contents of every flop, so the ports are not judged
+    // while scan_en is high or in the cycle after, which must start a reset.
+    quiet = scan_en || scan_before;
+    if (scan_before && !scan_en && rst_n) begin
+      fail("scan_en fell without a reset in the next cycle");
     end
 
     // job port
-    if (ready_before && !transfer_before && !hub_reset && !job_ready) begin
+    if (ready_before && !transfer_before && !hub_reset && !job_ready && !quiet) begin
       fail("job_ready fell without a transfer");
     end
     job_transfer = job_valid && job_ready;
@@ -442,22 +491,23 @@ module munising_miu_tb;
     blocked_run = (job_valid && !job_ready) ? blocked_run + 1 : 0;
 
     // result port
-    if (res_valid) begin
+    if (res_valid && !quiet) begin
       int index;
       index = int'(res_data[11:0]);
       if (index < job_count && job_state[index] == JOB_OUT && first_valid[index] < 0) begin
         first_valid[index] = cycle;
       end
     end
-    if (res_held && !hub_reset) begin
+    if (res_held && !hub_reset && !quiet) begin
       if (!res_valid) begin
         fail("res_valid fell before res_ready took the result");
       end else if (res_data !== res_data_before) begin
         fail("res_data changed while res_valid waited for res_ready");
       end
     end
-    if (res_valid && res_ready) check_result();
-    res_held        = res_valid && !res_ready;
+    result_transfer = res_valid && res_ready;
+    if (result_transfer) check_result();
+    res_held        = res_valid && !res_ready && !quiet;
     res_data_before = res_data;
 
     check_chain();
@@ -476,13 +526,15 @@ module munising_miu_tb;
     stretch          = reset_request ? 8 : (stretch != 0 ? stretch - 1 : 0);
     reset_request    = !rst_n;
     hub_reset_before = hub_reset;
-    ready_before     = job_ready;
+    ready_before     = job_ready && !quiet;
     transfer_before  = job_transfer;
+    scan_before      = scan_en;
   endtask
 
   task automatic tick();
     @(negedge clk);
     drive_inputs();
+    if (glitch_now) pulse_reset();
     sample();
     beat_now = 1'b0;
     cycle++;
@@ -530,30 +582,42 @@ module munising_miu_tb;
     return $realtime + low_ns;
   endfunction
 
+  task automatic open_window();
+    window_open    = 1'b1;
+    window_start   = cycle;
+    window_jobs    = 0;
+    window_results = 0;
+  endtask
+
+  task automatic judge_window(string label, string figure);
+    longint cycles;
+    real    rate;
+    window_open = 1'b0;
+    cycles      = cycle - window_start;
+    if (cycles % 64 != 0 || cycles == 0) begin
+      fatal($sformatf("measurement window of %0d cycles is not a whole number of frames", cycles));
+    end
+    rate = 1000.0 * window_jobs / cycles;
+    $display("%s window %0d cycles (%0d frames): %0d jobs accepted, %0d results",
+             label, cycles, cycles / 64, window_jobs, window_results);
+    $display("FIGURE %s_jobs_per_kcycle %0.2f", figure, rate);
+    if (window_jobs * 16 < 3 * cycles) begin
+      fail($sformatf("%s rate below three jobs every 16 cycles", label));
+    end
+  endtask
+
   task automatic mark(int id);
-    real rate;
     case (id)
       MARK_STEADY_START: begin
-        window_open    = 1'b1;
-        window_start   = cycle;
-        window_jobs    = 0;
-        window_results = 0;
+        open_window();
         $display("FIGURE steady_start_ns %0.3f", edge_ns());
       end
       MARK_STEADY_END: begin
-        window_open = 1'b0;
-        if ((cycle - window_start) % 64 != 0 || cycle == window_start) begin
-          fatal($sformatf("measurement window of %0d cycles is not a whole number of frames", cycle - window_start));
-        end
-        rate = 1000.0 * window_jobs / (cycle - window_start);
         $display("FIGURE steady_end_ns %0.3f", edge_ns());
-        $display("steady window %0d cycles (%0d frames): %0d jobs accepted, %0d results",
-                 cycle - window_start, (cycle - window_start) / 64, window_jobs, window_results);
-        $display("FIGURE sustained_jobs_per_kcycle %0.2f", rate);
-        if (window_jobs * 16 < 3 * (cycle - window_start)) begin
-          fail("sustained rate below three jobs every 16 cycles");
-        end
+        judge_window("steady", "sustained");
       end
+      MARK_STALL_START: open_window();
+      MARK_STALL_END:   judge_window("after-stall", "after_stall");
       MARK_IDLE_START: $display("FIGURE idle_start_ns %0.3f", edge_ns());
       MARK_IDLE_END:   $display("FIGURE idle_end_ns %0.3f", edge_ns());
       MARK_LATENCY: begin
@@ -566,9 +630,13 @@ module munising_miu_tb;
     endcase
   endtask
 
-  task automatic hold_reset(int cycles);
+  task automatic hold_reset(int cycles, bit transfers);
     reset_level = 1'b0;
-    repeat (cycles) tick();
+    tick();
+    if (transfers && !(job_transfer && result_transfer)) begin
+      fail("no job and result transfer at the edge that starts the reset");
+    end
+    repeat (cycles - 1) tick();
     reset_level = 1'b1;
     repeat (9) tick();
   endtask
@@ -590,7 +658,7 @@ module munising_miu_tb;
       case (op)
         OP_END: return;
         OP_JOB: begin
-          enqueue(a, flags[3], b);
+          enqueue(a, flags[FLAG_ABSOLUTE], b);
           order_ref[a][0] = int'(word[191:176]);
           order_ref[a][1] = int'(word[175:160]);
         end
@@ -615,7 +683,18 @@ module munising_miu_tb;
           ready_mode    = a;
           ready_percent = b;
         end
-        OP_RESET: hold_reset(b);
+        OP_RESET: hold_reset(b, flags[FLAG_EDGE]);
+        OP_SCAN: begin
+          if (a != 0 && (job_valid || job_queue.size() > 0)) begin
+            fatal("scan_en raised with a job on the port");
+          end
+          scan_level = a[0];
+        end
+        OP_GLITCH: begin
+          glitch_now   = 1'b1;
+          glitch_phase = a;
+          tick();
+        end
         OP_BLOCKED: begin
           longint start;
           start = cycle;
@@ -685,6 +764,10 @@ module munising_miu_tb;
     ready_mode       = READY_HIGH;
     ready_percent    = 100;
     reset_level      = 1'b0;
+    scan_level       = 1'b0;
+    scan_before      = 1'b0;
+    quiet            = 1'b0;
+    glitch_now       = 1'b0;
     beat_now         = 1'b0;
     reset_request    = 1'b1;
     stretch          = 8;

@@ -40,6 +40,8 @@ OP_READY    = 7
 OP_RESET    = 8
 OP_BLOCKED  = 9
 OP_MARK     = 10
+OP_SCAN     = 11
+OP_GLITCH   = 12
 OP_HEADER   = 15
 
 MARK_STEADY_START = 1
@@ -47,6 +49,8 @@ MARK_STEADY_END   = 2
 MARK_IDLE_START   = 3
 MARK_IDLE_END     = 4
 MARK_LATENCY      = 5
+MARK_STALL_START  = 6
+MARK_STALL_END    = 7
 
 READY_HIGH   = 0
 READY_RANDOM = 1
@@ -56,6 +60,10 @@ FLAG_SOP      = 1
 FLAG_FORWARD  = 2
 FLAG_OUT_SOP  = 4
 FLAG_ABSOLUTE = 8
+FLAG_EDGE     = 16
+
+GLITCH_LOW  = 0
+GLITCH_HIGH = 1
 
 NO_REF       = 0xFFFF
 MAX_JOBS     = 4096
@@ -63,12 +71,19 @@ ORDER_CYCLES = 16
 FRAME        = 64
 HUB_RESET    = 9
 
+# Longer than the longest scan chain (500 flops), so that every flop holds
+# data shifted in from scan_in when scan_en falls, whatever it held before.
+SCAN_CYCLES  = 512
+
 
 # A command word holds op in bits 255:248, a in 247:224, b in 223:192, the
 # two record references in 191:176 and 175:160, flags in 159:152, and a
 # chain beat in 127:64 with its forwarded form in 63:0. JOB takes the job
 # index in a and its delay in b, JOBS the first index and a count, BEAT the
-# idle cycles before it, and every wait its time-out.
+# idle cycles before it, and every wait its time-out. SCAN sets scan_en to
+# a, and GLITCH pulses rst_n low inside one cycle, in the low clock phase
+# (a = 0) or the high phase (a = 1). RESET with FLAG_EDGE requires a job and
+# a result to transfer at the edge that first samples rst_n low.
 def command(op, a=0, b=0, ref0=NO_REF, ref1=NO_REF, flags=0, data_in=0, data_out=0):
     return ((op << 248) | (a << 224) | (b << 192) | (ref0 << 176) | (ref1 << 160) |
             (flags << 152) | (data_in << 64) | data_out)
@@ -149,14 +164,34 @@ class Run:
             self._finish_job(entry)
         self.flight = []
 
-    def reset(self, cycles):
+    def reset(self, cycles, edge=False):
         # Beats within four cycles of the reset would be cut in the chain
         # registers, which the decoder model does not follow.
         self.idle(self.last_beat + 5 - self.now)
-        self._line(OP_RESET, b=cycles)
+        self._line(OP_RESET, b=cycles, flags=FLAG_EDGE if edge else 0)
         self.now += cycles + HUB_RESET
         self.decoder.reset()
         self.mask = miu.MASK_AFTER_RESET
+
+    def glitch(self, phase):
+        self._line(OP_GLITCH, a=phase)
+        self.now += 1
+
+    def scan(self, address, record, reset_cycles=4):
+        """scan_en high for SCAN_CYCLES with a keyframe write to address
+        inside, then a reset that starts as scan_en falls. The store keeps
+        its old record."""
+        self._line(OP_SCAN, a=1)
+        start = self.now
+        self.idle(16)
+        for sop, data in miu.keyframe_write_packet(address, record):
+            self.decoder.beat(sop, data)
+            self._line(OP_BEAT, flags=FLAG_SOP if sop else 0, data_in=data)
+            self.last_beat = self.now
+            self.now += 1
+        self.idle(start + SCAN_CYCLES - self.now)
+        self._line(OP_SCAN, a=0)
+        self.reset(reset_cycles)
 
     # chain
     def beat(self, sop, data, gap=0):
@@ -452,6 +487,11 @@ def run_latency():
     return run
 
 
+STALL_JOBS   = 480
+STALL_SETTLE = 2
+STALL_FRAMES = 16
+
+
 def run_backpressure():
     run = Run('backpressure', 13)
     rng = run.random
@@ -479,6 +519,24 @@ def run_backpressure():
         run.idle(300)
     run.accepted()
     run.ready(READY_HIGH)
+    run.drain()
+
+    # The rate after a long stall at full load is measured over whole frames.
+    # Three tiles of a lane restart together there, and a slot refilled late
+    # would cost a frame for good. The window starts two frames after
+    # res_ready rises, because the block is still full in the first frame and
+    # takes fewer jobs than its tiles start.
+    run.job_list(mix(rng, group, STALL_JOBS))
+    run.idle(400)
+    run.ready(READY_LOW)
+    run.blocked(100)
+    run.idle(300)
+    run.ready(READY_HIGH)
+    run.idle(STALL_SETTLE * FRAME)
+    run.mark(MARK_STALL_START)
+    run.idle(STALL_FRAMES * FRAME)
+    run.mark(MARK_STALL_END)
+    run.accepted()
     run.drain()
     return run
 
@@ -530,6 +588,83 @@ def run_reset():
     run.idle(20)
     run.job(pair_job(rng, 44))
     run.accepted()
+    run.drain()
+
+    # reset of an idle block, then a job, a header and res_ready high in the
+    # first cycle after it
+    run.idle(40)
+    run.reset(2)
+    run.job(pair_job(rng, 40), absolute=True)
+    run.write(43, plain_record(rng))
+    run.idle(20)
+    run.job(pair_job(rng, 42))
+    run.drain()
+
+    # a job and a held result transfer at the edge that starts the reset
+    run.ready(READY_LOW)
+    run.job_list(mix(rng, group, 30))
+    run.idle(400)
+    run.ready(READY_HIGH)
+    run.job(ray_job(rng, group[1]), absolute=True)
+    run.reset(3, edge=True)
+    run.job(ray_job(rng, group[1]), absolute=True)
+    run.enable(0x000, hop=2)
+    run.job_list(mix(rng, group, 20))
+    run.drain()
+
+    # rst_n pulses that cover no rising edge change nothing: the jobs in
+    # flight return, a keyframe write across them lands and a zero mask
+    # still holds the jobs back
+    run.ready(READY_RANDOM, 80)
+    run.job_list(mix(rng, group, 40))
+    run.idle(120)
+    beats = miu.keyframe_write_packet(45, plain_record(rng))
+    run.packet(beats[:4])
+    run.glitch(GLITCH_LOW)
+    run.packet(beats[4:])
+    run.glitch(GLITCH_HIGH)
+    for _ in range(6):
+        run.idle(rng.randrange(5, 40))
+        run.glitch(rng.choice((GLITCH_LOW, GLITCH_HIGH)))
+    run.idle(20)
+    run.job(pair_job(rng, 44))
+    run.drain()
+    run.enable(0x000)
+    run.job_list(mix(rng, group, 30))
+    run.blocked(30)
+    run.glitch(GLITCH_LOW)
+    run.glitch(GLITCH_HIGH)
+    run.blocked(60)
+    run.enable(0xFFF)
+    run.ready(READY_HIGH)
+    run.drain()
+    return run
+
+
+def run_scan():
+    run = Run('scan', 25)
+    rng = run.random
+    group = instances(rng, [(0, 8), (8, 8), (16, 8)])
+    run.reset(4)
+    run.load(all_records(group))
+    run.load({address: plain_record(rng) for address in range(60, 64)})
+    run.ready(READY_RANDOM, 80)
+    run.job_list(mix(rng, group, 60))
+    run.accepted()
+
+    # scan_en rises with the tiles busy and a keyframe write to 60 completes
+    # during the shift. The write must not land, so the first job after the
+    # reset still reads the old record, and a write after the reset must.
+    # The shift may leave any state in the flops, so the jobs in flight are
+    # given up to the reset and the ports are not judged until it holds them.
+    # The clock gates cannot be seen at the ports and are not checked here.
+    run.scan(60, plain_record(rng))
+    run.ready(READY_HIGH)
+    run.job(pair_job(rng, 60), absolute=True)
+    run.write(62, plain_record(rng))
+    run.idle(20)
+    run.job(pair_job(rng, 62))
+    run.job_list(mix(rng, group, 40))
     run.drain()
     return run
 
@@ -1300,7 +1435,7 @@ def run_random():
 
 
 RUNS = (run_workload, run_latency, run_backpressure, run_reset, run_gaps, run_late,
-        run_chain, run_kforder, run_enables, run_special, run_random)
+        run_chain, run_kforder, run_enables, run_special, run_random, run_scan)
 
 
 # ============================================================================
