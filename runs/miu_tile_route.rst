@@ -256,3 +256,90 @@ more hold buffers than run 4 (226 from the re-repair and 95 more at global
 route) in a tile whose M3 was already 62% used. The next run
 should keep the re-repair to the up_grant endpoints and judge the stage at
 global route by the local demand at the pin edge as well as by overflow.
+
+Run 6: the tile on the spine floorplan
+======================================
+
+Run 6 builds the tile of RTL 8863322 on the outline of the hub spine (flow
+f85aba5): 190.350 x 54.000 um at 58% of 5,810.2 um2 of synthesized cells,
+every signal pin and clk on M6 on the east edge (295 pins on 589 free
+tracks, clk at y = 27.024 um against the edge's middle at 27.0 um) and a
+corridor up to y = 6.0 um along the south edge with routing obstructions on
+M4 and M6. The grid reaches the rows through M3 straps, so the corridor holds
+no M4 or M6 shape, which scripts/check_floorplan.py confirms (corridor/empty)
+along with the rest of its tile rules at global placement (59.7%).
+
+Global placement met timing on ideal clocks (+23.2 ps, hold +38.5 ps). The
+tree stage met setup and hold (0.0 ps, +5.0 ps) at 63.6% after 1,401 hold
+buffers. The early view gives a clock-tree path of 286.1 to 358.8 ps at SS
+on placement parasitics.
+
+A global route of the tree database outside the flow, with the tree's
+double-spacing rules on its root nets, had not cleared its overflow after 20
+extra iterations, dropped one rule and started its iterations again, and
+was stopped after more than 20 minutes. With the clock nets on the default
+rule the same route ended with no overflow after five extra iterations, so
+the tile now routes its clock nets with the default rule
+(miu_tile_GRT_NO_NDR). The flow's global route then ended with no overflow.
+The wide tile moves the demand to the horizontal layers:
+
+=====  ===============  ===============
+Layer  Run 4 usage      Run 6 usage
+=====  ===============  ===============
+M2     47.5%            64.7%
+M3     61.5%            40.5%
+M4     19.1%            56.2%
+M5     27.1%            9.3%
+M6     7.4%             40.2%
+=====  ===============  ===============
+
+=============================  =============  =============
+Figure (global route, SS/FF)   Before repair  After repair
+=============================  =============  =============
+Setup WNS                      -125.0 ps      -3.3 ps
+Setup endpoints missed         553            3
+Hold WNS                       -21.4 ps       +5.0 ps
+Utilization                    63.6%          63.7%
+=============================  =============  =============
+
+A tree built on the same placement outside the flow with the SLVT versions
+of the tree's buffers brought the tile's flops from 373 to 416 ps to 333 to
+373 ps after the clock port (SS, placement parasitics), about 40 ps, with
+the two root gates left LVT. It is not in the flow: the tile was already
+routing, and the specification's plan keeps clock buffers LVT.
+
+ECO stage, fourth try
+=====================
+
+The fourth try ran the ECO stage on a copy of the pass-3 tile's routed
+database (run 4), outside the flow, on five threads. The earlier crashes did
+not come from the nets that the ECO touched. extract_parasitics rewrites
+every wire of the block, ordered from its driver and split at each branch,
+which changed the segments of 8,984 of 48,397 nets. A detailed route in the
+same session then took those nets as broken and routed them again over their
+old wires, which gave the "pin not visited" lines and the 1.6 million
+violations. Two short runs on the same copy showed it::
+
+  detailed_route alone                      167 violations at 30% of pass 0
+  extract_parasitics, then detailed_route   650,590 violations at 30% of pass 0
+
+Each database is now extracted in an openroad session of its own, and the
+stage writes its database before the final extraction. The repair split one
+clock leaf, fixed 9 slew nets, resized 7 cells and added 7 hold buffers, and
+the router then took the wires off 36 nets and ended with no violation after
+7 iterations (1 h 55 min, 17.8 GB). check_antennas found nothing, every net
+was routed and a separate open check found no pin left apart.
+
+=====================  ======================  ======================
+Figure                 Before the ECO          After the ECO
+=====================  ======================  ======================
+Setup SS, func         -21.5 ps, 43 endpoints  -21.8 ps, 44 endpoints
+Hold SS                +5.7 ps                 +4.7 ps
+Hold FF                +0.7 ps                 +2.5 ps
+Slew pins over limit   16                      0
+=====================  ======================  ======================
+
+Setup did not move: the up_grant paths to u_tx/up_data_q come back to the
+same miss once routed, where the long net of u_tx/place3371 (fanout 55)
+adds about 91 ps. The stage stays off at the tile until a repair reaches that
+path, since it costs about 2 h a run.

@@ -6,6 +6,21 @@ source $::env(FLOW_DIR)/lib/report.tcl
 source $::env(FLOW_DIR)/lib/legalize.tcl
 set out $::env(FLOW_OUT)
 
+# Extraction rewrites every wire of the block, ordered from its driver and
+# split at each branch. A detailed route in the same session then finds the
+# kept nets broken and routes them again over their old wires (650,590
+# violations after 30% of the first pass on the tile, 167 without the
+# extraction). Each database is therefore extracted in a session of its own,
+# which runs this script with FLOW_ECO_EXTRACT set to the database and SPEF.
+if {[info exists ::env(FLOW_ECO_EXTRACT)]} {
+  lassign $::env(FLOW_ECO_EXTRACT) db_file spef_file
+  read_db $db_file
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $spef_file
+  exit 0
+}
+
 read_db $out/5_2_route.odb
 
 # A level with FLOW_ECO = 0 passes its routed database on unchanged.
@@ -24,10 +39,10 @@ set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
 # read for all left the fast corner's hold off sign-off's. The port budgets
 # count from the registers' mean clock arrival, which moves with the
 # parasitics, so the constraints are read again after them.
-define_process_corner -ext_model_index 0 X
-proc read_routed_parasitics {spef_file} {
-  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
-  write_spef $spef_file
+proc read_routed_parasitics {db_file spef_file} {
+  set ::env(FLOW_ECO_EXTRACT) [list $db_file $spef_file]
+  exec openroad -exit -no_init -threads [thread_count] $::env(FLOW_DIR)/lib/eco.tcl >@ stdout 2>@ stderr
+  unset ::env(FLOW_ECO_EXTRACT)
   foreach corner $::flow_corners {
     if {[llength $::flow_corners] > 1} { read_spef -corner $corner $spef_file } else { read_spef $spef_file }
   }
@@ -62,7 +77,7 @@ proc cell_state {inst} {
 # ----------------------------------------------------------------------------
 # Routed timing
 # ----------------------------------------------------------------------------
-read_routed_parasitics $out/5_3_eco_routed.spef
+read_routed_parasitics $out/5_2_route.odb $out/5_3_eco_routed.spef
 report_stage_timing 5_3_eco_routed
 report_hold "func before"
 use_mode shift
@@ -245,19 +260,20 @@ foreach round {1 2} {
 }
 check_antennas -report_file $out/5_3_eco.antennas.txt
 if {![design_is_routed]} { error "eco: nets left unrouted" }
+puts "eco: [drt::detailed_route_num_drvs] routing violations left"
+
+global_connect
+set gate_stage eco
+source $::env(FLOW_DIR)/lib/gate.tcl
+write_db $out/5_3_eco.odb
 
 # ----------------------------------------------------------------------------
 # Repaired timing
 # ----------------------------------------------------------------------------
-read_routed_parasitics $out/5_3_eco.spef
+read_routed_parasitics $out/5_3_eco.odb $out/5_3_eco.spef
 report_stage_timing 5_3_eco
 report_hold "func after"
 use_mode shift
 report_hold "shift after"
 use_mode func
 report_cell_counts $out/5_3_eco.cells.txt
-
-global_connect
-set gate_stage eco
-source $::env(FLOW_DIR)/lib/gate.tcl
-write_db $out/5_3_eco.odb
