@@ -260,32 +260,40 @@ proc trunk::build {} {
   set root_y [expr {[dict get $g core_north] - 2.0}]
   set root [buffer trunk_root BUFx24_ASAP7_75t_L $clock_net $root_x $root_y]
   set down [expr {abs($root_x - $centre_x) + abs($root_y - $centre_y)}]
-  set centre [chain trunk_column $root $root_x $root_y $centre_x $centre_y [expr {max(1, int(ceil($down / $segment)))}]]
+  set stages [expr {max(1, int(ceil($down / $segment)))}]
 
   # Tile pins: the tile branch is the shortest path from the clock pin, since
-  # the tile's own tree comes on top of it. From the centre, one node in each
-  # half of the column at its middle tile row drives one buffer beside each
-  # tile clock pin of that half.
+  # the tile's own tree comes on top of it, and it carries nothing else, so
+  # that each of its buffers drives two or three loads. From the centre, one
+  # node in each half of the column at its middle tile row drives one buffer
+  # per tile row, and that buffer the row's two clock pins. The row buffer
+  # stands at the stack's west edge, about halfway between the west pin and
+  # the east pin across the stack, which the rows cannot reach.
+  set centre [chain trunk_column $root $root_x $root_y $centre_x $centre_y $stages]
   set halves [dict create]
   foreach iterm $tile_pins {
     lassign [$iterm getAvgXY] found x y
     dict lappend halves [expr {[um $y] < $centre_y ? "S" : "N"}] $iterm
   }
-  set index 0
-  set column_west [dict get $g column_west]
   set stack_west [dict get $g stack_west]
+  set index 0
   dict for {half members} $halves {
-    set rows [lsort -real -unique [lmap iterm $members { lindex [$iterm getAvgXY] 2 }]]
-    set node_y [um [lindex $rows [expr {[llength $rows] / 2}]]]
+    set rows [dict create]
+    foreach iterm $members { dict lappend rows [lindex [$iterm getAvgXY] 2] $iterm }
+    set ys [lsort -real [dict keys $rows]]
+    set node_y [um [lindex $ys [expr {[llength $ys] / 2}]]]
     set node [chain trunk_half_$half $centre $centre_x $centre_y $centre_x $node_y 1]
-    foreach iterm $members {
-      lassign [$iterm getAvgXY] found x y
-      set bx [expr {[um $x] < $centre_x ? $column_west + 2.5 : $stack_west - 2.5}]
-      set net [buffer "trunk_tiles_[incr index]" $strong $node $bx [um $y]]
-      $iterm connect $net
+    foreach y $ys {
+      set net [buffer "trunk_tiles_[incr index]" $strong $node [expr {$stack_west - 2.5}] [um $y]]
+      foreach iterm [dict get $rows $y] { $iterm connect $net }
       lappend ::trunk::tile_buffers [[$net getFirstOutput] getInst]
     }
   }
+
+  # The registers have a column of their own from the clock pin, since they
+  # are padded to arrive after the tiles' registers anyway.
+  set register_root [buffer trunk_register_root $strong $root [expr {$root_x + 1.0}] $root_y]
+  set centre [chain trunk_register_column $register_root $root_x $root_y $centre_x $centre_y $stages]
 
   # Register branch: region nodes at the middle of each region's taps, all
   # the same number of stages from the centre
@@ -423,9 +431,11 @@ proc trunk::tile_tree {} {
 # top's registers need only land inside that window, and its low end costs
 # the fewest pads. A tap's shared pad, in front of its tap buffer, brings its
 # latest branch towards the target, and each branch's own pad brings it to
-# that branch. Pads are rounded down, so a round never overshoots, and the
-# next round takes up what is left. Returns the buffers added.
-proc trunk::balance {round {per_buffer 18.0}} {
+# that branch. Pads are rounded down, at 35 ps a buffer in the first round,
+# which no pad took, and at 22 ps in the later ones, which brought the
+# registers to within about a pad of the target. Returns the buffers added.
+proc trunk::balance {round} {
+  set per_buffer [expr {$round == 1 ? 35.0 : 22.0}]
   variable taps
   variable tile_pins
   estimate_parasitics -placement

@@ -27,12 +27,14 @@ if {[file exists $::env(FLOW_BLOCK_DIR)/route_global.tcl]} { source $::env(FLOW_
 # The global router takes away the layer above a macro's highest obstruction
 # as well: M7 over the tiles, whose obstructions end on M6, and M5 over the
 # SRAMs, whose obstructions end on M4. The top may use both. Global routing
-# therefore runs on views of the macros without their highest obstruction
-# layer, which a region adjustment takes away over each instance instead, and
-# the real masters return before the guides and the database are written
-# (runs/munising_miu_route.rst).
+# therefore runs on views of the macros without obstructions, and a region
+# adjustment takes away each obstructed layer over each instance instead
+# (runs/munising_miu_route.rst). Every layer is taken off, not only the
+# highest: with M6 alone off the tile's view, the router took M6 away over
+# the whole tile, the tile's corridor included, since M5 was then its
+# highest obstruction (runs/munising_miu_spine.rst). The real masters return
+# before the guides and the database are written.
 proc write_route_view {lef_file view_file} {
-  set tech [ord::get_db_tech]
   set source [open $lef_file]
   set text [read $source]
   close $source
@@ -40,28 +42,22 @@ proc write_route_view {lef_file view_file} {
   set views {}
   foreach {macro name} [regexp -all -inline {MACRO (\S+)\n.*?\nEND \1\n} $text] {
     if {![regexp {\n  OBS\n(.*?)\n  END\n} $macro -> obstruction]} continue
-    set layer ""
-    set top_level 0
-    foreach {- name_of_layer} [regexp -all -inline {LAYER (\S+) ;} $obstruction] {
-      set level [[$tech findLayer $name_of_layer] getRoutingLevel]
-      if {$level > $top_level} { set top_level $level; set layer $name_of_layer }
-    }
-    if {$layer eq ""} continue
-    set kept {}
-    set rects {}
+    set layers {}
     set current ""
     foreach line [split $obstruction "\n"] {
-      if {[regexp {LAYER (\S+) ;} $line -> current]} {}
-      if {$current eq $layer} {
-        if {[regexp {RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> x0 y0 x1 y1]} { lappend rects [list $x0 $y0 $x1 $y1] }
+      if {[regexp {LAYER (\S+) ;} $line -> current]} continue
+      if {[regexp {RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> x0 y0 x1 y1]} {
+        if {[[[ord::get_db_tech] findLayer $current] getRoutingLevel] > 0} {
+          dict lappend layers $current [list $x0 $y0 $x1 $y1]
+        }
         continue
       }
-      lappend kept $line
+      if {[string trim $line] ne ""} { error "route_global: unparsed obstruction line of $name: $line" }
     }
     set view [string map [list "MACRO $name\n" "MACRO ${name}_route\n" "\nEND $name\n" "\nEND ${name}_route\n"] $macro]
-    set view [string map [list "\n  OBS\n$obstruction\n  END\n" "\n  OBS\n[join $kept "\n"]\n  END\n"] $view]
+    set view [string map [list "\n  OBS\n$obstruction\n  END\n" "\n"] $view]
     append views $view
-    dict set removed $name [list $layer $rects]
+    dict set removed $name $layers
   }
   regexp {^(.*?)\nMACRO } $text -> header
   set sink [open $view_file w]
@@ -111,22 +107,23 @@ proc swap_route_views {} {
     foreach inst [$block getInsts] {
       set name [[$inst getMaster] getName]
       if {![dict exists $removed $name]} continue
-      lassign [dict get $removed $name] layer rects
       set box [$inst getBBox]
       set width [expr {([$box xMax] - [$box xMin]) / double($dbu)}]
       set height [expr {([$box yMax] - [$box yMin]) / double($dbu)}]
       set left [expr {[$box xMin] / double($dbu)}]
       set bottom [expr {[$box yMin] / double($dbu)}]
-      foreach rect $rects {
-        lassign $rect x0 y0 x1 y1
-        switch [$inst getOrient] {
-          R0   { set region [list [expr {$left + $x0}] [expr {$bottom + $y0}] [expr {$left + $x1}] [expr {$bottom + $y1}]] }
-          MX   { set region [list [expr {$left + $x0}] [expr {$bottom + $height - $y1}] [expr {$left + $x1}] [expr {$bottom + $height - $y0}]] }
-          MY   { set region [list [expr {$left + $width - $x1}] [expr {$bottom + $y0}] [expr {$left + $width - $x0}] [expr {$bottom + $y1}]] }
-          R180 { set region [list [expr {$left + $width - $x1}] [expr {$bottom + $height - $y1}] [expr {$left + $width - $x0}] [expr {$bottom + $height - $y0}]] }
-          default { error "route_global: [$inst getName] is [$inst getOrient], which the route views do not handle" }
+      dict for {layer rects} [dict get $removed $name] {
+        foreach rect $rects {
+          lassign $rect x0 y0 x1 y1
+          switch [$inst getOrient] {
+            R0   { set region [list [expr {$left + $x0}] [expr {$bottom + $y0}] [expr {$left + $x1}] [expr {$bottom + $y1}]] }
+            MX   { set region [list [expr {$left + $x0}] [expr {$bottom + $height - $y1}] [expr {$left + $x1}] [expr {$bottom + $height - $y0}]] }
+            MY   { set region [list [expr {$left + $width - $x1}] [expr {$bottom + $y0}] [expr {$left + $width - $x0}] [expr {$bottom + $y1}]] }
+            R180 { set region [list [expr {$left + $width - $x1}] [expr {$bottom + $height - $y1}] [expr {$left + $width - $x0}] [expr {$bottom + $height - $y0}]] }
+            default { error "route_global: [$inst getName] is [$inst getOrient], which the route views do not handle" }
+          }
+          set_global_routing_region_adjustment $region -layer $layer -adjustment 1.0
         }
-        set_global_routing_region_adjustment $region -layer $layer -adjustment 1.0
       }
       lappend ::route_view_swaps $inst [$inst getMaster]
       if {![$inst swapMaster [[ord::get_db] findMaster ${name}_route]]} { error "route_global: no route view for [$inst getName]" }
