@@ -35,9 +35,20 @@ munising_miu early views, grt    9642599  global route   -110.7 ps  -213.6 ps   
 munising_miu first route, final  6a10b77  GDS            -108.9 ps  -1,394 ps   -81   2,194     9504   8,034 / 164,526
 miu_tile run 5, global route     d8c4046  global route   +0.5 ps    0           +5.0  0         n/m    n/m / 10,279
 miu_tile run 5, detailed route   d8c4046  route stopped  n/m        n/m         n/m   0         892    n/m / 10,279
+miu_tile run 6, global route     f85aba5  global route   -3.3 ps    -5.9 ps     +5.0  0         n/m    n/m / 10,279
+miu_tile run 6, detailed route   f85aba5  route running  n/m        n/m         n/m   0         14     n/m / 10,279
+munising_miu spine D, place      f85aba5  placement      -0.9 ps    -0.9 ps     n/m   n/m       n/m    n/m / 148,615
+munising_miu spine D, grt        f85aba5  global route   -299.5 ps  -5,899 ps   -89   84,497    n/m    n/m / 148,615
+munising_miu spine E, tree       5503e41  clock tree     -140.5 ps  -1,232 ps   +5.0  n/m       n/m    n/m / 148,615
+munising_miu spine E, grt        5503e41  global route   -574.2 ps  -19,710 ps  -39   13,763    n/m    n/m / 148,615
+munising_miu spine F, place      region   place failed   -2,953 ps  -10,979 ps  n/m   n/m       n/m    n/m / 148,615
 ===============================  =======  =============  =========  ==========  ====  ========  =====  ======================
 
-n/m: not measured at that stage. The top's rows from be04c1a on are with the
+n/m: not measured at that stage. The tile's run-6 route row gives the
+router's count after iteration 56; the run had not ended when the session
+did, so no routed database was kept. The spine rows' grt timing is before
+repair at that stage. Run F's region was not committed (its row names the
+change instead of a commit). The top's rows from be04c1a on are with the
 tree built (WNS after the tree stage, or at global route before repair) and
 give the overflow of a global route without extra iterations, except the
 12beb21 row (three extra iterations), the route-view row (20) and the east
@@ -74,5 +85,8 @@ Records
 - ``signoff_pass2.rst``: the first ``signoff run`` on the routed tile.
 - ``signoff_pass3.rst``: ``signoff run`` on the routed tile of run 4 and on
   the first routed top, with the own checks on the same builds.
+- ``munising_miu_spine.rst``: the top on the hub spine floorplan to global
+  route, its clock trunk, the corridor fix of the route views and the job
+  input region that failed.
 - ``munising_miu_rtl.rst``: why the top's RTL comparison fails, and the
   synthesis change that keeps the RTL's register names.
