@@ -343,3 +343,14 @@ Setup did not move: the up_grant paths to u_tx/up_data_q come back to the
 same miss once routed, where the long net of u_tx/place3371 (fanout 55)
 adds about 91 ps. The stage stays off at the tile until a repair reaches that
 path, since it costs about 2 h a run.
+
+The run-6 detailed route (eight threads) converged like run 4 at first and
+then stalled on a few windows::
+
+  iteration   0      1     2     3    4    5    10   16   17 to 56
+  violations  17438  3893  3450  540  361  251  91   23   66 down to 14
+
+It had 14 violations left after iteration 56, and iteration 57 had run on
+one thread for over two hours when the session ended, so no routed
+database of the spine tile was written. The windows that hold the 14 were
+not located.
