@@ -347,8 +347,8 @@ path, since it costs about 2 h a run.
 The run-6 detailed route (eight threads) converged like run 4 at first and
 then stalled on a few windows::
 
-  iteration   0      1     2     3    4    5    10   16   17 to 56
-  violations  17438  3893  3450  540  361  251  91   23   66 down to 14
+  iteration   0      1     2     3    4    5    10   then
+  violations  17438  3893  3450  540  361  251  91   35, 28, 23, 66 and down to 14
 
 It had 14 violations left after iteration 56, and iteration 57 had run on
 one thread for over two hours when the session ended, so no routed
