@@ -59,6 +59,7 @@ flow_run = $(FLOW_STAGE) --name $(1)-$(2) --stamp $(FLOW_BUILD)/$(1)/$(2).stamp 
 	           $(FLOW_DIR)/lib/scan.tcl $(FLOW_DIR)/$*/floorplan.tcl $($*_MACRO_LEFS) $($*_MACRO_LIBS_SS) \
 	  --env $(call flow_common,$*) 'FLOW_CORNERS=SS' 'FLOW_SCAN=$($*_SCAN)' \
 	        'FLOW_SIGNAL_LAYERS=$($*_SIGNAL_LAYERS)' 'FLOW_CLOCK_LAYERS=$($*_CLOCK_LAYERS)' \
+	        $(if $($*_MACRO_HALO),'FLOW_MACRO_HALO=$($*_MACRO_HALO)') \
 	  --outputs $(FLOW_BUILD)/$*/2_1_floorplan.odb \
 	  -- $(FLOW_OPENROAD) $(FLOW_DIR)/lib/floorplan.tcl
 
@@ -138,11 +139,12 @@ flow_run = $(FLOW_STAGE) --name $(1)-$(2) --stamp $(FLOW_BUILD)/$(1)/$(2).stamp 
 # ECO on the routed database
 # ----------------------------------------------------------------------------
 # Repair on extracted parasitics in both modes, then an incremental route of
-# the nets whose pins changed.
+# the nets whose pins changed and of those that the route stage's violations
+# name.
 %-eco: %-route
 	@$(call flow_run,$*,eco) \
-	  --inputs $(FLOW_BUILD)/$*/5_2_route.odb $($*_SDC) $(FLOW_LIBRARY) $(FLOW_DIR)/lib/eco.tcl \
-	           $(FLOW_DIR)/lib/legalize.tcl \
+	  --inputs $(FLOW_BUILD)/$*/5_2_route.odb $(FLOW_BUILD)/$*/5_2_route.drc.rpt $($*_SDC) $(FLOW_LIBRARY) \
+	           $(FLOW_DIR)/lib/eco.tcl $(FLOW_DIR)/lib/legalize.tcl $(wildcard $(FLOW_DIR)/$*/eco.tcl) \
 	  --env $(call flow_common,$*) 'FLOW_CORNERS=SS TT FF' 'FLOW_MAX_UTIL=$($*_MAX_UTIL)' \
 	        'FLOW_HOLD_MARGIN=$($*_HOLD_MARGIN)' \
 	        $(if $($*_DRT_ITERATIONS),'FLOW_DRT_ITERATIONS=$($*_DRT_ITERATIONS)') \

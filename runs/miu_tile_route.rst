@@ -350,7 +350,65 @@ then stalled on a few windows::
   iteration   0      1     2     3    4    5    10   then
   violations  17438  3893  3450  540  361  251  91   35, 28, 23, 66 and down to 14
 
-It had 14 violations left after iteration 56, and iteration 57 had run on
-one thread for over two hours when the session ended, so no routed
-database of the spine tile was written. The windows that hold the 14 were
-not located.
+It had 14 violations left after iteration 56. Iteration 57 ran on one
+thread for over two hours, and the stage then ended after its 64th iteration
+with the 14 violations (4 h 16 min, 15.4 GB peak), so a routed database of
+the spine tile was written after all.
+
+Run 6: the 14 violations and the ECO stage
+==========================================
+
+All 14 violations are shorts between an M4 via pad and the corridor's M4
+obstruction, at y = 0.05 to 2.62 um. Each one is the foot of an M5 wire that
+leaves the corridor upward: the corridor blocks M4 and M6 but not M5, and a
+wire on M5 can reach the cells there only through an M4 pad. The router's
+guides gave these nets M5 in the corridor, and no amount of rip-up could put
+the pad anywhere legal::
+
+  violation type: Short
+    srcs: obstruction:  obstruction:  net:net4874
+    bbox = (3.7330, 0.4800) - (3.8170, 0.5040) on Layer M4
+
+  net4874:  M3 (3.744, 0.483) - (3.762, 0.738), V3 and V4 at (3.75, 0.49),
+            M5 (3.744, 0.480) - (3.768, 7.452) up to M6 above the corridor
+
+The ECO stage was switched on for the tile with two additions (flow/lib/eco.tcl,
+flow/miu_tile/eco.tcl): the wires of every net that the route stage's
+violations name are taken off and routed again, and the tile's corridor gets
+an M5 obstruction for that route, so the nets leave it on M3. On routed
+parasitics the tile stood at -102.6 ps before the ECO, not at the -3.3 ps of
+global route. The launching flop of the worst path is clocked 80.7 ps after
+the capturing one, and the routed tree spreads over 352.8 to 495.9 ps at SS
+against 286.1 to 358.8 ps on placement parasitics. The repair fixed 17 slew
+nets, resized 75 cells, added 35 hold buffers, and the incremental route
+then took the wires off 246 nets.
+
+=====================  ======================  ======================
+Figure (SS, func)      Routed, before the ECO  After the ECO
+=====================  ======================  ======================
+Setup WNS              -102.6 ps               -75.2 ps
+Setup endpoints        180                     80
+Hold WNS               -13.4 ps, 14 endpoints  -13.9 ps, 4 endpoints
+Routing violations     14                      247
+=====================  ======================  ======================
+
+The route did not converge. It stood at 247 violations from the 40th to the
+64th iteration, 82 of them in the corridor at x = 140 to 160 um, where the
+reciprocal unit's nets that had used M5 now crowd M2 and M3 (97 shorts, 75
+end-of-line keep-outs, 43 spacings). The stage took 54 minutes. The
+database is not used further, and the tile was not signed off on it.
+
+Two causes remain, and both need a new tile run rather than an ECO. The
+corridor's 22 rows route on M2 and M3 alone, so the corridor must block M5
+from the floorplan on and hold fewer cells. The tree's routed spread of
+143 ps comes from the root gate (ICGx1, 75.8 ps at SS with a 154.7 ps slew
+into two buffers) and from 13 delay buffers on the ungated branch
+(delaybuf_20 to delaybuf_32, 190 ps), which the builder added to match the
+slow gated branch::
+
+  clk (in)                  36.4
+  clkbuf_0_clk              29.0
+  delaybuf_20 ... 32        14.4 to 17.0 each, 13 in a row
+  clkbuf_1_1__f_clk         16.3
+  u_rx/_387_/GCLK           23.3
+  ...  u_rx/downlink_data_q[97]/CLK at 352.8 ps

@@ -31,6 +31,13 @@ foreach pin [[$clock_port getNet] getITerms] {
   $inst setLocation $root_x $root_y
   $inst setPlacementStatus PLACED
   puts "cts: root gate [$inst getName] moved to the clock pin"
+
+  # The root gate drives the whole gated tree. As ICGx1 it took 76 ps at SS
+  # with a 155 ps slew on the routed tile, and the ungated branch needed 13
+  # delay buffers to match it (runs/miu_tile_route.rst).
+  set strong [string map {ICGx1_ ICGx4_} [[$inst getMaster] getName]]
+  if {![$inst swapMaster [[ord::get_db] findMaster $strong]]} { error "cts: root gate not resized to $strong" }
+  puts "cts: root gate [$inst getName] is $strong"
 }
 detailed_placement -max_displacement 20
 

@@ -85,6 +85,14 @@ report_hold "shift before"
 use_mode func
 
 # ----------------------------------------------------------------------------
+# Level settings for the incremental route
+# ----------------------------------------------------------------------------
+# A level may add routing obstructions here (flow/BLOCK/eco.tcl), before the
+# incremental global route reads the block's capacities.
+set level_eco $::env(FLOW_BLOCK_DIR)/eco.tcl
+if {[file exists $level_eco]} { source $level_eco }
+
+# ----------------------------------------------------------------------------
 # Snapshot for the incremental route
 # ----------------------------------------------------------------------------
 set cells_before [dict create]
@@ -212,6 +220,28 @@ foreach net [$block getNets] {
   incr rerouted
 }
 puts "eco: wires of $rerouted changed nets taken off"
+
+# Every net that the route stage's violation report names is routed again.
+# A report with violations but no net named in them stops the stage.
+set drc_nets {}
+set drc_count 0
+set report [open $out/5_2_route.drc.rpt]
+foreach line [split [read $report] "\n"] {
+  if {[string match "violation type:*" $line]} { incr drc_count }
+  if {![string match "*srcs:*" $line]} continue
+  foreach {- name} [regexp -all -inline {net:(\S+)} $line] { lappend drc_nets $name }
+}
+close $report
+set drc_cleared 0
+foreach name [lsort -unique $drc_nets] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} { error "eco: violation report names net $name, which the block lacks" }
+  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+  odb::dbWire_destroy [$net getWire]
+  incr drc_cleared
+}
+if {$drc_count && ![llength $drc_nets]} { error "eco: $drc_count routing violations but no net named in them" }
+puts "eco: $drc_count routing violations of the route stage, wires of $drc_cleared nets named in them taken off"
 global_route -end_incremental -allow_congestion -congestion_report_file $out/5_3_eco.congestion.rpt
 
 # The router can stop with DRT-1231 on a pin without an access point, on a

@@ -33,10 +33,12 @@ set_routing_layers -signal $::env(FLOW_SIGNAL_LAYERS) -clock $::env(FLOW_CLOCK_L
 # ----------------------------------------------------------------------------
 # Taps and ties
 # ----------------------------------------------------------------------------
+# Rows stop this far from each macro (FLOW_MACRO_HALO um, 2 by default)
+set macro_halo [expr {[info exists ::env(FLOW_MACRO_HALO)] ? $::env(FLOW_MACRO_HALO) : 2}]
 tapcell -distance 25 \
   -tapcell_master TAPCELL_ASAP7_75t_L \
   -endcap_master TAPCELL_ASAP7_75t_L \
-  -halo_width_x 2 -halo_width_y 2
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 foreach {cell port} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
   set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]

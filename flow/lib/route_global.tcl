@@ -34,6 +34,16 @@ if {[file exists $::env(FLOW_BLOCK_DIR)/route_global.tcl]} { source $::env(FLOW_
 # the whole tile, the tile's corridor included, since M5 was then its
 # highest obstruction (runs/munising_miu_spine.rst). The real masters return
 # before the guides and the database are written.
+#
+# A macro's signal pins lie inside its obstructions, at its edge. With the
+# adjustment over the whole obstruction, the gcell of each pin had no track
+# on the pin's layer, and every link into a tile or an SRAM counted as
+# overflow there: 6,500 of the top's 13,528 overflow in run E, along the
+# tiles' pin edges and the stack's west edge (runs/munising_miu_spine.rst).
+# On a layer with signal pins at an edge, the adjustment therefore stops
+# route_view_carve um short of that edge, about two gcells. The detailed
+# router still sees the real obstructions.
+set route_view_carve 1.2
 proc write_route_view {lef_file view_file} {
   set source [open $lef_file]
   set text [read $source]
@@ -54,10 +64,51 @@ proc write_route_view {lef_file view_file} {
       }
       if {[string trim $line] ne ""} { error "route_global: unparsed obstruction line of $name: $line" }
     }
+    # Edges of the macro that hold signal pins, by layer
+    if {![regexp {\n\s*SIZE\s+(\S+)\s+BY\s+(\S+)\s*;} $macro -> size_x size_y]} {
+      error "route_global: no SIZE in the view of $name"
+    }
+    set pin_edges {}
+    set pin_name ""
+    set pin_signal 1
+    set pin_layer ""
+    foreach line [split $macro "\n"] {
+      if {[regexp {^  PIN (\S+)} $line -> pin_name]} { set pin_signal 1; set pin_layer ""; continue }
+      if {$pin_name eq ""} continue
+      if {[regexp {^  END } $line]} { set pin_name ""; continue }
+      if {[regexp {USE (POWER|GROUND) ;} $line]} { set pin_signal 0; continue }
+      if {[regexp {LAYER (\S+) ;} $line -> pin_layer]} continue
+      if {!$pin_signal || ![regexp {RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> x0 y0 x1 y1]} continue
+      if {$pin_layer eq ""} { error "route_global: pin $pin_name of $name has a shape before its layer" }
+      # A pin counts at its nearest edge, if that is within 0.5 um
+      set edge ""
+      set nearest 0.5
+      foreach {side distance} [list W $x0 E [expr {$size_x - $x1}] S $y0 N [expr {$size_y - $y1}]] {
+        if {$distance <= $nearest} { set edge $side; set nearest $distance }
+      }
+      if {$edge eq ""} continue
+      if {![dict exists $pin_edges $pin_layer] || $edge ni [dict get $pin_edges $pin_layer]} {
+        dict lappend pin_edges $pin_layer $edge
+      }
+    }
+    # Each obstruction on a layer with edge pins stops short of those edges
+    set carved {}
+    dict for {layer rects} $layers {
+      set edges [expr {[dict exists $pin_edges $layer] ? [dict get $pin_edges $layer] : {}}]
+      foreach rect $rects {
+        lassign $rect x0 y0 x1 y1
+        if {"W" in $edges && $x0 <= 0.5} { set x0 [expr {max($x0, $::route_view_carve)}] }
+        if {"E" in $edges && $x1 >= $size_x - 0.5} { set x1 [expr {min($x1, $size_x - $::route_view_carve)}] }
+        if {"S" in $edges && $y0 <= 0.5} { set y0 [expr {max($y0, $::route_view_carve)}] }
+        if {"N" in $edges && $y1 >= $size_y - 0.5} { set y1 [expr {min($y1, $size_y - $::route_view_carve)}] }
+        if {$x1 > $x0 && $y1 > $y0} { dict lappend carved $layer [list $x0 $y0 $x1 $y1] }
+      }
+    }
+    puts "route_global: $name signal pin edges by layer: $pin_edges"
     set view [string map [list "MACRO $name\n" "MACRO ${name}_route\n" "\nEND $name\n" "\nEND ${name}_route\n"] $macro]
     set view [string map [list "\n  OBS\n$obstruction\n  END\n" "\n"] $view]
     append views $view
-    dict set removed $name $layers
+    dict set removed $name $carved
   }
   regexp {^(.*?)\nMACRO } $text -> header
   set sink [open $view_file w]

@@ -37,8 +37,6 @@ miu_tile_TOP_LAYER     := M6
 # iterations again, for over 20 minutes (runs/miu_tile_route.rst).
 miu_tile_GRT_NO_NDR    := 1
 miu_tile_MACRO_GDS     :=
-# The ECO stage routes the pass-3 tile clean since extraction moved to a
-# session of its own, but it took 2 h and left the up_grant setup miss as it
-# was (runs/miu_tile_route.rst, ECO stage, fourth try), so the tile goes to
-# the final stage as routed for now.
-miu_tile_ECO           := 0
+# The ECO stage repairs the routed tile on extracted parasitics and routes
+# again the nets that the route stage's violations name.
+miu_tile_ECO           := 1

@@ -44,11 +44,24 @@ source $::env(FLOW_HOME)/platforms/asap7/openRoad/make_tracks.tcl
 # routes the job and result buses over that edge on M4 and M6. The tile keeps
 # both layers empty there: routing obstructions for its own router, no M6
 # strap (pdn.tcl) and no M4 via pad, since the grid reaches the rows there
-# through M3 alone. The abstract leaves the corridor open on M4 and M6.
+# through M3 alone. M5 is blocked as well, because an M5 wire there can reach
+# the cells only through an M4 via pad, and the router left 14 such pads as
+# shorts when M5 was open (runs/miu_tile_route.rst). The abstract leaves the
+# corridor open on M4 to M6.
 set corridor 6.0
-foreach layer {M4 M6} {
+foreach layer {M4 M5 M6} {
   odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
     0 0 [expr {round($die_width * $dbu)}] [expr {round($corridor * $dbu)}]
+}
+
+# The corridor's rows route on M2 and M3 alone. At full density they left
+# shorts on both layers where the reciprocal unit sits (runs/miu_tile_route.rst),
+# so every other pair of rows there is taken out, which leaves their M2
+# tracks to the router.
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set index [expr {round(([$box yMin] / double($dbu) - $margin) / $row_height)}]
+  if {[$box yMax] <= round($corridor * $dbu) && $index % 4 >= 2} { odb::dbRow_destroy $row }
 }
 
 # ----------------------------------------------------------------------------

@@ -31,6 +31,12 @@ munising_miu_MACRO_LIBS_TT := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_256
 munising_miu_MACRO_LIBS_FF := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_256x256.lib $(FLOW_BUILD)/miu_tile/miu_tile_early_FF.lib
 munising_miu_SIGNAL_LAYERS := M2-M7
 munising_miu_CLOCK_LAYERS  := M5-M7
+# Rows end 0.81 um from the tiles and SRAMs. With the default 2 um, the rows
+# lost beside the macros left the placer 8,902 um2 for 8,602 um2 of padded
+# cells (97%), and the west end of the gap overflowed at global route
+# (runs/munising_miu_spine.rst). At 0.54 um, rails within the tiles' 0.6 um
+# grid halo found no strap (PDN-0179).
+munising_miu_MACRO_HALO    := 0.81
 
 # Placement
 munising_miu_VT            := LVT SLVT

@@ -15,6 +15,46 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 # ----------------------------------------------------------------------------
+# Rows outside the column and the gaps
+# ----------------------------------------------------------------------------
+# With rows 0.81 um from the macros, one row remains between the core's
+# south and north edges and the outer tiles, which no strap reaches. Rows
+# under a tile column are kept only between its gap's tiles, with their taps.
+set block [ord::get_db_block]
+set gap_low  ""
+set gap_high ""
+set tile_spans {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "miu_tile"} continue
+  set box [$inst getBBox]
+  lappend tile_spans [list [$box xMin] [$box xMax]]
+  if {[$inst getOrient] in {MX R180}} {
+    if {$gap_low eq "" || [$box yMax] > $gap_low} { set gap_low [$box yMax] }
+  } elseif {$gap_high eq "" || [$box yMin] < $gap_high} { set gap_high [$box yMin] }
+}
+if {$gap_low eq "" || $gap_high eq ""} { error "pdn: tiles beside the gaps not found" }
+set removed_rows 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] >= $gap_low && [$box yMax] <= $gap_high} continue
+  set under_tiles 0
+  foreach span $tile_spans {
+    if {[$box xMin] < [lindex $span 1] && [$box xMax] > [lindex $span 0]} { set under_tiles 1 }
+  }
+  if {!$under_tiles} continue
+  foreach inst [$block getInsts] {
+    set cell [$inst getBBox]
+    if {[string match TAPCELL* [[$inst getMaster] getName]] && [$cell yMin] == [$box yMin] &&
+        [$cell xMin] >= [$box xMin] && [$cell xMax] <= [$box xMax]} {
+      odb::dbInst_destroy $inst
+    }
+  }
+  odb::dbRow_destroy $row
+  incr removed_rows
+}
+puts "pdn: $removed_rows rows outside the column and the gaps removed"
+
+# ----------------------------------------------------------------------------
 # Supply connections
 # ----------------------------------------------------------------------------
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
