@@ -370,3 +370,175 @@ with the hub spine, found the five faults below.
        spine floorplan build, with one 9.952 um gap per column and a tile
        column of 334.016 um in the 336.150 um core. The check script's
        channels rule fails as given under DR-16.
+   * - DR-20
+     - The logic column is solved for 44.4% of the free core, not the 52%
+       that section 5.4 derives, DR-15's fix states and DR-10's check holds.
+       On run I (run H with the column solved for 44.4%, die 447.444 x
+       337.230 um, placement density 0.72) the floorplan check's utilization
+       rule, at least 52%, fails at 45.1% at the grid stage and 47.8% after
+       placement. floorplan.tcl, scripts/check_floorplan.py and
+       scripts/outline.py each hold the target on their own.
+     - high
+     - Section 5.4 states the new target once, as the share of the free core
+       that the global route needs, and derives the column, the die and the
+       free core from it. floorplan.tcl and the TOP_UTILIZATION of both
+       scripts take that figure. The check holds a band around it (for
+       example 44 to 46% at floorplan), so that an oversized die still
+       fails, and every changed rule is seen to fail once.
+     - Floorplan check script, rule utilization on the top at the grid stage
+       and after placement. scripts/outline.py on the same databases.
+     - Failed. The rule fails on run I at both stages. Every other top rule
+       of the check but keepout (DR-24) passes there, among them outline
+       (1.33 : 1), channels, pins/bands and pins/spine.
+   * - DR-21
+     - scripts/outline.py derives the outline at the 52% it holds and never
+       compares it with the database. On run I's databases it derives a
+       25.664 um column and a 440.694 x 337.230 um die and passes aspect,
+       area, channels and fit, although the database's die is 447.444 um
+       wide. It would pass any built die.
+     - medium
+     - The script reads the top's target where floorplan.tcl reads it, and
+       fails when the database's die width or logic column differs from the
+       derived one by more than one site.
+     - scripts/outline.py on the databases of each run, seen to fail once on
+       run I's databases with the 52% target.
+     - Failed. On run I's databases the script exits 0 with a derived die
+       6.750 um narrower than the built one.
+   * - DR-22
+     - Run I's die of 447.444 x 337.230 um is 150,891 um2, 259 um2 under the
+       goal of at most 151,150 um2 (arithmetic). With the column held at
+       44.4%, the goal fails once the top's cells at floorplan grow by about
+       115 um2 (1.7%) or the tile's by about 12 um2 (0.2%), since every site
+       added to the tile's width adds 0.108 um to the die. The widest column
+       that the goal allows is 33.170 um (core 8,280 sites, die 448.200 um
+       wide, 151,146 um2, 43.7%), so "the largest width" and "44.4%" are two
+       outlines, and the first keeps 3.5 um2 of margin.
+     - high
+     - The column is solved for a fixed target, and the floorplan stage stops
+       with an error when the die exceeds 151,150 um2 instead of narrowing the
+       column. The tile's outline stays at 190.350 x 54.000 um, and growth of
+       the tile goes into its utilization, up to the check's 59.5%. Section
+       5.4 lists the margin.
+     - Floorplan stage (die area test). scripts/outline.py, rule area on the
+       built die (DR-21). Sign-off goal die_area_um2.
+     - Open. The margin is arithmetic on run I's floorplan log. Sign-off was
+       not run on run I.
+   * - DR-23
+     - The area goal leaves no width to clear run I's 1,222 gcell edges of
+       overflow (M6 1,000, M4 156). The column has 64.2 vertical tracks per
+       um on M3, M5 and M7. With run I's straps (812 of 900 M3, 593 of 675 M5
+       and 386 of 506 M7 tracks free across y = 230 um) and the router's
+       adjustments (0.25 on M3, 0.15 above), 44.5 per um remain, 1,441 in
+       32.414 um, and the stack adds 844 on M5 and M7. Run I's guides carry
+       1,982 nets across the spine at y = 230 um, 1,354 of them in the column
+       (94% of its tracks). The 0.756 um left under the goal adds about 34
+       tracks. The overflow is horizontal, at the column's edges. Of the
+       1,007 that the congestion report lists, 548 lie over the stack's west
+       12 um and 347 in the west tiles' last 8 um before their pin edge.
+       The nets that the report names most often are u_collect.up_data,
+       scan_out, dn_data and scan_in.
+     - high
+     - Fewer nets turn at the column's edges. Each lane's collector register
+       is fenced beside its own quadrant's tile rows, as section 5.6 assumes,
+       so that a quadrant's 390 up_data wires end close to their pins.
+       Further router iterations and layer adjustments are tried only after
+       that.
+     - The top's global route with no overflow, with its congestion map and
+       the nets across the busiest cuts in the run record.
+     - Failed. Run I ended at 1,222 after 8 extra iterations. Its track and
+       net counts were taken from its grid database and guides, by a count
+       that gives run E's 1,822, 1,764 and 1,753 nets again. Run H's grid
+       gives 1,144 column tracks at 25.664 um, for 1,087 nets.
+   * - DR-24
+     - Rows 0.81 um from the macros fail the floorplan check's keepout rule,
+       which holds 2 um. On run I it finds 1,274 rows and 2,582 cells within
+       2 um of a macro at the grid stage and 6,083 cells after placement.
+       The integration notes still ask the chip for a 2 um keep-out "as the
+       top keeps around its tiles and SRAMs".
+     - medium
+     - The rule takes its distance from munising_miu_MACRO_HALO in the top's
+       config.mk and is seen to fail on a row nearer than that. The
+       integration notes state the chip's keep-out on its own.
+     - Floorplan check script, rule keepout.
+     - Failed on run I at both stages.
+   * - DR-25
+     - Each SRAM has 523 signal pins on M4 along its 84 um west edge, one
+       every 0.144 um. With rows 0.81 um from the stack, cells stand within
+       0.81 um of those pins, which leaves about 16 M5 tracks in front of
+       them instead of about 41, and 548 of run I's overflow already lies
+       over the stack's west 12 um. The detailed router may leave SRAM pins
+       unreached or shorted there.
+     - medium
+     - Rows keep 2 um from the stack's west edge and 0.81 um from every
+       other macro edge. This costs about 400 um2 of rows, 3% of run I's
+       12,885 um2 (arithmetic).
+     - Detailed route of the top with no violation and no unconnected pin at
+       the SRAMs. The global route's overflow over the stack's west 12 um.
+     - Open. The top was not routed in detail on the spine. The rails do
+       reach the straps. In run I's grid database every column row's M1 and
+       M2 rails run to the row's ends (191.700 to 222.480 um) across the M5
+       pairs from 192.480 to 219.792 um, and the grid stage's power-grid
+       check raised no error.
+   * - DR-26
+     - Placement density 0.72 does not keep global placement converging. In
+       run I the placer saw 8,602 um2 of padded cells on 12,885 um2 of rows
+       (66.8%), diverged after its second timing-driven pass (GPL-0324,
+       GPL-0998) and reverted to iteration 362 at overflow 0.193, where run H
+       at 0.81 finished at 0.099. The detailed placer then moved cells by up
+       to 116.7 um. Run I's global route rests on that placement.
+     - medium
+     - The place stage fails on a revert (GPL-0999) or a final overflow
+       above 0.1. The density is chosen from runs on the new outline that end
+       below that overflow with the timing-driven passes kept.
+     - Global placement log of the top, with no divergence and a final
+       overflow of at most 0.1. The global route that follows.
+     - Failed in run I's global placement log. No log of the run at 0.80
+       (GPL-0305) was found.
+   * - DR-27
+     - Run I's global route gives setup -156.9 ps at 58 endpoints and hold
+       -15.6 ps at 33 before repair (SS, estimates). The worst paths end on
+       clock-gate copy enables from u_kf_index.head_pointer_q[0], and on the
+       rst_n pins of tiles 7 and 8 (-114.0 and -105.0 ps), which tile_reset_q
+       reaches through a 450.5 ps wire with a 1,344.7 ps slew. None of run
+       H's 104 setup violations was a tile reset.
+     - medium
+     - Repair at global route runs on the new outline. The tile reset net is
+       buffered per tile row, beside the row's clock buffer.
+     - The top's timing at global route after repair. Sign-off timing on the
+       routed top.
+     - Open. Repair on run I's placement has not reported.
+   * - DR-28
+     - The wider column moves the tile row buffers, which stand 2.5 um west
+       of the stack, to 29.9 um from the west tiles' clk pins and 35.75 um
+       from the east ones (23 and 36 um in run E). Run I's trunk brings the
+       tile pins to 299.8 to 307.6 ps after trimming (run E 293.9 to
+       312.7 ps) and all flops to 566.3 to 666.5 ps with 100.1 ps of skew
+       (placement parasitics, SS, estimates). The insertion delay still
+       misses 600 ps and the skew 90 ps.
+     - low
+     - The change needs no change to the trunk. The clock budget of section
+       6.1 is measured again on the new outline under DR-17.
+     - Clock-tree script over every flop on routed parasitics at SS and FF
+       (DR-17).
+     - Partly measured. Run I's clock tree on placement parasitics at SS.
+       FF and routed parasitics were not measured.
+   * - DR-29
+     - The documents and a generated file keep the old outline. Section 5.3
+       gives a 58.914 um spine, 13,257 um2 of free core and rows on
+       9,419 um2 behind a 2 um keep-out, section 5.4 a 440.694 um die, and
+       section 5.5 the north band at x = 190.890 to 249.804 um (190.890 to
+       256.554 um in run I). The integration notes give about 443.2 x
+       341.0 um. The feed points that scripts/power_sources.tcl generated
+       for sign-off still reach x = 412.612 um and y = 351.000 um, from an
+       earlier die, and miss the spine die's east end.
+     - low
+     - Once the outline is fixed, sections 5.3 to 5.5 and the integration
+       notes are derived again from the build that fixes it, and the feed
+       points are generated again from its grid stage. The chip's M8 grid
+       needs no change, because the die height and the M7 strap positions
+       from the west edge (VSS 1.540 + 5.4 k um, VDD 2.212 + 5.4 k um in run
+       I) stay as they are.
+     - Floorplan log and grid-stage database of the build that fixes the
+       outline, against the documents. The feed point file's header naming
+       that build.
+     - Open.

@@ -36,17 +36,29 @@ munising_miu first route, final  6a10b77  GDS            -108.9 ps  -1,394 ps   
 miu_tile run 5, global route     d8c4046  global route   +0.5 ps    0           +5.0  0         n/m    n/m / 10,279
 miu_tile run 5, detailed route   d8c4046  route stopped  n/m        n/m         n/m   0         892    n/m / 10,279
 miu_tile run 6, global route     f85aba5  global route   -3.3 ps    -5.9 ps     +5.0  0         n/m    n/m / 10,279
-miu_tile run 6, detailed route   f85aba5  route running  n/m        n/m         n/m   0         14     n/m / 10,279
+miu_tile run 6, detailed route   f85aba5  detailed route n/m        n/m         n/m   0         14     n/m / 10,279
+miu_tile run 6, ECO              cf7233f  ECO            -75.2 ps   -2,104 ps   -13.9 0         247    n/m / 10,279
+miu_tile run 7, grt              cf7233f  grt failed     -86.1 ps   n/m         -9.5  0         n/m    n/m / 10,279
+miu_tile run 8, global route     cf7233f  global route   -16.0 ps   -27.2 ps    -0.2  0         n/m    n/m / 10,279
+miu_tile run 8, detailed route   cf7233f  detailed route -47.3 ps   n/m         -5.8  0         0      n/m / 10,279
+miu_tile run 8, ECO              cf7233f  ECO            -91.4 ps   -1,264 ps   -20.3 0         106    n/m / 10,279
 munising_miu spine D, place      f85aba5  placement      -0.9 ps    -0.9 ps     n/m   n/m       n/m    n/m / 148,615
 munising_miu spine D, grt        f85aba5  global route   -299.5 ps  -5,899 ps   -89   84,497    n/m    n/m / 148,615
 munising_miu spine E, tree       5503e41  clock tree     -140.5 ps  -1,232 ps   +5.0  n/m       n/m    n/m / 148,615
 munising_miu spine E, grt        5503e41  global route   -574.2 ps  -19,710 ps  -39   13,763    n/m    n/m / 148,615
 munising_miu spine F, place      region   place failed   -2,953 ps  -10,979 ps  n/m   n/m       n/m    n/m / 148,615
+munising_miu spine G, grt        cf7233f  global route   -602.1 ps  -14,358 ps  -52   12,493    n/m    n/m / 148,615
+munising_miu spine H, grt        cf7233f  global route   -270.7 ps  -7,490 ps   -155  9,095     n/m    n/m / 148,615
+munising_miu spine I, grt        column   global route   -156.9 ps  -1,721 ps   -16   1,222     n/m    n/m / 150,891
 ===============================  =======  =============  =========  ==========  ====  ========  =====  ======================
 
 n/m: not measured at that stage. The tile's run-6 route row gives the
-router's count after iteration 56; the run had not ended when the session
-did, so no routed database was kept. The spine rows' grt timing is before
+router's count at the end of its 64 iterations. The tile's detailed-route
+rows give the routed timing before the ECO stage, and the ECO rows the
+stage's own timing on extracted parasitics. Runs G and H are the route views
+and rows of cf7233f on the 52% column. Run I (row "column") widens the
+logic column to 32.414 um at a placement density of 0.72; its commit
+follows in the spine run record. The spine rows' grt timing is before
 repair at that stage. Run F's region was not committed (its row names the
 change instead of a commit). The top's rows from be04c1a on are with the
 tree built (WNS after the tree stage, or at global route before repair) and

@@ -412,3 +412,77 @@ slow gated branch::
   clkbuf_1_1__f_clk         16.3
   u_rx/_387_/GCLK           23.3
   ...  u_rx/downlink_data_q[97]/CLK at 352.8 ps
+
+Runs 7 and 8: the corridor closed to M5 and thinned
+===================================================
+
+Both runs start from the run-6 netlist with the tile's root gates as
+ICGx4 (flow/lib/cts.tcl) and the corridor's M5 obstruction in the
+floorplan, since the guides had to know of it. Run 7 changed only those.
+Its first global route ended with no overflow, but the incremental route
+after repair did not fit::
+
+  [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+
+With M5 gone, the corridor's cells reach the rest of the tile on M2 and M3
+alone. Run 8 takes every other pair of rows out of the corridor (rows 2 and
+3 of each four up to y = 6.0 um), so that those rows' M2 tracks carry wires
+and the corridor holds half the cells. The core, the outline and the 58.4%
+at floorplan are unchanged. The placer saw 82.5% of the remaining rows
+taken, against 78.3% in run 7.
+
+=============================  ===============  ===============
+Figure                         Run 6            Run 8
+=============================  ===============  ===============
+Global route overflow          0                0
+Setup at global route          -3.3 ps          -16.0 ps
+Hold at global route           +5.0 ps          -0.2 ps
+Utilization after the router   63.7%            63.1%
+Detailed route passes          64               7
+Violations after each pass     17438, 3893,     16013, 2877,
+                               3450, 540 ...    2238, 96, 32,
+                               14 at the end    32, 0
+Detailed route time            4 h 16 min       34 min
+Peak memory                    15.4 GB          24.3 GB
+=============================  ===============  ===============
+
+Run 8 routed clean on eight threads. Its global-route slack of -16.0 ps is
+on estimated parasitics and goes to the ECO stage.
+
+The root gate at ICGx4 cut the latest flop of the tree's estimate from
+426.0 to 391.6 ps, but the builder still balances the ungated branch with
+delay buffers, 34 of them against 40 in run 6.
+
+Run 8: the ECO stage and sign-off
+=================================
+
+On routed parasitics run 8 stood at -47.3 ps of setup and -5.8 ps of hold,
+the worst paths again inside one FMA pipe between flops whose clocks differ
+by about 75 ps (438.3 against 363.8 ps). The ECO stage split one clock leaf
+(clknet_leaf_9_gated_clk_regs, over 60 ps at TT) and added the split's two
+buffers to the launching flops' clock, which put 37.5 ps more on it. Its
+incremental route then ended at 106 violations after 64 passes, around the
+split leaf. Sign-off on that database (signoff run, four jobs, outside the
+flow's output folders) took 24 minutes::
+
+  SIGNOFF FAIL miu_tile (not signed off): 23 passed; failed: record; open: slack, clocks, electrical
+
+=========================  ==============================================
+Check                      Run 8 after the ECO
+=========================  ==============================================
+slack                      setup func SS -91.4 ps at 51 endpoints (FMA a_q
+                           to bypass_value_1_q); hold FF -20.3 ps at 7
+clocks                     clock slew at TT 105.34 ps at 11 of 5,389 pins
+electrical                 slew over 0.32 ns at 53 pins, worst 0.4256 ns
+                           in u_opfile
+drc, lvs, routing, ir      pass
+record                     fails, since runs/signoff.csv holds pass-3
+                           figures
+=========================  ==============================================
+
+The layout checks pass on the spine tile for the first time, the corridor
+rows included. The ECO's violations did not reach sign-off's drc, which
+allows what a stock block has. Timing and the clock slew come from the tree:
+leaves of 20 flops over up to 40 um spread by about 20 ps once routed and
+broke the TT slew limit, and the stage's split makes the spread worse. Run 9
+builds the tree with leaves of at most 16 flops within 20 um.

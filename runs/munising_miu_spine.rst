@@ -179,7 +179,89 @@ open (at most 10 um, DR-19), so a next attempt needs the keep-out beside the
 tiles' long edges narrowed in the gap or the skid buffer split between the
 gap's two ends.
 
-6. Not done
+6. Runs G and H: pin edges and the rows beside the macros
+=========================================================
+
+Run E's congestion report puts 3,919 of its 13,528 overflow over the stack
+and 2,131 at the west tiles' pin edges. The route views took each obstructed
+layer away over the whole macro, the gcells of the macro's own pins
+included, so every pin of a tile (M6) and of an SRAM (M4) sat in a gcell
+without a track on its layer. The views now stop the adjustment 1.2 um short
+of each edge that holds signal pins on that layer (flow/lib/route_global.tcl)::
+
+  route_global: fakeram7_256x256 signal pin edges by layer: M4 W
+  route_global: miu_tile signal pin edges by layer: M6 E
+
+Run G, with only that change, ended at 12,493. Most of the overflow was not
+at the pins themselves but along the column's two edges, in the tiles'
+gcells up to 8 um from the west tiles' pin edge and over the west third of
+the stack, where wires that found no room in the column turned off it.
+Run G also asked for placement densities of 0.65 and 0.58, and both gave
+run E's placement exactly. The placer had overruled them::
+
+  [INFO GPL-0017] Fixed instances area:       138873.786 um^2
+  [INFO GPL-0018] Movable instances area:       8602.398 um^2
+  [INFO GPL-0019] Utilization:                    96.629 %
+  [WARNING GPL-0302] Target density 0.6500 is too low for the available free area.
+
+The rows ended 2 um from every macro (the tap cell halo), which took about
+4,350 um2 of the column's and the gaps' rows away, so the placer saw the
+hub's cells at 97% of the rows left and packed them to the limit: at the
+west end of the gap, the skid buffer's cells filled 90% of the rows between
+the keep-outs. The rows now end 0.81 um from the macros (munising_miu_MACRO_HALO).
+At 0.54 um, rails within the tiles' 0.6 um grid halo reached no strap
+(PDN-0179), and the single rows left between the core's edges and the outer
+tiles are removed at the grid stage. Run H then placed at 80.9%.
+
+=====  =================  =================  =================
+Layer  Run E overflow     Run G overflow     Run H overflow
+=====  =================  =================  =================
+M2     1,096              915                712
+M3     57                 58                 148
+M4     2,454              1,963              2,067
+M5     207                113                299
+M6     9,780              9,244              5,606
+M7     169                200                263
+Total  13,763             12,493             9,095
+=====  =================  =================  =================
+
+In run H the west end of the band fell from about 6,600 to 3,170 and the
+west tiles' edge from 1,758 to 967, but the stack's two edge strips
+(x = 218 to 226 um and 244 to 256 um) rose to 2,300 and 2,077. The vertical
+layers of the logic column are full along its length (the right half of the
+map), and wires that find no vertical track there move onto the stack's M5
+and M7, or toward the tiles' M7, with a horizontal jog that the stack's M6
+and the tiles' edge gcells cannot take.
+
+7. Run I: a wider logic column
+==============================
+
+The column's vertical capacity bounds the spine, and only the column's
+width adds to it. The die-area goal leaves room for about 7 um more, so run
+I solves the column for 44.4% of the free core instead of 52%: a 32.414 um
+column and a 447.444 x 337.230 um die (150,891 um2, 1.33 : 1, 259 um2 under
+the goal). The placer diverged at a density of 0.80 and again at 0.72,
+where it went back to its best iteration at an overflow of 0.193, and the
+detailed placer then moved cells up to 116.7 um::
+
+  [ERROR GPL-0305] RePlAce diverged during gradient descent calculation ...   (density 0.80)
+  [WARNING GPL-0998] Divergence detected, reverting to snapshot with min hpwl.  (density 0.72)
+  [WARNING GPL-0999] Revert to iter:  362 overflow: 0.193 HPWL: 815063022
+
+A placement without the timing-driven mode diverged the same way. Even so,
+the global route's overflow fell from 9,095 to 1,222 (M6 1,000, M4 156),
+left at the column's two edges: 349 at the west tiles' pin edge and 562 over
+the stack's west strip, mostly the tiles' uplink nets. The west end of the
+gap band is clear. The tree's estimate over all flops is 566.3 to 666.5 ps
+(skew 100.1 ps), and setup before repair -156.9 ps, hold -15.6 ps.
+
+The change was reviewed independently (doc/design_review.rst, DR-20 to
+DR-29). The review found the specification's 52% target, the floorplan
+check and scripts/outline.py out of step with it, 259 um2 of area margin,
+the SRAM pins with 0.81 um of clearance, the placer's divergence and a tile
+reset path of 450 ps, all of which stand as rows there.
+
+8. Not done
 ===========
 
 The top was not routed in detail on the spine, so routing, DRC, LVS and

@@ -64,6 +64,12 @@ foreach inst [$block getInsts] {
 # Tree
 # ----------------------------------------------------------------------------
 set buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+
+# Leaves of 20 flops over up to 40 um took 35 to 56 ps on the routed tile at
+# SS, against the builder's estimate, and that spread set the tile's worst
+# setup paths (runs/miu_tile_route.rst). Leaves are kept smaller and tighter.
+set leaf_size     16
+set leaf_diameter 20
 if {$trunk} {
   # The top: a placed trunk and gate copies (clock_trunk.tcl); the builder
   # runs below them only, and places its buffers where the registers are,
@@ -75,8 +81,8 @@ if {$trunk} {
     -root_buf BUFx12f_ASAP7_75t_L \
     -buf_list $buffers \
     -sink_clustering_enable \
-    -sink_clustering_size 20 \
-    -sink_clustering_max_diameter 40 \
+    -sink_clustering_size $leaf_size \
+    -sink_clustering_max_diameter $leaf_diameter \
     -no_obstruction_aware \
     -clk_nets $tree_nets
 } else {
@@ -84,8 +90,8 @@ if {$trunk} {
     -root_buf BUFx12f_ASAP7_75t_L \
     -buf_list $buffers \
     -sink_clustering_enable \
-    -sink_clustering_size 20 \
-    -sink_clustering_max_diameter 40 \
+    -sink_clustering_size $leaf_size \
+    -sink_clustering_max_diameter $leaf_diameter \
     -repair_clock_nets
 }
 

@@ -40,7 +40,8 @@ munising_miu_MACRO_HALO    := 0.81
 
 # Placement
 munising_miu_VT            := LVT SLVT
-munising_miu_PLACE_DENSITY := 0.80
+# With the wider column the placer diverged at 0.80 (GPL-0305)
+munising_miu_PLACE_DENSITY := 0.72
 # Routability-driven placement estimates congestion from net boxes (RUDY),
 # which spreads the demand of every net that spans tiles over the tiles, where
 # the top keeps M7 alone. It then sees 69% of the die overflowed and inflates

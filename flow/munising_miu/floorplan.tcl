@@ -26,7 +26,7 @@ set sram_height [microns [$sram_master getHeight]]
 set margin      0.54
 set site_width  0.054
 set row_height  0.27
-set utilization 0.52
+set utilization 0.444
 set gap         9.952
 set stack_height [expr {4 * $sram_height}]
 
@@ -38,8 +38,11 @@ set stack_height [expr {4 * $sram_height}]
 set core_height [expr {ceil(($stack_height + 0.15) / $row_height) * $row_height}]
 set die_height  [expr {$core_height + 2 * $margin}]
 
-# The logic column's width gives the top's cells 52% of the core that the
-# macros leave free, the gaps included.
+# The logic column's width gives the top's cells 44.4% of the core that the
+# macros leave free, the gaps included. At 52% (a 25.664 um column) the
+# column's vertical layers were full and the global route overflowed by
+# 9,095 at its edges; 44.4% is about the widest column that the die-area
+# goal of 151,150 um2 allows (runs/munising_miu_spine.rst).
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -52,6 +55,9 @@ set core_width [expr {floor($core_width / $site_width) * $site_width}]
 set die_width  [expr {$core_width + 2 * $margin}]
 set column_width [expr {$core_width - 2 * $tile_width - $sram_width}]
 if {$column_width < 20.0} { error "top: logic column of $column_width um" }
+if {$die_width * $die_height > 151150.0} {
+  error [format "top: die of %.1f um2 exceeds the 151,150 um2 goal" [expr {$die_width * $die_height}]]
+}
 
 set west_x      $margin
 set column_west [expr {$west_x + $tile_width}]
