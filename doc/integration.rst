@@ -16,10 +16,9 @@ SRAMs. Jobs enter on the west edge and results leave on the east edge. The
 clock, reset, scan enable, chain input and all scan pins are on the north
 edge over the spine, and the chain output is on the south edge.
 
-The outline is about 443.2 x 341.0 um (1.30 : 1), as the Munising-MIU
-specification, section 5.4, derives it. The exact outline is to be measured
-on the spine build. The macro routes on M1 to M7 and leaves M8 and M9 to the
-chip.
+The outline is 447.444 x 337.230 um (1.33 : 1), as the Munising-MIU
+specification, section 5.4, derives it and spine run I built it. The macro
+routes on M1 to M7 and leaves M8 and M9 to the chip.
 
 The figures in these notes name the build that gave them. The last recorded
 sign-off, pass 3, ran on the earlier band floorplan, in which the hub ran
@@ -38,11 +37,9 @@ Each copy is placed by the rules below.
 =========================  ====================================================
 Item                       Rule
 =========================  ====================================================
-Outline                    about 443.2 x 341.0 um, to be measured on the spine
-                           build
+Outline                    447.444 x 337.230 um, spine run I
 Orientation                R0 or MY, the same for all copies of one chain
-Placement keep-out         2 um around the outline, as the top keeps around
-                           its tiles and SRAMs
+Placement keep-out         2 um around the outline
 Routing over the macro     M8 and M9 only, because the LEF blocks M1 to M7 over
                            the whole outline
 Vertical pitch of copies   a multiple of 21.6 um, to meet the chip's M8 grid

@@ -239,7 +239,7 @@ and the tiles' edge gcells cannot take.
 The column's vertical capacity bounds the spine, and only the column's
 width adds to it. The die-area goal leaves room for about 7 um more, so run
 I solves the column for 44.4% of the free core instead of 52%: a 32.414 um
-column and a 447.444 x 337.230 um die (150,891 um2, 1.33 : 1, 259 um2 under
+column and a 447.444 x 337.230 um die (150,892 um2, 1.33 : 1, 258 um2 under
 the goal). The placer diverged at a density of 0.80 and again at 0.72,
 where it went back to its best iteration at an overflow of 0.193, and the
 detailed placer then moved cells up to 116.7 um::
@@ -257,7 +257,7 @@ gap band is clear. The tree's estimate over all flops is 566.3 to 666.5 ps
 
 The change was reviewed independently (doc/design_review.rst, DR-20 to
 DR-29). The review found the specification's 52% target, the floorplan
-check and scripts/outline.py out of step with it, 259 um2 of area margin,
+check and scripts/outline.py out of step with it, 258 um2 of area margin,
 the SRAM pins with 0.81 um of clearance, the placer's divergence and a tile
 reset path of 450 ps, all of which stand as rows there.
 

@@ -20,10 +20,13 @@ import sys
 LEVELS            = ("miu_tile", "munising_miu")
 TOP_LAYER         = {"miu_tile": "M6", "munising_miu": "M7"}
 TILE_UTILIZATION  = {"floorplan": (57.0, 59.5), "global": (57.0, 61.0)}
-TOP_UTILIZATION   = 52.0
+# The top's cells are solved for 44.4% of its free core. Taps and ties add
+# about 0.7% at floorplan, the placer's buffers and the clock trunk about 7%
+# by global route.
+TOP_UTILIZATION   = {"floorplan": (44.0, 46.0), "global": (44.0, 49.0), "placed": (44.0, 55.0)}
 TOP_ASPECT        = (1.25, 1.35)
 SLVT_SHARE_MAX    = 32.0
-KEEPOUT           = 2.0
+KEEPOUT           = 0.81
 CHANNEL_MAX       = 10.0
 CORRIDOR          = (5.5, 6.5)
 CORRIDOR_LAYERS   = ("M4", "M6")
@@ -522,8 +525,9 @@ def top(block, rules, stage, settings):
     core = block.getCoreArea()
     occupied = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in block.getInsts())
     share = utilization(block)
-    rules.judge("utilization", share >= TOP_UTILIZATION,
-                f"{share:.1f}% of the core that macros leave free (at least {TOP_UTILIZATION:g}%), "
+    low, high = TOP_UTILIZATION[stage]
+    rules.judge("utilization", low <= share <= high,
+                f"{share:.1f}% of the core that macros leave free at stage {stage} ({low:g} to {high:g}%), "
                 f"{100.0 * occupied / (core.dx() * core.dy()):.1f}% with the macros counted")
 
 

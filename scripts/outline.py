@@ -4,10 +4,12 @@
 # ============================================================================
 """Usage: outline.py TILE_DATABASE TOP_DATABASE SRAM_LEF
 
-The databases are the flow's own, named by stage (2_1_floorplan to
-6_final). Cell areas leave out taps, end caps, tie cells, fill and decap,
+The databases are the flow's own at the floorplan or grid stage
+(2_1_floorplan or 2_2_pdn), because the outline is solved for the cell areas
+of that stage. Cell areas leave out taps, end caps, tie cells, fill and decap,
 which the floorplan stage adds after it has fixed the outline. The exit code
-is non-zero when an input cannot be read or the outline misses a target.
+is non-zero when an input cannot be read, the outline misses a target or the
+top database's die or logic column is not the derived one.
 """
 import json
 import math
@@ -20,7 +22,7 @@ import sys
 # Targets and floorplan rules
 # ----------------------------------------------------------------------------
 TILE_UTILIZATION = 0.58
-TOP_UTILIZATION  = 0.52
+TOP_UTILIZATION  = 0.444
 TILE_ROWS        = 196
 MARGIN           = 0.54
 ASPECT           = 1.3
@@ -33,8 +35,7 @@ GAP              = 9.952
 QUADRANT_PITCH   = 54.016
 
 PHYSICAL = re.compile(r"^(TAPCELL|TIE|FILLER|FILLCELL|DECAP)")
-STAGES = [(r"^2_\d_", "floorplan"), (r"^3_\d_", "placement"), (r"^4_\d_", "clock tree"),
-          (r"^5_1_", "global route"), (r"^(5_[2-9]_|6_final)", "routed")]
+STAGES = [(r"^2_1_", "floorplan"), (r"^2_2_", "grid")]
 
 
 class InputError(Exception):
@@ -60,7 +61,9 @@ def measure(path):
         master = inst.getMaster()
         size = [master.getWidth() / scale, master.getHeight() / scale]
         if master.isBlock():
-            figures["macros"].setdefault(master.getName(), {"count": 0, "size": size})["count"] += 1
+            macro = figures["macros"].setdefault(master.getName(), {"count": 0, "size": size, "spans": []})
+            macro["count"] += 1
+            macro["spans"].append([inst.getBBox().xMin() / scale, inst.getBBox().xMax() / scale])
         elif PHYSICAL.match(master.getName()):
             figures["physical_area"] += size[0] * size[1]
         else:
@@ -115,7 +118,7 @@ def inputs(arguments):
         if not os.path.isfile(path):
             raise InputError(f"no such file {path}")
     if stage_of(tile_path) is None or stage_of(top_path) is None:
-        raise InputError("each database must keep its flow stage name (2_1_floorplan to 6_final)")
+        raise InputError("each database must be a floorplan or grid stage database (2_1_floorplan or 2_2_pdn)")
 
     tile, top = measured(tile_path, top_path)
     if tile["block"] != "miu_tile" or top["block"] != "munising_miu":
@@ -131,6 +134,11 @@ def inputs(arguments):
         raise InputError(f"{top_path}: no rows, no M4 pitch or no cells")
 
     sram_name, sram = next(iter(srams.items()))
+    stack_west = min(span[0] for span in sram["spans"])
+    west_tiles = [span[1] for span in top["macros"]["miu_tile"]["spans"] if span[1] <= stack_west + 0.0005]
+    if not west_tiles:
+        raise InputError(f"{top_path}: no tile west of the SRAM stack at x = {stack_west:.3f} um")
+    top["logic_column"] = stack_west - max(west_tiles)
     width, height = sram_size(lef_path, sram_name)
     if abs(width - sram["size"][0]) > 0.0005 or abs(height - sram["size"][1]) > 0.0005:
         raise InputError(f"{sram_name} is {width:g} x {height:g} um in {lef_path}, "
@@ -193,6 +201,7 @@ def main():
         ("SRAM", f"{sram[0]:g} x {sram[1]:g} um", f"{sram_name}, {lef_path}"),
         ("site", f"{top['site'][0]:g} x {top['site'][1]:g} um", "rows of the top"),
         ("top database die", f"{top['die'][0]:.3f} x {top['die'][1]:.3f} um", "as built"),
+        ("top database column", f"{top['logic_column']:.3f} um", "west tiles to the SRAM stack, as built"),
     ]))
 
     tile_width, tile_height = plan["tile"]
@@ -214,11 +223,25 @@ def main():
         ("die", f"{die_width:.3f} x {die_height:.3f} um", f"{area:,.0f} um2, aspect {aspect:.3f}"),
     ]))
 
+    # Database against the derivation
+    site_width, row_height = top["site"]
+    built_area = top["die"][0] * top["die"][1]
+    width_off = top["die"][0] - die_width
+    height_off = top["die"][1] - die_height
+    column_off = top["logic_column"] - plan["logic_column"]
+    built = abs(width_off) <= site_width + 0.0005 and abs(height_off) <= row_height + 0.0005 \
+        and abs(column_off) <= site_width + 0.0005
+
     print()
     failed = 0
     for name, passed, detail in [
             ("aspect", abs(aspect - ASPECT) <= ASPECT_TOLERANCE, f"{aspect:.3f} : 1 (within {ASPECT_TOLERANCE:g} of {ASPECT:g})"),
-            ("area", area <= AREA_MAX, f"{area:,.0f} um2 (at most {AREA_MAX:,.0f})"),
+            ("area", area <= AREA_MAX and built_area <= AREA_MAX,
+             f"{area:,.0f} um2 derived, {built_area:,.0f} um2 built (at most {AREA_MAX:,.0f})"),
+            ("built", built,
+             f"database die {width_off:+.3f} um wide and {height_off:+.3f} um tall, logic column "
+             f"{column_off:+.3f} um against the derived outline (at most one site, "
+             f"{site_width:g} um across and {row_height:g} um up)"),
             ("channels", 0 <= spacing <= CHANNEL_MAX and GAP <= CHANNEL_MAX,
              f"{spacing:.3f} um between the tiles of a quadrant, gap {GAP:g} um (at most {CHANNEL_MAX:g})"),
             ("fit", plan["column_height"] <= plan["core"][1] and plan["logic_column"] > 0,
