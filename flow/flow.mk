@@ -179,6 +179,8 @@ flow_final_views = 'FLOW_MACRO_LEFS=$(or $($(1)_FINAL_MACRO_LEFS),$($(1)_MACRO_L
 
 # The platform's cells are streamed from its GDS, a tile from its own. The
 # SRAM views have no layout, so their cells are allowed to stay empty.
+# KLayout reads every LEF beside the DEF unless told not to, and the tile's
+# folder holds two abstracts of the same macro (early and routed).
 FLOW_CELL_GDS = $(foreach vt,$($(1)_VT),$(FLOW_ORFS)/platforms/asap7/gds/asap7sc7p5t_28_$(subst LVT,L,$(subst SLVT,SL,$(subst RVT,R,$(vt))))_220121a.gds)
 FLOW_CELL_LEFS = $(foreach vt,$($(1)_VT),$(FLOW_ORFS)/platforms/asap7/lef/asap7sc7p5t_28_$(subst LVT,L,$(subst SLVT,SL,$(subst RVT,R,$(vt))))_1x_220121a.lef)
 
@@ -193,6 +195,7 @@ FLOW_CELL_LEFS = $(foreach vt,$($(1)_VT),$(FLOW_ORFS)/platforms/asap7/lef/asap7s
 	              --lef-files $(FLOW_ORFS)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 	                          $(call FLOW_CELL_LEFS,$*) $(or $($*_FINAL_MACRO_LEFS),$($*_MACRO_LEFS)) \
 	              --reference-dir $(FLOW_BUILD)/$* && \
+	            sed -i "s#<lefdef>#<lefdef><read-lef-with-def>false</read-lef-with-def>#" $(FLOW_BUILD)/$*/klayout.lyt && \
 	            klayout -zz -rd design_name=$($*_TOP) -rd in_def=$(FLOW_BUILD)/$*/6_final.def \
 	              -rd in_files="$(call FLOW_CELL_GDS,$*) $($*_MACRO_GDS)" -rd seal_file= \
 	              -rd out_file=$(FLOW_BUILD)/$*/6_final.gds -rd tech_file=$(FLOW_BUILD)/$*/klayout.lyt \

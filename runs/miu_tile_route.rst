@@ -486,3 +486,41 @@ allows what a stock block has. Timing and the clock slew come from the tree:
 leaves of 20 flops over up to 40 um spread by about 20 ps once routed and
 broke the TT slew limit, and the stage's split makes the spread worse. Run 9
 builds the tree with leaves of at most 16 flops within 20 um.
+
+Run 9: smaller clock leaves
+===========================
+
+Run 9 rebuilds the tree of run 8's placement with leaves of at most 16 flops
+within 20 um (flow/lib/cts.tcl) and routes it on eight threads.
+
+=============================  ======================  ======================
+Figure                         Run 8                   Run 9
+=============================  ======================  ======================
+Setup at global route          -16.0 ps                -0.5 ps
+Hold at global route           -0.2 ps                 +4.5 ps
+Detailed route passes          7 (34 min)              6 (29 min)
+Setup routed, before the ECO   -47.3 ps                -71.6 ps, 78 endpoints
+Hold routed, before the ECO    -5.8 ps                 -9.7 ps, 14 endpoints
+Clock leaves over 60 ps at TT  1 (split by the ECO)    0
+ECO: routing violations left   106                     0
+ECO: setup, func SS            -91.4 ps                -47.9 ps, 17 endpoints
+ECO: hold                      -20.3 ps                +5.0 ps
+=============================  ======================  ======================
+
+The ECO needed no clock split, routed clean in its first attempt and met
+hold in both modes. Setup still misses inside one FMA pipe, where the
+launching flops are clocked 73.5 ps after the capturing ones on routed
+parasitics (437.2 against 363.7 ps). The two clock paths part below the
+gated root buffer: the launch side's level-3 buffer drives 13 leaves and
+45.9 fF and its leaf 21.6 fF, the capture side's 10 leaves and 32.8 fF and
+a leaf of 8.5 fF. The tree builder balanced them on its own wire estimate,
+and the routed clock wires load the buffers far more unevenly::
+
+  clkbuf_3_4_0_gated_clk_regs   BUFx8    45.9 fF  63.4 ps  (launch)
+  clkbuf_leaf_14_gated_clk_regs BUFx12f  21.6 fF  51.3 ps
+  clkbuf_3_5_0_gated_clk_regs   BUFx8    32.8 fF  49.5 ps  (capture)
+  clkbuf_leaf_25_gated_clk_regs BUFx12f   8.5 fF  33.3 ps
+
+The GDS stage failed once on this build: KLayout reads every LEF beside the
+DEF, and the tile's folder now held both abstracts of miu_tile. The stage's
+technology file now turns that off (flow/flow.mk).

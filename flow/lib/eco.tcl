@@ -172,6 +172,12 @@ if {$split} { read_sdc $::env(FLOW_SDC) }
 # 10% and setup 10 ps against that, hold the level's margin, which leaves
 # room for the flat timing of the level above as well.
 repair_design -slew_margin 10 -max_utilization $::env(FLOW_MAX_UTIL)
+
+# scan_en is a constant in func, so its net to the clock gates' SE pins is
+# repaired only in shift (0.36 ns at 15 pins on the routed tile of run 9).
+use_mode shift
+repair_design -slew_margin 10 -max_utilization $::env(FLOW_MAX_UTIL)
+use_mode func
 repair_timing -setup -setup_margin 10 -repair_tns 100 -max_utilization $::env(FLOW_MAX_UTIL)
 repair_timing -hold -hold_margin $::env(FLOW_HOLD_MARGIN) -max_utilization $::env(FLOW_MAX_UTIL)
 report_hold "func repaired"

@@ -59,10 +59,9 @@ munising_miu_CTS_GATES     := placed
 munising_miu_CTS_TRUNK     := 1
 munising_miu_HOLD_MARGIN   := 5
 munising_miu_TOP_LAYER     := M7
-# With the SRAM stack at the east end and the macros' route views
-# (flow/lib/route_global.tcl), the overflow after 6 extra iterations was no
-# higher than after 10 (runs/munising_miu_route.rst); the top stops after 8.
-munising_miu_GRT_ITERATIONS := 8
+# On the spine with the wider column, 30 extra iterations left 383 gcell
+# edges of overflow where 8 left 1,222 (runs/munising_miu_spine.rst).
+munising_miu_GRT_ITERATIONS := 30
 # With 3 iterations the router still dropped clock rules a few nets at a time
 # and began again, nine rounds in 36 minutes; the top's clock nets take the
 # default rule (flow/lib/route_global.tcl).
