@@ -36,12 +36,12 @@ munising_miu first route, final  6a10b77  GDS            -108.9 ps  -1,394 ps   
 miu_tile run 5, global route     d8c4046  global route   +0.5 ps    0           +5.0  0         n/m    n/m / 10,279
 miu_tile run 5, detailed route   d8c4046  route stopped  n/m        n/m         n/m   0         892    n/m / 10,279
 miu_tile run 6, global route     f85aba5  global route   -3.3 ps    -5.9 ps     +5.0  0         n/m    n/m / 10,279
-miu_tile run 6, detailed route   f85aba5  detailed route n/m        n/m         n/m   0         14     n/m / 10,279
-miu_tile run 6, ECO              cf7233f  ECO            -75.2 ps   -2,104 ps   -13.9 0         247    n/m / 10,279
+miu_tile run 6, detailed route   f85aba5  routed         n/m        n/m         n/m   0         14     n/m / 10,279
+miu_tile run 6, ECO              cf7233f  ECO            -75.2 ps   -2,104 ps   -14   0         247    n/m / 10,279
 miu_tile run 7, grt              cf7233f  grt failed     -86.1 ps   n/m         -9.5  0         n/m    n/m / 10,279
 miu_tile run 8, global route     cf7233f  global route   -16.0 ps   -27.2 ps    -0.2  0         n/m    n/m / 10,279
-miu_tile run 8, detailed route   cf7233f  detailed route -47.3 ps   n/m         -5.8  0         0      n/m / 10,279
-miu_tile run 8, ECO              cf7233f  ECO            -91.4 ps   -1,264 ps   -20.3 0         106    n/m / 10,279
+miu_tile run 8, detailed route   cf7233f  routed         -47.3 ps   n/m         -5.8  0         0      n/m / 10,279
+miu_tile run 8, ECO              cf7233f  ECO            -91.4 ps   -1,264 ps   -20   0         106    n/m / 10,279
 munising_miu spine D, place      f85aba5  placement      -0.9 ps    -0.9 ps     n/m   n/m       n/m    n/m / 148,615
 munising_miu spine D, grt        f85aba5  global route   -299.5 ps  -5,899 ps   -89   84,497    n/m    n/m / 148,615
 munising_miu spine E, tree       5503e41  clock tree     -140.5 ps  -1,232 ps   +5.0  n/m       n/m    n/m / 148,615
