@@ -524,3 +524,44 @@ and the routed clock wires load the buffers far more unevenly::
 The GDS stage failed once on this build: KLayout reads every LEF beside the
 DEF, and the tile's folder now held both abstracts of miu_tile. The stage's
 technology file now turns that off (flow/flow.mk).
+
+Sign-off of run 9
+=================
+
+Sign-off on run 9 after its first ECO (24 minutes on six jobs) ended::
+
+  SIGNOFF FAIL miu_tile (not signed off): 23 passed; failed: clocks; open: slack, electrical
+
+The clocks check failed only because its pending row was no longer needed:
+the clock slew at TT, open since pass 3, is met. Setup missed by 47.9 ps at
+17 endpoints, and hold was met in both modes at every corner. Slew missed at
+15 pins, all clock-gate SE pins on the scan_en net (0.3628 ns at SS). The
+flow repaired slew in func mode only, where scan_en is a constant, so that
+net was never repaired. The ECO stage now runs repair_design in shift mode
+as well. Run again on run 9's routed database, it found 6 more slew
+violations there, added 2 buffers, routed clean and ended at -46.4 ps of
+setup (16 endpoints) and +4.9 ps of hold.
+
+On that database sign-off's slew misses fell to 10 pins, worst
+u_opfile/_20971_/SE at 0.3341 ns at SS. The repair works on estimated
+parasitics with a 10% margin, and the routed scan_en net still loads the
+last gates beyond the limit. The net needs a buffer tree of its own before
+routing, repaired in shift mode at placement and global route, which is not
+in the flow yet.
+
+Sign-off on the database of the second ECO (13 minutes on eight jobs,
+recorded in runs/signoff.csv)::
+
+  SIGNOFF OPEN miu_tile (not signed off): 24 passed; open: slack, electrical
+
+==================  ======================  ======================
+Check               Run 9, first ECO        Run 9, second ECO
+==================  ======================  ======================
+slack               setup -47.9 ps, 17      setup -46.4 ps, 16
+clocks              pending row unneeded    pass
+electrical          slew 15 pins, 0.3628    slew 10 pins, 0.3341
+drc, lvs, ir        pass                    pass
+verdict             FAIL                    OPEN
+==================  ======================  ======================
+
+Both open items stand in signoff/pending with their figures.
