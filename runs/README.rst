@@ -42,6 +42,9 @@ miu_tile run 7, grt              cf7233f  grt failed     -86.1 ps   n/m         
 miu_tile run 8, global route     cf7233f  global route   -16.0 ps   -27.2 ps    -0.2  0         n/m    n/m / 10,279
 miu_tile run 8, detailed route   cf7233f  routed         -47.3 ps   n/m         -5.8  0         0      n/m / 10,279
 miu_tile run 8, ECO              cf7233f  ECO            -91.4 ps   -1,264 ps   -20   0         106    n/m / 10,279
+miu_tile run 9, global route     7ea81a0  global route   -0.5 ps    -0.5 ps     +4.5  0         n/m    n/m / 10,279
+miu_tile run 9, detailed route   7ea81a0  routed         -71.6 ps   n/m         -9.7  0         0      n/m / 10,279
+miu_tile run 9, ECO and signoff  c25361a  GDS            -46.4 ps   -211.5 ps   +4.9  0         0      n/m / 10,279
 munising_miu spine D, place      f85aba5  placement      -0.9 ps    -0.9 ps     n/m   n/m       n/m    n/m / 148,615
 munising_miu spine D, grt        f85aba5  global route   -299.5 ps  -5,899 ps   -89   84,497    n/m    n/m / 148,615
 munising_miu spine E, tree       5503e41  clock tree     -140.5 ps  -1,232 ps   +5.0  n/m       n/m    n/m / 148,615
