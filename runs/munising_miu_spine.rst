@@ -261,6 +261,20 @@ check and scripts/outline.py out of step with it, 258 um2 of area margin,
 the SRAM pins with 0.81 um of clearance, the placer's divergence and a tile
 reset path of 450 ps, all of which stand as rows there.
 
+With 30 extra iterations on run I's placement the overflow fell to 383
+(M6 364), still along the column's edges, and the flow now takes 30. Repair
+at global route on that run spent about 80 minutes in repair_design before
+it reached timing repair (WNS -502.5 ps after it) and was stopped, so the
+top still goes to the router without repair there. Run J builds the top of
+the committed flow (7ea81a0 and later) on the tile's run-9 views. Its tree
+reaches all flops in 540.6 to 635.0 ps (skew 94.4 ps, estimates), and its
+global route had not ended when this record was written.
+
+The review's rows that remain open point at the next fixes: the collector's
+quadrant registers beside their tiles (DR-23), 2 um of clearance at the
+stack's west edge for the SRAM pins (DR-25) and a placement that converges
+in the wider column (DR-26).
+
 8. Not done
 ===========
 
