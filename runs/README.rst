@@ -52,7 +52,8 @@ munising_miu spine E, grt        5503e41  global route   -574.2 ps  -19,710 ps  
 munising_miu spine F, place      region   place failed   -2,953 ps  -10,979 ps  n/m   n/m       n/m    n/m / 148,615
 munising_miu spine G, grt        cf7233f  global route   -602.1 ps  -14,358 ps  -52   12,493    n/m    n/m / 148,615
 munising_miu spine H, grt        cf7233f  global route   -270.7 ps  -7,490 ps   -155  9,095     n/m    n/m / 148,615
-munising_miu spine I, grt        column   global route   -156.9 ps  -1,721 ps   -16   1,222     n/m    n/m / 150,891
+munising_miu spine I, grt        column   global route   -156.9 ps  -1,721 ps   -16   1,222     n/m    n/m / 150,892
+munising_miu spine J, grt        c25361a  global route   n/m        n/m         n/m   276       n/m    n/m / 150,892
 ===============================  =======  =============  =========  ==========  ====  ========  =====  ======================
 
 n/m: not measured at that stage. The tile's run-6 route row gives the

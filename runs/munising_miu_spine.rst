@@ -268,7 +268,8 @@ it reached timing repair (WNS -502.5 ps after it) and was stopped, so the
 top still goes to the router without repair there. Run J builds the top of
 the committed flow (7ea81a0 and later) on the tile's run-9 views. Its tree
 reaches all flops in 540.6 to 635.0 ps (skew 94.4 ps, estimates), and its
-global route had not ended when this record was written.
+global route ended at 276 (M2 0, M3 0, M4 14, M5 9, M6 249, M7 4). The spine
+is therefore still not accepted.
 
 The review's rows that remain open point at the next fixes: the collector's
 quadrant registers beside their tiles (DR-23), 2 um of clearance at the
