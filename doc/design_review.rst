@@ -272,7 +272,9 @@ Floorplan revision 2
 ====================
 
 A second review round of the floorplan revision, which replaced the hub strip
-with the hub spine, found the five faults below.
+with the hub spine, found faults DR-15 to DR-19 below. An independent review
+of the wider logic column of run I found DR-20 to DR-29, which follow them in
+the same table.
 
 .. list-table::
    :header-rows: 1

@@ -140,7 +140,8 @@ flow_run = $(FLOW_STAGE) --name $(1)-$(2) --stamp $(FLOW_BUILD)/$(1)/$(2).stamp 
 # ----------------------------------------------------------------------------
 # Repair on extracted parasitics in both modes, then an incremental route of
 # the nets whose pins changed and of those that the route stage's violations
-# name.
+# name, in BLOCK_ECO_ROUNDS rounds (default 1), each on the last one's routed
+# database.
 %-eco: %-route
 	@$(call flow_run,$*,eco) \
 	  --inputs $(FLOW_BUILD)/$*/5_2_route.odb $(FLOW_BUILD)/$*/5_2_route.drc.rpt $($*_SDC) $(FLOW_LIBRARY) \
@@ -149,6 +150,7 @@ flow_run = $(FLOW_STAGE) --name $(1)-$(2) --stamp $(FLOW_BUILD)/$(1)/$(2).stamp 
 	        'FLOW_HOLD_MARGIN=$($*_HOLD_MARGIN)' \
 	        $(if $($*_DRT_ITERATIONS),'FLOW_DRT_ITERATIONS=$($*_DRT_ITERATIONS)') \
 	        $(if $($*_ECO),'FLOW_ECO=$($*_ECO)') \
+	        $(if $($*_ECO_ROUNDS),'FLOW_ECO_ROUNDS=$($*_ECO_ROUNDS)') \
 	  --outputs $(FLOW_BUILD)/$*/5_3_eco.odb \
 	  -- openroad -exit -no_init -threads $(or $($*_ROUTE_THREADS),$(FLOW_ROUTE_THREADS)) $(FLOW_DIR)/lib/eco.tcl
 

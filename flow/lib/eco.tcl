@@ -21,14 +21,38 @@ if {[info exists ::env(FLOW_ECO_EXTRACT)]} {
   exit 0
 }
 
-read_db $out/5_2_route.odb
-
 # A level with FLOW_ECO = 0 passes its routed database on unchanged.
 if {[info exists ::env(FLOW_ECO)] && !$::env(FLOW_ECO)} {
+  read_db $out/5_2_route.odb
   puts "eco: skipped for this level (FLOW_ECO = 0), routed database passed on"
   write_db $out/5_3_eco.odb
   exit 0
 }
+
+# Rounds. Repair times the nets that it touches on placement estimates until
+# they are routed again, and on the tile of run 9 one round read +10.4 ps of
+# setup slack that the routed database then missed by 46.4 ps. Each further
+# round repairs on the last round's extracted parasitics. A level sets the
+# number with FLOW_ECO_ROUNDS (default 1); each round runs in a session of its
+# own, on the database that the round before it wrote, and the last writes
+# 5_3_eco.odb.
+set eco_rounds [expr {[info exists ::env(FLOW_ECO_ROUNDS)] ? $::env(FLOW_ECO_ROUNDS) : 1}]
+if {![string is integer -strict $eco_rounds] || $eco_rounds < 1} { error "eco: FLOW_ECO_ROUNDS is $eco_rounds" }
+proc eco_name {round} { return [expr {$round == $::eco_rounds ? "5_3_eco" : "5_3_eco_r$round"}] }
+if {![info exists ::env(FLOW_ECO_ROUND)]} {
+  for {set round 1} {$round <= $eco_rounds} {incr round} {
+    puts "eco: round $round of $eco_rounds"
+    set ::env(FLOW_ECO_ROUND) $round
+    exec openroad -exit -no_init -threads [thread_count] $::env(FLOW_DIR)/lib/eco.tcl >@ stdout 2>@ stderr
+    if {![file exists $out/[eco_name $round].odb]} { error "eco: round $round wrote no database" }
+  }
+  exit 0
+}
+set eco_round $::env(FLOW_ECO_ROUND)
+set eco_in [expr {$eco_round == 1 ? "5_2_route" : [eco_name [expr {$eco_round - 1}]]}]
+set eco_out [eco_name $eco_round]
+file delete -force $out/$eco_out.odb
+read_db $out/$eco_in.odb
 
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/lib/design.tcl
@@ -77,8 +101,8 @@ proc cell_state {inst} {
 # ----------------------------------------------------------------------------
 # Routed timing
 # ----------------------------------------------------------------------------
-read_routed_parasitics $out/5_2_route.odb $out/5_3_eco_routed.spef
-report_stage_timing 5_3_eco_routed
+read_routed_parasitics $out/$eco_in.odb $out/${eco_out}_routed.spef
+report_stage_timing ${eco_out}_routed
 report_hold "func before"
 use_mode shift
 report_hold "shift before"
@@ -125,21 +149,15 @@ proc pin_slew {pin scene} {
   if {$worst eq ""} { error "eco: no slew read for [get_full_name $pin] at $scene: $text" }
   return $worst
 }
-set leaves [dict create]
-foreach pin [all_registers -clock_pins] {
-  if {[pin_slew $pin TT] <= $clock_slew_limit} continue
-  set net [get_nets -of_objects $pin]
-  dict set leaves [get_full_name $net] $net
-}
-puts "eco: [dict size $leaves] clock leaf nets over $clock_slew_limit ps at TT"
-set split 0
-dict for {name net} $leaves {
+# Splits a net's loads at the widest gap along its longer side, and gives
+# each half a buffer at its centre.
+proc split_loads {net cell buffer_name net_name} {
   set loads {}
   foreach pin [get_pins -of_objects $net -filter "direction == input"] {
     set box [[sta::sta_to_db_inst [$pin instance]] getBBox]
-    lappend loads [list $pin [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    lappend loads [list $pin [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
   }
-  if {[llength $loads] < 2} continue
+  if {[llength $loads] < 2} { return 0 }
   set xs [lmap load $loads { lindex $load 1 }]
   set ys [lmap load $loads { lindex $load 2 }]
   set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
@@ -157,13 +175,125 @@ dict for {name net} $leaves {
       set x [expr {$x + [lindex $load 1] / double([llength $group])}]
       set y [expr {$y + [lindex $load 2] / double([llength $group])}]
     }
-    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins [lmap load $group { lindex $load 0 }] \
-      -location [list $x $y] -buffer_name eco_clock_buffer -net_name eco_clock_net
+    insert_buffer -buffer_cell $cell -load_pins [lmap load $group { lindex $load 0 }] \
+      -location [list $x $y] -buffer_name $buffer_name -net_name $net_name
   }
-  puts [format "eco: clock leaf %s split in two at a gap of %.1f um" $name $widest]
-  incr split
+  puts [format "eco: %s, %d loads split in two at a gap of %.1f um" [get_full_name $net] [llength $loads] $widest]
+  return 1
+}
+
+set leaves [dict create]
+foreach pin [all_registers -clock_pins] {
+  if {[pin_slew $pin TT] <= $clock_slew_limit} continue
+  set net [get_nets -of_objects $pin]
+  dict set leaves [get_full_name $net] $net
+}
+puts "eco: [dict size $leaves] clock leaf nets over $clock_slew_limit ps at TT"
+set split 0
+dict for {name net} $leaves {
+  incr split [split_loads $net BUFx12f_ASAP7_75t_L eco_clock_buffer eco_clock_net]
 }
 if {$split} { read_sdc $::env(FLOW_SDC) }
+
+# ----------------------------------------------------------------------------
+# Signal nets over the slew limit
+# ----------------------------------------------------------------------------
+# repair_design estimates each net that it visits from placement, so a long
+# routed net that the estimate puts under the limit stays as it is: on the
+# routed tile of run 9, the scan_en net to 86 clock-gate SE pins read 352.7 ps
+# at FF against 320 ps, and two rounds of repair_design passed over it. Each
+# net with a load over the limit on the extracted parasitics, in either mode,
+# has its loads split like a clock leaf above.
+proc slew_violator_nets {} {
+  tee -quiet -variable text {report_check_types -max_slew -violators}
+  set nets [dict create]
+  foreach line [split $text "\n"] {
+    if {![string match "*(VIOLATED)*" $line]} continue
+    set name [lindex $line 0]
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} {
+      if {[llength [get_ports -quiet $name]]} continue
+      error "eco: slew report names $name, neither a pin nor a port"
+    }
+    if {[get_property $pin direction] ne "input"} continue
+    set net [get_nets -of_objects $pin]
+    dict set nets [get_full_name $net] $net
+  }
+  return $nets
+}
+set slew_nets [slew_violator_nets]
+use_mode shift
+set slew_nets [dict merge $slew_nets [slew_violator_nets]]
+use_mode func
+puts "eco: [dict size $slew_nets] signal nets with loads over the slew limit on extracted parasitics"
+set split 0
+dict for {name net} $slew_nets {
+  incr split [split_loads $net BUFx6f_ASAP7_75t_L eco_slew_buffer eco_slew_net]
+}
+if {$split} { read_sdc $::env(FLOW_SDC) }
+
+# ----------------------------------------------------------------------------
+# Useful skew
+# ----------------------------------------------------------------------------
+# Where routed clock wires leave a capturing register's clock early, no
+# repair of the data path recovers the difference: on the routed tile of run
+# 9, 16 FMA endpoints missed setup by up to 46.4 ps with their launch leaf
+# 73.5 ps after their capture leaf, and a second round of repair gained 3.9
+# ps. A failing register's clock pin goes behind a chain of buffers, sized
+# at 15 ps a buffer at SS, for its miss and a margin, but for no more than
+# its hold slack (worst corner, at its functional inputs) and the setup
+# slack of the paths it launches allow, less the margin; data repair below
+# takes what is left. Pins of one leaf net that get the same number of
+# buffers share a chain. Hold repair then sees the new arrivals. Round 1 of
+# tile run 10 delayed a register only where the whole miss fitted, and left
+# the worst miss at 58.2 ps (runs/miu_tile_route.rst).
+set skew_margin 10.0
+set skew_step 15.0
+set skew_leaves [dict create]
+set register_clock [dict create]
+foreach pin [all_registers -clock_pins] {
+  dict set register_clock [get_full_name [get_cells -of_objects $pin]] $pin
+}
+# Path ends go stale at the next path search, so the misses are read first.
+set skew_misses {}
+foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
+  lappend skew_misses [get_property $path endpoint] [expr {-[get_property $path slack]}]
+}
+foreach {endpoint miss} $skew_misses {
+  set inst [get_cells -quiet -of_objects $endpoint]
+  if {![llength $inst] || ![dict exists $register_clock [get_full_name $inst]]} continue
+  set clock_pin [dict get $register_clock [get_full_name $inst]]
+  # Hold at the functional inputs. A scan input's hop from the chain's last
+  # flop gets hold buffers from the repair below, which the D path may not.
+  set hold 1e6
+  foreach pin [get_pins -of_objects $inst -filter "direction == input"] {
+    if {[get_full_name $pin] eq [get_full_name $clock_pin]} continue
+    if {[get_property $pin lib_pin_name] in {SI SE}} continue
+    set slack [get_property $pin slack_min]
+    if {$slack ne "" && $slack < $hold} { set hold $slack }
+  }
+  set outgoing [find_timing_paths -path_delay max -from $clock_pin -group_path_count 1]
+  set outgoing_slack [expr {[llength $outgoing] ? [get_property [lindex $outgoing 0] slack] : 1e6}]
+  set allowed [expr {min($miss + $skew_margin, $hold - $skew_margin, $outgoing_slack - $skew_margin)}]
+  set count [expr {int(floor($allowed / $skew_step))}]
+  if {$count < 1} {
+    puts [format "eco: skew for %s not taken: miss %.1f ps, hold %.1f ps, outgoing %.1f ps" \
+      [get_full_name $endpoint] $miss $hold $outgoing_slack]
+    continue
+  }
+  dict lappend skew_leaves [list [get_full_name [get_nets -of_objects $clock_pin]] $count] $clock_pin
+}
+dict for {key pins} $skew_leaves {
+  lassign $key leaf count
+  for {set step 0} {$step < $count} {incr step} {
+    set box [[sta::sta_to_db_inst [[lindex $pins 0] instance]] getBBox]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $pins \
+      -location [list [expr {[$box xMin] / double($::dbu)}] [expr {[$box yMin] / double($::dbu)}]] \
+      -buffer_name eco_skew_buffer -net_name eco_skew_net
+  }
+  puts "eco: useful skew, [llength $pins] clock pins of $leaf behind $count buffers"
+}
+if {[dict size $skew_leaves]} { read_sdc $::env(FLOW_SDC) }
 
 # ----------------------------------------------------------------------------
 # Repair
@@ -188,7 +318,7 @@ use_mode shift
 repair_timing -hold -hold_margin $::env(FLOW_HOLD_MARGIN) -max_utilization $::env(FLOW_MAX_UTIL)
 report_hold "shift repaired"
 use_mode func
-report_stage_timing 5_3_eco_estimated
+report_stage_timing ${eco_out}_estimated
 
 # ----------------------------------------------------------------------------
 # Placement of new and resized cells
@@ -231,7 +361,7 @@ puts "eco: wires of $rerouted changed nets taken off"
 # A report with violations but no net named in them stops the stage.
 set drc_nets {}
 set drc_count 0
-set report [open $out/5_2_route.drc.rpt]
+set report [open $out/$eco_in.drc.rpt]
 foreach line [split [read $report] "\n"] {
   if {[string match "violation type:*" $line]} { incr drc_count }
   if {![string match "*srcs:*" $line]} continue
@@ -248,7 +378,7 @@ foreach name [lsort -unique $drc_nets] {
 }
 if {$drc_count && ![llength $drc_nets]} { error "eco: $drc_count routing violations but no net named in them" }
 puts "eco: $drc_count routing violations of the route stage, wires of $drc_cleared nets named in them taken off"
-global_route -end_incremental -allow_congestion -congestion_report_file $out/5_3_eco.congestion.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $out/$eco_out.congestion.rpt
 
 # The router can stop with DRT-1231 on a pin without an access point, on a
 # net that the repair did not touch. The wires of the nets named in its
@@ -256,7 +386,7 @@ global_route -end_incremental -allow_congestion -congestion_report_file $out/5_3
 set iterations [expr {[info exists ::env(FLOW_DRT_ITERATIONS)] ? $::env(FLOW_DRT_ITERATIONS) : 64}]
 foreach attempt {1 2 3 4} {
   set failed [catch {
-    tee -variable route_messages [list detailed_route -output_drc $out/5_3_eco.drc.rpt -droute_end_iter $iterations -verbose 1]
+    tee -variable route_messages [list detailed_route -output_drc $out/$eco_out.drc.rpt -droute_end_iter $iterations -verbose 1]
   } message]
   if {!$failed} break
   if {$attempt == 4 || ![string match *DRT-1231* $message]} { error "eco: detailed route failed: $message" }
@@ -289,27 +419,27 @@ foreach attempt {1 2 3 4} {
 # ----------------------------------------------------------------------------
 # Rerouted long nets can break the antenna rules again.
 foreach round {1 2} {
-  if {![check_antennas -report_file $out/5_3_eco.antennas.txt]} break
+  if {![check_antennas -report_file $out/$eco_out.antennas.txt]} break
   repair_antennas
   check_placement -verbose
-  detailed_route -output_drc $out/5_3_eco.drc.rpt -droute_end_iter $iterations -verbose 1
+  detailed_route -output_drc $out/$eco_out.drc.rpt -droute_end_iter $iterations -verbose 1
 }
-check_antennas -report_file $out/5_3_eco.antennas.txt
+check_antennas -report_file $out/$eco_out.antennas.txt
 if {![design_is_routed]} { error "eco: nets left unrouted" }
 puts "eco: [drt::detailed_route_num_drvs] routing violations left"
 
 global_connect
 set gate_stage eco
 source $::env(FLOW_DIR)/lib/gate.tcl
-write_db $out/5_3_eco.odb
+write_db $out/$eco_out.odb
 
 # ----------------------------------------------------------------------------
 # Repaired timing
 # ----------------------------------------------------------------------------
-read_routed_parasitics $out/5_3_eco.odb $out/5_3_eco.spef
-report_stage_timing 5_3_eco
+read_routed_parasitics $out/$eco_out.odb $out/$eco_out.spef
+report_stage_timing $eco_out
 report_hold "func after"
 use_mode shift
 report_hold "shift after"
 use_mode func
-report_cell_counts $out/5_3_eco.cells.txt
+report_cell_counts $out/$eco_out.cells.txt

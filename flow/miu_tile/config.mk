@@ -40,3 +40,8 @@ miu_tile_MACRO_GDS     :=
 # The ECO stage repairs the routed tile on extracted parasitics and routes
 # again the nets that the route stage's violations name.
 miu_tile_ECO           := 1
+# Run 9's one round read +10.4 ps of setup slack on placement estimates for
+# the nets it touched, and the routed database missed by 46.4 ps. Each
+# further round repairs and skews on the last round's extracted parasitics
+# (runs/miu_tile_route.rst).
+miu_tile_ECO_ROUNDS    := 3
