@@ -45,6 +45,8 @@ miu_tile run 8, ECO              cf7233f  ECO            -91.4 ps   -1,264 ps   
 miu_tile run 9, global route     7ea81a0  global route   -0.5 ps    -0.5 ps     +4.5  0         n/m    n/m / 10,279
 miu_tile run 9, detailed route   7ea81a0  routed         -71.6 ps   n/m         -9.7  0         0      n/m / 10,279
 miu_tile run 9, ECO and signoff  c25361a  GDS            -46.4 ps   -211.5 ps   +4.9  0         0      n/m / 10,279
+miu_tile run 10a, ECO 2 rounds   (draft)  ECO            -68.8 ps   -178.4 ps   -2.9  0         0      n/m / 10,279
+miu_tile run 10, ECO and signoff cd7d1bb  GDS, PASS      +10.9 ps   0           +5.0  0         0      6,305 / 10,279
 munising_miu spine D, place      f85aba5  placement      -0.9 ps    -0.9 ps     n/m   n/m       n/m    n/m / 148,615
 munising_miu spine D, grt        f85aba5  global route   -299.5 ps  -5,899 ps   -89   84,497    n/m    n/m / 148,615
 munising_miu spine E, tree       5503e41  clock tree     -140.5 ps  -1,232 ps   +5.0  n/m       n/m    n/m / 148,615
@@ -91,7 +93,7 @@ Records
 - ``miu_tile_cts.rst``: the tile's clock tree, port budgets after the tree
   and the chain order.
 - ``miu_tile_route.rst``: the tile's global and detailed routing, runs 3
-  to 5, and the ECO stage's tries.
+  to 10, the ECO stage's rounds and the tile's sign-off (PASS on run 10).
 - ``munising_miu_cts.rst``: the top's first clock trees, why they miss
   their targets, and the placed trunk that replaced them.
 - ``munising_miu_route.rst``: the top's first global routes, the strip's

@@ -565,3 +565,83 @@ verdict             FAIL                    OPEN
 ==================  ======================  ======================
 
 Both open items stand in signoff/pending with their figures.
+
+Run 10: the ECO in rounds
+=========================
+
+Run 10 is run 9's routed database (commit cd7d1bb; the stages up to the
+detailed route are unchanged, so their stamps stand) with a new ECO stage.
+Three findings on run 9 shaped it:
+
+- The repair commands time each net that they visit on placement
+  estimates, not on the extracted parasitics that the stage reads. One
+  round on run 9 read +10.4 ps of setup slack after repair, and the routed
+  result missed by 46.4 ps; a second round of the same repair on the first
+  round's extraction gained only 3.9 ps (-42.5 ps at 13 endpoints).
+- For the same reason repair_design passed over the scan_en net to 86 clock
+  gates, which read 352.7 ps of slew at FF on the extraction against 320 ps.
+- The worst path, a_q to bypass_value_1_q in FMA pipe 0, has 1,069 ps of
+  logic and wire and a capture clock 73.5 ps earlier than its launch clock
+  (leaf clkbuf_leaf_25 at 363.7 ps against leaf_14 at 437.2 ps), with 67 ps
+  of hold slack and about 970 ps of setup slack on the paths that the
+  capturing registers launch.
+
+The stage now runs in rounds (``miu_tile_ECO_ROUNDS = 3``), each in a
+session of its own on the database of the round before, and each round
+first acts on its extracted timing:
+
+- Each net with a load over the slew limit, in func or shift mode, has its
+  loads split at the widest gap, each half behind a BUFx6f at its centre.
+- A register that misses setup gets its clock pin behind a chain of BUFx2
+  cells, 15 ps each at SS, sized for its miss and 10 ps, but no more than its
+  hold slack at its functional inputs and the setup slack of the paths it
+  launches allow, less 10 ps. Pins of one leaf that get the same count share
+  a chain. A first version, not committed (run 10a in the run table),
+  delayed a register only where the whole miss fitted; its round 1 left
+  -58.2 ps, its round 2 -68.8 ps, since the worst
+  register (67 ps of hold against 71.6 ps of miss) was never delayed while
+  its launching registers were.
+- Repair, legalisation of new and resized cells only, and the incremental
+  route follow as before.
+
+The three rounds took 61 minutes on eight threads and routed clean each
+time. Timing in the stage's own extraction at SS (hold at SS and FF, func)::
+
+  ==========  ===============  ===============  ==========  ==================
+  Round       Setup before     Setup after      Hold after  Acted on
+  ==========  ===============  ===============  ==========  ==================
+  1           -71.6 ps, 78     -8.1 ps, 3       +0.7 ps     10 slew nets,
+                                                            35 clock pins
+  2           -8.1 ps, 3       +10.1 ps, 0      +2.2 ps     3 slew nets
+  3           +10.1 ps, 0      +10.1 ps, 0      +5.0 ps     2 slew nets
+  ==========  ===============  ===============  ==========  ==================
+
+On the final database the scan_en SE pins read 31 ps of slew, and no pin is
+over the limit in shift mode at SS, TT or FF (report_check_types on the
+stage's extraction).
+
+Sign-off of run 10
+==================
+
+With the tile's two pending rows (slack and electrical) taken out, sign-off
+on run 10 (12 minutes on twelve jobs, recorded in runs/signoff.csv)
+ended::
+
+  SIGNOFF PASS miu_tile: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+==================  ======================  ======================
+Check               Run 9, second ECO       Run 10
+==================  ======================  ======================
+slack               setup -46.4 ps, 16      pass: setup +10.9 ps,
+                                            hold +5.0 ps
+electrical          slew 10 pins, 0.3341    pass
+clocks              pass                    pass
+drc, lvs, ir        pass                    pass
+power               16.18 mW                16.24 mW
+verdict             OPEN                    PASS
+==================  ======================  ======================
+
+The tile is signed off on its own. The ECO added 35 clock pins' worth of
+skew buffers to the gated tree, so the tile's clock latency and spread need
+measuring again on its timing views (scripts/clock_latency.py at SS and FF),
+which was not done for this record.

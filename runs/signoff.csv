@@ -6,18 +6,18 @@ miu_tile,bench_steady_end_ns,5513.34
 miu_tile,bench_steady_start_ns,2100.35
 miu_tile,bench_sustained_jobs_per_kcycle,187.5
 miu_tile,bench_uncontended_latency_cycles,135
-miu_tile,cell_area_um2,6296.74
+miu_tile,cell_area_um2,6304.8
 miu_tile,core_area_um2,10016.2
 miu_tile,die_area_um2,10278.9
 miu_tile,excepted_endpoints,0
 miu_tile,exceptions,1
-miu_tile,hold_slack_ns,0.004929
+miu_tile,hold_slack_ns,0.005019
 miu_tile,period_ns,1.111
-miu_tile,power_mw,16.1844
-miu_tile,setup_slack_ns,-0.046431
+miu_tile,power_mw,16.2434
+miu_tile,setup_slack_ns,0.010928
 miu_tile,synth_cells,45752
 miu_tile,timed_endpoints,27441
-miu_tile,wire_length_um,307823
+miu_tile,wire_length_um,308476
 munising_miu,bench_idle_end_ns,7819.77
 munising_miu,bench_idle_start_ns,6682.11
 munising_miu,bench_steady_end_ns,5513.34
