@@ -5,7 +5,7 @@
 SHELL  := /bin/bash
 PYTHON ?= python3
 
-.PHONY: all ci check model unit tile-bench hub-bench schedule cases bench mutants early signoff clean \
+.PHONY: all ci check check-parts model unit tile-bench hub-bench schedule cases bench mutants early signoff clean \
         signoff-miu_tile signoff-munising_miu own-checks floorplan-checks power-sources
 
 all: bench
@@ -87,7 +87,14 @@ floorplan-checks: miu_tile-gds munising_miu-gds
 # ============================================================================
 # Continuous integration
 # ============================================================================
-check: model schedule unit mutants early
+# The parts of the test command are independent, so they run side by side:
+# the mutants' sign-off runs take 8 cores and the flow through global
+# placement 4.
+CHECK_JOBS ?= 4
+check:
+	$(MAKE) -j $(CHECK_JOBS) --output-sync=target check-parts
+
+check-parts: model schedule unit mutants early
 
 ci:
 	.ci/run
