@@ -641,7 +641,18 @@ power               16.18 mW                16.24 mW
 verdict             OPEN                    PASS
 ==================  ======================  ======================
 
-The tile is signed off on its own. The ECO added 35 clock pins' worth of
-skew buffers to the gated tree, so the tile's clock latency and spread need
-measuring again on its timing views (scripts/clock_latency.py at SS and FF),
-which was not done for this record.
+The tile is signed off on its own. Its clock latency from the clk pin to
+the register clock pins, on the final database with its extracted SPEF, one
+corner per session (report_clock_latency in OpenSTA, rise)::
+
+  Corner  Earliest                      Latest                                   Spread
+  SS      324.5 ps (u_opfile stored)    484.7 ps (FMA bypass_value_1_q[2])       160.1 ps
+  FF      190.0 ps (u_opfile stored)    277.8 ps (FMA bypass_value_1_q[11])      87.9 ps
+
+The latest flops are those that the ECO delayed on purpose (up to four
+BUFx2 on their clock pins), so the spread at SS now holds intended skew as
+well as the tree's own, and the tile alone is over the 100 ps that the
+specification allows over every flop. The insertion-delay target is judged
+over the whole macro (scripts/clock_latency.py), which needs the routed
+top and was not run. The ungated branch still holds its delay buffers
+(DR-01), which this run did not change.
