@@ -450,7 +450,11 @@ the same table.
      - Failed. Run I ended at 1,222 after 8 extra iterations. Its track and
        net counts were taken from its grid database and guides, by a count
        that gives run E's 1,822, 1,764 and 1,753 nets again. Run H's grid
-       gives 1,144 column tracks at 25.664 um, for 1,087 nets.
+       gives 1,144 column tracks at 25.664 um, for 1,087 nets. Run K fenced
+       each lane's tile drivers and collector register beside the middle
+       tile of its quadrant for global placement and ended at 1,972 after
+       30 extra iterations, against run J's 276 without fences, at the same
+       two edges (runs/munising_miu_spine.rst, section 8).
    * - DR-24
      - Rows 0.81 um from the macros fail the floorplan check's keepout rule,
        which holds 2 um. On run I it finds 1,274 rows and 2,582 cells within

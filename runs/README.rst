@@ -46,7 +46,7 @@ miu_tile run 9, global route     7ea81a0  global route   -0.5 ps    -0.5 ps     
 miu_tile run 9, detailed route   7ea81a0  routed         -71.6 ps   n/m         -9.7  0         0      n/m / 10,279
 miu_tile run 9, ECO and signoff  c25361a  GDS            -46.4 ps   -211.5 ps   +4.9  0         0      n/m / 10,279
 miu_tile run 10a, ECO 2 rounds   (draft)  ECO            -68.8 ps   -178.4 ps   -2.9  0         0      n/m / 10,279
-miu_tile run 10, ECO and signoff cd7d1bb  GDS, PASS      +10.9 ps   0           +5.0  0         0      6,305 / 10,279
+miu_tile run 10, ECO, signoff    cd7d1bb  GDS, PASS      +10.9 ps   0           +5.0  0         0      6,305 / 10,279
 munising_miu spine D, place      f85aba5  placement      -0.9 ps    -0.9 ps     n/m   n/m       n/m    n/m / 148,615
 munising_miu spine D, grt        f85aba5  global route   -299.5 ps  -5,899 ps   -89   84,497    n/m    n/m / 148,615
 munising_miu spine E, tree       5503e41  clock tree     -140.5 ps  -1,232 ps   +5.0  n/m       n/m    n/m / 148,615
@@ -56,6 +56,8 @@ munising_miu spine G, grt        cf7233f  global route   -602.1 ps  -14,358 ps  
 munising_miu spine H, grt        cf7233f  global route   -270.7 ps  -7,490 ps   -155  9,095     n/m    n/m / 148,615
 munising_miu spine I, grt        column   global route   -156.9 ps  -1,721 ps   -16   1,222     n/m    n/m / 150,892
 munising_miu spine J, grt        c25361a  global route   n/m        n/m         n/m   276       n/m    n/m / 150,892
+munising_miu spine K, tree       (draft)  clock tree     -15.3 ps   -15.3 ps    +5.0  n/m       n/m    8,306 / 150,892
+munising_miu spine K, grt        (draft)  grt stopped    -1,087 ps  -212.1 ns   -442  1,972     n/m    n/m / 150,892
 ===============================  =======  =============  =========  ==========  ====  ========  =====  ======================
 
 n/m: not measured at that stage. The tile's run-6 route row gives the

@@ -276,11 +276,56 @@ quadrant registers beside their tiles (DR-23), 2 um of clearance at the
 stack's west edge for the SRAM pins (DR-25) and a placement that converges
 in the wider column (DR-26).
 
-8. Not done
+8. Run K: fenced quadrant registers
+===================================
+
+Run J's placement put each lane's tile drivers (``g_lane[n].beat_data_q``,
+the dn_data bus of its three tiles) anywhere along the column: every lane's
+fell between y = 45 and 240 um, and a driver of the south-west lane at
+y = 254 um reached its tiles 6 to 8 by a global route of several hundred
+um (down to the die's south edge on M2 and back up on M7 over the tiles),
+189.5 fF and 3.9 ns of slew, which set the global route's -547.9 ps. Run K
+fenced, for global placement only, each lane's 128 tile drivers and the
+collector's 128 quadrant registers (``lane_q[n]``, DR-23) beside the middle
+tile of their quadrant, as section 8.3 of the plan places them: eight fences
+of 80 sites by 100 rows (4.32 x 27.0 um), the west quadrants' at the
+column's west edge and the east quadrants' at its east edge. The fences were
+taken off after global placement, since improve_placement moved 41 of the
+1,024 fenced registers out of them and the legaliser's region check then
+stopped the stage (as it stopped run F). The flow files were those of
+f675800 with the fences added; they were not committed.
+
+Global placement converged for the first time in the wide column (iteration
+432, overflow 0.100, no divergence), and each fenced group stayed near its
+fence through legalisation, whose largest move was 156.2 um. The tree
+brought setup to -15.3 ps (run J: -108.2 ps) with the same clock estimate,
+540.5 to 634.7 ps over all flops (skew 94.1 ps).
+
+The global route failed. After 30 extra iterations in 2 h 54 min it ended at
+1,972 gcell edges of overflow (M6 1,594, M4 213, M5 80), seven times run J's
+276, along the same two edges: 863 in the west tiles' last 31 um before
+their pin edge and 640 over the stack's west strip. The nets named most
+often were u_collect.up_data (1,351), dn_data (541) and
+u_kf_store.even_high (486). On its parasitics the clock reached tile 10 at
+757.4 ps (300 ps at the tree), setup was -1,087.4 ps and hold -442.3 ps.
+The run was stopped at the start of repair.
+
+Each quadrant's 512 link wires now end in one 27 um stretch of the column's
+edge, where run J spread them along the quadrant's 162 um. The router
+carries them along the tile edge on M7 over the tiles and turns them in the
+gcells of the tiles' pin edge, the same place where run J overflowed. The
+fences are therefore not kept. A register beside its own quadrant needs its
+links to reach it along the quadrant, not at one point: a fence as tall as
+the quadrant, or none, with the lanes' drivers held to their quadrant by a
+placement weight, are the next candidates, together with a column that
+carries fewer vertical wires.
+
+9. Not done
 ===========
 
 The top was not routed in detail on the spine, so routing, DRC, LVS and
 routed timing were not measured, and sign-off was not run on it. The clock
 figures are on placement parasitics at SS only; FF was not reported. The
-lanes and the collector's quadrant registers were not fenced, and the
-placer's own placement was only compared with the plan by unit centres.
+lanes' drivers and the collector's quadrant registers were fenced only in
+run K, whose global route failed, and the placer's own placement was
+otherwise only compared with the plan by unit centres.
