@@ -7,7 +7,9 @@
 FLOW_DIR     := flow
 FLOW_BUILD   := build/flow
 FLOW_THREADS ?= 4
-FLOW_ROUTE_THREADS ?= 6
+# The thread counts are part of each stage's stamp, and the router's result
+# depends on them: the signed-off tile (run 10) was routed on 8.
+FLOW_ROUTE_THREADS ?= 8
 FLOW_BLOCKS  := miu_fma miu_tile munising_miu
 FLOW_STAGE   := python3 $(FLOW_DIR)/lib/stage.py
 FLOW_ORFS    ?= $(FLOW_HOME)
