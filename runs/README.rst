@@ -58,6 +58,8 @@ munising_miu spine I, grt        column   global route   -156.9 ps  -1,721 ps   
 munising_miu spine J, grt        c25361a  global route   n/m        n/m         n/m   276       n/m    n/m / 150,892
 munising_miu spine K, tree       (draft)  clock tree     -15.3 ps   -15.3 ps    +5.0  n/m       n/m    8,306 / 150,892
 munising_miu spine K, grt        (draft)  grt stopped    -1,087 ps  -212.1 ns   -442  1,972     n/m    n/m / 150,892
+munising_miu spine J0, grt 0 it  5ea3274  global route   -66.1 ps   -534.3 ps   -2.0  32,354    n/m    n/m / 150,892
+munising_miu spine L, grt 0 it   (draft)  global route   -25.3 ps   -73.2 ps    -32   58,915    n/m    n/m / 150,892
 ===============================  =======  =============  =========  ==========  ====  ========  =====  ======================
 
 n/m: not measured at that stage. The tile's run-6 route row gives the

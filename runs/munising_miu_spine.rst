@@ -320,6 +320,27 @@ the quadrant, or none, with the lanes' drivers held to their quadrant by a
 placement weight, are the next candidates, together with a column that
 carries fewer vertical wires.
 
+A quicker comparison followed, on the global route without extra
+iterations, which took 8 to 9 minutes instead of 3 hours: run J's tree
+database (J0) against trial L, which fences only each lane's tile drivers,
+in a strip of 30 sites as tall as the lane's quadrant (162 um) at the
+column's edge, again for global placement only. L's placement converged
+(iteration 440, +5.4 ps placed) and its tree ended at -104.4 ps::
+
+  ======  ========================  ===============  =========  ==========
+  Run     Overflow, 0 iterations    M3 / M5          WNS        Hold
+  ======  ========================  ===============  =========  ==========
+  J0      32,354                    10,252 / 9,010   -66.1 ps   -2.0 ps
+  L       58,915                    26,447 / 17,534  -25.3 ps   -31.9 ps
+  ======  ========================  ===============  =========  ==========
+
+The tall fences improved the timing of the lanes' buses, but the vertical
+overflow in the column and over the stack nearly doubled. Where the lanes'
+other cells went was not measured. L is not kept either. The comparison at
+zero iterations is a first judgement only: J's 32,354 fell to 276 with 30
+iterations, and L's were not run. Both runs used the
+files of 5ea3274, L with its fences added and not committed.
+
 9. Not done
 ===========
 
