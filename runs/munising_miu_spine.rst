@@ -341,8 +341,61 @@ zero iterations is a first judgement only: J's 32,354 fell to 276 with 30
 iterations, and L's were not run. Both runs used the
 files of 5ea3274, L with its fences added and not committed.
 
-9. Not done
-===========
+9. Run M: the SRAM stack by record half
+========================================
+
+Nets that cross a horizontal cut through the column and the stack were
+counted from run J's guides (nets with a guide on M3, M5 or M7 across the
+line between x = 189 and 258 um) and named by the register or macro pin
+that drives them through buffers, or that a gate's output reaches first.
+The write data of the configuration decoder crossed every cut::
+
+  ==============================  ========  ========  ========
+  Driver                          y = 230   y = 150   y = 110
+  ==============================  ========  ========  ========
+  u_cfg_decoder.record_q          355       400       218
+  u_dispatch lane beat_data_q     215       228       261
+  u_kf_store even_q and odd_q     259       398       302
+  fakeram7_256x256 rd_out         71        117       135
+  tile up_data                    257       0         287
+  all nets                        1,905     1,937     1,918
+  ==============================  ========  ========  ========
+
+The stack stood o1, o0, e0 and e1 from south to north. Record bits 511:256
+are held by e1 and o1, which stood at the two ends of the stack, so each of
+their 256 write wires ran the full 336 um, and the even and odd read data of
+that half met across it. Run M stands the SRAMs of each record half next to
+each other, o1, e1, e0 and o0 from south to north, with no other change. The
+decoder's write data then crosses 257 and 259 nets at the two pair
+boundaries (y = 110 and 250 um) and 79 at mid-height, where the 64 bits of
+the chain's beat pass to both pairs.
+
+On the global route without extra iterations, run M halves run J's overflow
+and takes most of it off the vertical layers. Placement diverged and went
+back to its best iteration, as run J's did (GPL-0999, overflow 0.193).
+
+  ======  ===========  ======  ======  ======  ======  =========  ========
+  Run     Overflow     M3      M5      M6      M7      WNS        Hold
+  ======  ===========  ======  ======  ======  ======  =========  ========
+  J0      32,354       10,252  9,010   8,754   3,247   -66.1 ps   -2.0 ps
+  M0      17,291       1,913   3,830   9,700   1,180   -53.9 ps   -3.0 ps
+  M0c     19,213       2,175   4,201   10,976  1,308   -63.2 ps   -5.2 ps
+  ======  ===========  ======  ======  ======  ======  =========  ========
+
+What is left is horizontal, on M6, in the last 18 um of the west tiles before
+their pin edge (5,660 between x = 172 and 190 um), over the stack's
+west strip (x = 224 to 232 um, 1,950) and inside the east tiles' pin edge
+(x = 258 to 262 um, 1,890), together with vertical overflow on M7 over the
+west tiles' last 10 um (2,880). The lanes' dn_data nets and the collector's
+up_data nets are named most often. The router runs the lane buses along the
+west tiles on M7 and turns into the pins through gcells whose M6 the route
+view takes away. Trial M0c stopped the route view's opening of M6 at the
+tiles' pin edge at 0.6 um instead of 1.2 um, one gcell, which is closer to the
+tile's real obstruction (its M6 pins are 0.24 um long). It added 1,922
+overflow and is not kept, so the opening is not what sets the overflow.
+
+10. Not done
+============
 
 The top was not routed in detail on the spine, so routing, DRC, LVS and
 routed timing were not measured, and sign-off was not run on it. The clock

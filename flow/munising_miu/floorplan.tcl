@@ -105,11 +105,11 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------------
 # SRAM stack
 # ----------------------------------------------------------------------------
-# South to north o1, o0, e0, e1, all R0 with their pins on the west edge,
+# South to north o1, e1, e0, o0, all R0 with their pins on the west edge,
 # which faces the logic column. The pins sit on M4 tracks (0.048 um) when the
 # macro's y is a multiple of 0.048 um.
 set stack_bottom [expr {ceil($margin / 0.048) * 0.048}]
-set stack_order  {o1 o0 e0 e1}
+set stack_order  {o1 e1 e0 o0}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "fakeram7_256x256"} continue
   if {![regexp {u_sram_([eo][01])\.} [$inst getName] -> bank]} { error "top: unexpected SRAM [$inst getName]" }
