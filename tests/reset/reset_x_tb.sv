@@ -1,5 +1,5 @@
 // ============================================================================
-// reset_x_tb.sv  Four-state reset bench of the top level
+// reset_x_tb.sv  Four-state reset and idle root gate bench of the top
 // ============================================================================
 `timescale 1ns/1ps
 
@@ -14,6 +14,9 @@ module reset_x_tb;
   localparam int ERROR_LIMIT   = 20;
   localparam int BEATS         = 64;
   localparam int FORWARDED     = 11;
+  localparam int TILES         = 12;
+  localparam int SETTLE_CYCLES = 2;
+  localparam int IDLE_CYCLES   = 64;
 
   localparam logic [23:0] TAG_BASE = 24'hA5_0000;
 
@@ -83,6 +86,39 @@ module reset_x_tb;
   endfunction
 
   // ==========================================================================
+  // Root clock gates of the tiles
+  // ==========================================================================
+  // The gate cells' own pins are watched, since a fault between a tile's
+  // enable register and its gate leaves the register right and the tile
+  // clocked.
+  wire [TILES-1:0] root_enable = {
+    dut.u_tile_11.u_root_gate.u_icg.ENA, dut.u_tile_10.u_root_gate.u_icg.ENA,
+    dut.u_tile_9.u_root_gate.u_icg.ENA,  dut.u_tile_8.u_root_gate.u_icg.ENA,
+    dut.u_tile_7.u_root_gate.u_icg.ENA,  dut.u_tile_6.u_root_gate.u_icg.ENA,
+    dut.u_tile_5.u_root_gate.u_icg.ENA,  dut.u_tile_4.u_root_gate.u_icg.ENA,
+    dut.u_tile_3.u_root_gate.u_icg.ENA,  dut.u_tile_2.u_root_gate.u_icg.ENA,
+    dut.u_tile_1.u_root_gate.u_icg.ENA,  dut.u_tile_0.u_root_gate.u_icg.ENA
+  };
+
+  wire [TILES-1:0] root_clock = {
+    dut.u_tile_11.u_root_gate.u_icg.GCLK, dut.u_tile_10.u_root_gate.u_icg.GCLK,
+    dut.u_tile_9.u_root_gate.u_icg.GCLK,  dut.u_tile_8.u_root_gate.u_icg.GCLK,
+    dut.u_tile_7.u_root_gate.u_icg.GCLK,  dut.u_tile_6.u_root_gate.u_icg.GCLK,
+    dut.u_tile_5.u_root_gate.u_icg.GCLK,  dut.u_tile_4.u_root_gate.u_icg.GCLK,
+    dut.u_tile_3.u_root_gate.u_icg.GCLK,  dut.u_tile_2.u_root_gate.u_icg.GCLK,
+    dut.u_tile_1.u_root_gate.u_icg.GCLK,  dut.u_tile_0.u_root_gate.u_icg.GCLK
+  };
+
+  // A change to X counts as a rising edge here.
+  int root_edges [TILES];
+
+  for (genvar t = 0; t < TILES; t++) begin : g_root
+    always @(posedge root_clock[t]) begin
+      root_edges[t] = root_edges[t] + 1;
+    end
+  end
+
+  // ==========================================================================
   // Run state
   // ==========================================================================
   int  cycle;
@@ -110,6 +146,10 @@ module reset_x_tb;
   int          beat_next;
 
   logic [15:0] lfsr;
+
+  int  drained_from;
+  int  edges_before [TILES];
+  int  open_cycles  [TILES];
 
   localparam int JOB_NEW     = 0;
   localparam int JOB_OUT     = 1;
@@ -310,6 +350,37 @@ module reset_x_tb;
   endfunction
 
   // ==========================================================================
+  // Root gates of the drained block
+  // ==========================================================================
+  // Called every cycle once the last job has returned. After the settling
+  // cycles, each tile's gate enable pin must stay low and its gated clock
+  // must not rise for the whole window.
+  task automatic check_root_gates();
+    if (drained_from < 0) drained_from = cycle;
+
+    if (cycle == drained_from + SETTLE_CYCLES) begin
+      for (int t = 0; t < TILES; t++) begin
+        edges_before[t] = root_edges[t];
+        open_cycles[t]  = 0;
+      end
+    end else if (cycle > drained_from + SETTLE_CYCLES) begin
+      for (int t = 0; t < TILES; t++) begin
+        if (root_enable[t] !== 1'b0) open_cycles[t]++;
+      end
+    end
+
+    if (cycle == drained_from + SETTLE_CYCLES + IDLE_CYCLES) begin
+      for (int t = 0; t < TILES; t++) begin
+        if (open_cycles[t] != 0 || root_edges[t] != edges_before[t]) begin
+          fail($sformatf("tile %0d root gate open while drained, enable pin not low in %0d of %0d idle cycles, gated clock rose %0d times",
+                         t, open_cycles[t], IDLE_CYCLES, root_edges[t] - edges_before[t]));
+        end
+      end
+      finish();
+    end
+  endtask
+
+  // ==========================================================================
   // Run
   // ==========================================================================
   initial begin
@@ -333,6 +404,7 @@ module reset_x_tb;
     dropped        = 0;
     forwarded      = 0;
     lfsr           = 16'hACE1;
+    drained_from   = -1;
     for (int i = 0; i < JOBS; i++) job_state[i] = JOB_NEW;
 
     // Broadcast and routed packets leave FORWARDED beats on cfg_out.
@@ -368,7 +440,7 @@ module reset_x_tb;
         windows        = 2;
       end
       if (second_reset > 0 && cycle == window_to[1]) job_limit = JOBS;
-      if (job_limit == JOBS && next_job == JOBS && outstanding() == 0) finish();
+      if (job_limit == JOBS && next_job == JOBS && outstanding() == 0) check_root_gates();
       if (cycle >= WATCHDOG) begin
         fail($sformatf("watchdog, %0d jobs offered, %0d outstanding", next_job, outstanding()));
         finish();

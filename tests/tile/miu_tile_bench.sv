@@ -180,14 +180,74 @@ module miu_tile_bench #(
   end
 
   // ==========================================================================
+  // Root clock gate of the drained tile
+  // ==========================================================================
+  // The gate cell's own pins are watched, since a fault between the enable
+  // register and the cell leaves the register right and the tile clocked.
+  localparam int DRAIN_CYCLES = 64;
+  localparam int IDLE_CYCLES  = 64;
+
+  logic root_enable;
+  logic root_clock;
+  int   root_edges = 0;
+
+  assign root_enable = dut.u_root_gate.u_icg.ENA;
+  assign root_clock  = dut.u_root_gate.u_icg.GCLK;
+
+  always @(posedge root_clock) begin
+    root_edges++;
+  end
+
+  function automatic bit drained();
+    return received == jobs && next_job == jobs && !sending && !dn_valid && credit == 2 &&
+           !up_valid && !link_valid && !up_grant && !granted_1 && !granted_2;
+  endfunction
+
+  task automatic check_root_gate();
+    int waited;
+    int edges_before;
+    int open_cycles;
+
+    waited = 0;
+    while (!drained() && waited < DRAIN_CYCLES) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (!drained()) begin
+      $display("FAIL tile not drained %0d cycles after the last result", DRAIN_CYCLES);
+      errors++;
+      return;
+    end
+
+    // The enable falls in the cycle after the last pending condition clears.
+    repeat (2) @(negedge clk);
+    edges_before = root_edges;
+    open_cycles  = 0;
+    repeat (IDLE_CYCLES) begin
+      @(negedge clk);
+      if (root_enable !== 1'b0) open_cycles++;
+    end
+    if (open_cycles != 0) begin
+      $display("FAIL root clock gate enable pin not low in %0d of %0d idle cycles", open_cycles, IDLE_CYCLES);
+      errors++;
+    end
+    if (root_edges != edges_before) begin
+      $display("FAIL root gated clock rose %0d times in %0d idle cycles", root_edges - edges_before, IDLE_CYCLES);
+      errors++;
+    end
+  endtask
+
+  // ==========================================================================
   // End of run
   // ==========================================================================
   initial begin
     int start_cycle;
+    int end_cycle;
     wait (rst_n);
     start_cycle = cycle;
     while (received < jobs && cycle < start_cycle + timeout) @(posedge clk);
     repeat (8) @(posedge clk);
+    end_cycle = cycle;
     if (dut.gate_enable !== 1'b0) begin
       $display("FAIL root clock gate open while the tile is idle");
       errors++;
@@ -195,11 +255,13 @@ module miu_tile_bench #(
     if (received < jobs) begin
       $display("FAIL %0d of %0d results after %0d cycles", received, jobs, cycle - start_cycle);
       errors++;
+    end else begin
+      check_root_gate();
     end
     $display("MEASURE last_beat_to_up_valid %0d", first_valid_cycle - last_beat_cycle[0]);
     $display("MEASURE last_beat_to_second_beat %0d", first_second_beat - last_beat_cycle[0]);
-    $display("MEASURE cycles %0d", cycle - start_cycle);
-    $display("MEASURE jobs_per_kcycle %.3f", 1000.0 * jobs / (cycle - start_cycle));
+    $display("MEASURE cycles %0d", end_cycle - start_cycle);
+    $display("MEASURE jobs_per_kcycle %.3f", 1000.0 * jobs / (end_cycle - start_cycle));
     if (errors != 0) $fatal(1, "FAIL %0d errors", errors);
     $display("PASS %0d jobs", jobs);
     $finish;
