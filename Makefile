@@ -94,7 +94,7 @@ CHECK_JOBS ?= 4
 check:
 	$(MAKE) -j $(CHECK_JOBS) --output-sync=target check-parts
 
-check-parts: model schedule unit mutants early
+check-parts: model schedule unit tile-bench reset-x mutants early
 
 ci:
 	.ci/run
