@@ -348,7 +348,8 @@ Chains 16t to 16t + 15 lie inside tile t (t = 0 to 11), and chains 192 to 223
 hold the top's flops. No chain holds more than 500 flops, and the stitched
 lengths are reported with the netlist. While scan_en is 1, the chains shift
 at up to 100 MHz, every clock gate is open and the SRAMs are not written.
-scan_en is 0 in functional operation.
+scan_en is 0 in functional operation. scan_in is then ignored, and scan_out
+carries no defined value and must not be sampled.
 
 If scan_en rises while jobs, results or chain packets are in flight, the
 shift replaces the contents of every flop. Everything in flight is lost, the

@@ -394,6 +394,36 @@ tiles' pin edge at 0.6 um instead of 1.2 um, one gcell, which is closer to the
 tile's real obstruction (its M6 pins are 0.24 um long). It added 1,922
 overflow and is not kept, so the opening is not what sets the overflow.
 
+With the flow's 30 extra iterations (1 h 16 min), run M ended at 188 gcell
+edges of overflow (M4 2, M5 14, M6 171, M7 1), against run J's 276 on the
+same terms. What is left sits in 48 gcells, 33 of them inside the north-west
+tiles within 4 um of their pin edge (x = 186.4 to 190.4 um, y = 240 to
+310 um), where the route view leaves the tile no M6. Most are single nets
+through a gcell of no capacity: scan wires of the east tiles and the lanes'
+dn_data nets, which run down over the west tiles on M7 and turn into the
+column there::
+
+  net1080   u_tile_10/scan_out[13] (256.7, 56.5 um) to place11717 (221.8, 270.7 um)
+  net9693   place9694 (195.4, 210.7 um) to dn_data[81] of tiles 0, 1 and 2 (x = 190.8 um)
+
+Timing on its global route, before any repair at that stage, was -352.6 ps
+(TNS -8,847.6 ps, 92 endpoints) and hold -65.0 ps, against -119.1 ps and
++5.0 ps after the tree. The worst paths end at scan_out ports in func
+(u_tile_11/scan_out[14] to scan_out[190], through a BUFx3 that drives
+92.2 fF), and the worst inside the block at gate enables (-240.8 ps into
+_61723_/ENA, 946.6 ps of slew on a NOR2x2 that drives 71.1 fF). Slew was over
+its limit at 1,880 pins, up to 1.93 ns, most of them on nets that the router
+took round the column's busy stretches.
+
+Trial Q gave every clock gate one copy for each group of at most 16
+registers in a tap's region, without a built subtree, so that a copy's clock
+would come only a gate delay before its registers. The copies went from 168
+to 985. The copy on the job port's enable path (_61750_) was clocked 38.5 ps
+later (444.9 ps against 406.4 ps), but its enable now drove ten times as
+many gate pins, and setup after the tree was -141.2 ps against -119.1 ps,
+with 2,603 delay buffers added in the four balance rounds (run M: 326). Q is
+not kept. It was built on run M's placement with the files of run N below.
+
 10. Not done
 ============
 

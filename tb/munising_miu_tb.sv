@@ -288,6 +288,11 @@ module munising_miu_tb;
     rst_n   = reset_level;
     scan_en = scan_level;
 
+    // Junk on scan_in in every mode: the scan ports are not timed for setup
+    // in func, which holds only while scan_en low keeps scan_in out of the
+    // function.
+    scan_in = junk ? {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom} : '0;
+
     if (beat_now) begin
       cfg_in_valid = 1'b1;
       cfg_in_sop   = beat_sop;

@@ -130,6 +130,16 @@ set_input_delay {*}$outside -min 0 $scan_inputs
 set_output_delay {*}$outside -max $scan_budget $scan_outputs
 set_output_delay {*}$outside -min 0 $scan_outputs
 
+# With scan_en held at 0 in func, scan_in reaches only the SI pins that the
+# scan muxes leave unselected, and the tester samples scan_out only while
+# scan_en is 1. Setup on these ports is therefore timed in shift alone, and
+# hold in both modes. The top bench drives junk on scan_in in func, which
+# would show in the results if it reached the function.
+if {$mode eq "func"} {
+  set_false_path -setup -from $scan_inputs
+  set_false_path -setup -to $scan_outputs
+}
+
 if {$mode eq "shift"} {
   set_input_delay {*}$outside -max $scan_enable_budget [get_ports scan_en]
   set_input_delay {*}$outside -min 0 [get_ports scan_en]
