@@ -61,7 +61,7 @@ munising_miu spine K, grt        (draft)  grt stopped    -1,087 ps  -212.1 ns   
 munising_miu spine J0, grt 0 it  5ea3274  global route   -66.1 ps   -534.3 ps   -2.0  32,354    n/m    n/m / 150,892
 munising_miu spine L, grt 0 it   (draft)  global route   -25.3 ps   -73.2 ps    -32   58,915    n/m    n/m / 150,892
 munising_miu spine M, grt 0 it   ad73ed3  global route   -53.9 ps   -242.8 ps   -3.0  17,291    n/m    n/m / 150,892
-munising_miu spine M0c, grt 0 it (draft)  global route   -63.2 ps   -287.2 ps   -5.2  19,213    n/m    n/m / 150,892
+munising_miu spine Mc, grt 0 it  (draft)  global route   -63.2 ps   -287.2 ps   -5.2  19,213    n/m    n/m / 150,892
 munising_miu spine M, grt        ad73ed3  global route   -352.6 ps  -8,848 ps   -65   188       n/m    n/m / 150,892
 munising_miu spine Q, tree       (draft)  clock tree     -141.2 ps  -4,455 ps   +5.0  n/m       n/m    n/m / 150,892
 ===============================  =======  =============  =========  ==========  ====  ========  =====  ======================

@@ -379,7 +379,7 @@ back to its best iteration, as run J's did (GPL-0999, overflow 0.193).
   ======  ===========  ======  ======  ======  ======  =========  ========
   J0      32,354       10,252  9,010   8,754   3,247   -66.1 ps   -2.0 ps
   M0      17,291       1,913   3,830   9,700   1,180   -53.9 ps   -3.0 ps
-  M0c     19,213       2,175   4,201   10,976  1,308   -63.2 ps   -5.2 ps
+  Mc      19,213       2,175   4,201   10,976  1,308   -63.2 ps   -5.2 ps
   ======  ===========  ======  ======  ======  ======  =========  ========
 
 What is left is horizontal, on M6, in the last 18 um of the west tiles before
@@ -389,7 +389,7 @@ west strip (x = 224 to 232 um, 1,950) and inside the east tiles' pin edge
 west tiles' last 10 um (2,880). The lanes' dn_data nets and the collector's
 up_data nets are named most often. The router runs the lane buses along the
 west tiles on M7 and turns into the pins through gcells whose M6 the route
-view takes away. Trial M0c stopped the route view's opening of M6 at the
+view takes away. Trial Mc stopped the route view's opening of M6 at the
 tiles' pin edge at 0.6 um instead of 1.2 um, one gcell, which is closer to the
 tile's real obstruction (its M6 pins are 0.24 um long). It added 1,922
 overflow and is not kept, so the opening is not what sets the overflow.
