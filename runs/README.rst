@@ -64,6 +64,8 @@ munising_miu spine M, grt 0 it   ad73ed3  global route   -53.9 ps   -242.8 ps   
 munising_miu spine Mc, grt 0 it  (draft)  global route   -63.2 ps   -287.2 ps   -5.2  19,213    n/m    n/m / 150,892
 munising_miu spine M, grt        ad73ed3  global route   -352.6 ps  -8,848 ps   -65   188       n/m    n/m / 150,892
 munising_miu spine Q, tree       (draft)  clock tree     -141.2 ps  -4,455 ps   +5.0  n/m       n/m    n/m / 150,892
+munising_miu spine N, tree       bebf9e0  clock tree     -140.5 ps  -695.4 ps   +5.0  n/m       n/m    n/m / 150,892
+munising_miu spine N, grt        bebf9e0  global route   -307.8 ps  -3,707 ps   -69   299       n/m    n/m / 150,892
 ===============================  =======  =============  =========  ==========  ====  ========  =====  ======================
 
 n/m: not measured at that stage. The tile's run-6 route row gives the

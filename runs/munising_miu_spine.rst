@@ -424,7 +424,58 @@ many gate pins, and setup after the tree was -141.2 ps against -119.1 ps,
 with 2,603 delay buffers added in the four balance rounds (run M: 326). Q is
 not kept. It was built on run M's placement with the files of run N below.
 
-10. Not done
+10. Run N: scan ports in shift, repair before the router
+=========================================================
+
+Run N builds the top of bebf9e0 on run M's floorplan with two changes.
+The scan ports are timed for setup in shift alone (func keeps their hold
+checks), with the top bench driving junk on scan_in during traffic, and the
+top repairs slew, capacitance and setup on placement parasitics with
+margins of 30% and 30 ps just before the global route
+(flow/munising_miu/route_global.tcl)::
+
+  [INFO RSZ-0034] Found 761 slew violations.
+  [INFO RSZ-0038] Inserted 600 buffers in 404 nets.
+  [INFO RSZ-0032] Inserted 126 hold buffers.
+
+  ===============================  ============  ============
+  Figure                           Run M         Run N
+  ===============================  ============  ============
+  Setup after the tree             -119.1 ps     -140.5 ps
+  Setup before the router          n/m           -118.8 ps
+  Setup at global route            -352.6 ps     -307.8 ps
+  Endpoints failing setup there    92            57
+  Hold at global route             -65.0 ps      -69.3 ps
+  Overflow after 30 iterations     188           299
+  ===============================  ============  ============
+
+The scan ports no longer set the worst paths, and the slew violations at
+global route fell from 1,880 to about 690 pins. What sets setup now, at the
+tree and at global route, is the job port's enable into the copies of the
+skid buffer's clock gate (_61750_), whose clock pins arrive about 160 ps
+before the registers that they clock; at global route the copy at tap S2 is
+reached through a BUFx5 that drives 68.2 fF, at 460.9 ps of slew. The
+next worst is the collector's output register (-116.6 ps). The overflow is
+again at the north-west tiles' pin edge (x = 188 um, 57 gcells) and the
+stack's west strip (x = 224 um, 29), 64 of its 98 gcells being one wire
+through a gcell of no capacity, and the nets named most often are the
+collector's up_data (100), scan_out (28) and scan_in (24). N is not routed
+in detail either.
+
+The map below is scripts/congestion_png.py on run N's global route, drawn as
+in section 4 (an estimate from the guides). The column's vertical layers are
+at or over their capacity along its whole length, and the router spreads
+wires onto M7 over the tiles, up to about 100 um west of the column and
+60 um east of the stack, from where each wire has to turn back at a pin
+edge.
+
+.. image:: munising_miu_grt_congestion_n.png
+   :width: 640
+
+The placement picture at the top of the README (runs/munising_miu_place.png)
+is run N's.
+
+12. Not done
 ============
 
 The top was not routed in detail on the spine, so routing, DRC, LVS and
