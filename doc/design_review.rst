@@ -548,3 +548,94 @@ the same table.
        outline, against the documents. The feed point file's header naming
        that build.
      - Open.
+
+Closure changes
+===============
+
+An independent review of four changes made while closing the top's global
+route found faults DR-30 to DR-35. The changes were the SRAM stack by record
+half (run M), setup on the scan ports timed in shift alone, repair with
+margins before the top's global route (both run N), and a job input register
+without a clock gate (trial O, not adopted). The stack order, the
+shift-only setup on the scan ports and the repair before the router held up
+against the cases tried.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 26 7 26 17 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - DR-30
+     - Without its clock gate, the job input register still misses setup.
+       After the tree its worst path was -33.6 ps, against the 523 ps
+       inside budget of job_valid, on one net that drives the enables of
+       363 registers along the west gap, and the repair before the router
+       aims 30 ps above zero.
+     - high
+     - The skid buffer's head register loads whenever it is free, from its
+       own registered state, and job_valid is captured into a flag. The
+       ports then reach only D pins, and any clock gate's enable comes from
+       a flop.
+     - Setup after the tree and at global route on the top, job port paths.
+     - Open. The RTL is unchanged.
+   * - DR-31
+     - Without its clock gate, the job input register adds about 147 um2 of
+       cells. The specification's derivation then gives a 448.416 um die,
+       151,219 um2 against the 151,150 um2 goal, so the floorplan stops. A
+       column capped at the goal (33.170 um, 448.200 um die) differs from the
+       derived one by four sites and leaves 3.5 um2 of area margin.
+     - high
+     - The fix of DR-30 needs no enable multiplexers. Any change to the
+       derivation changes the floorplan stage, scripts/outline.py and the
+       utilization limit of scripts/check_floorplan.py together and is
+       reviewed again.
+     - Floorplan stage, scripts/outline.py and scripts/check_floorplan.py on
+       the build that adopts it.
+     - Open. Trial O is not adopted.
+   * - DR-32
+     - The stack by record half lowers the overflow (188 after 30 extra
+       iterations) but does not meet the floorplan's acceptance at zero, and
+       the top has no repair after global route, so nets that detour round
+       the overflow are not repaired.
+     - medium
+     - The floorplan stays unaccepted until a global route with no overflow
+       is committed, on the build that carries every adopted change.
+     - Global route of the top with its congestion report and map.
+     - Open. Run N ended at 299.
+   * - DR-33
+     - The bench that drives junk on scan_in shows nothing about the scan
+       multiplexers, since the RTL has no scan path. A stitching fault that
+       lands scan_in[200] on a D pin is untimed in func and passes every RTL
+       run.
+     - medium
+     - A check in func on the stitched netlist that every scan_in port
+       reaches only SI pins and tile scan_in pins, and the junk bench run on
+       the scanned netlist with one flop's SE tied to 1 as a bad input.
+     - Gate-level bench (signoff gatesim) on the stitched netlist, and the
+       fan-out check.
+     - Open. Neither was run.
+   * - DR-34
+     - The timing models are made per corner. If they are written in func,
+       the setup exception removes the arcs of all 448 scan pins, and the
+       integrator cannot time shift across the 64 copies.
+     - medium
+     - The models keep a setup arc on each scan_in pin and a delay arc on
+       each scan_out pin, from the shift mode where func has none.
+     - Arc count of each model at SS, TT and FF (scripts/sta_model.py).
+     - Open. No model was written since the change.
+   * - DR-35
+     - The port table still gives scan_in and scan_out 333 ps outside in
+       func, which now bounds nothing, since setup is not timed there and
+       every minimum is 0. The tile keeps 600 ps of func setup on its own
+       scan ports.
+     - low
+     - The table states hold alone for the top's scan ports in func. The
+       tile's constraint is aligned when the tile is built again.
+     - Specification, port budget table.
+     - Table fixed. The tile's constraint is unchanged, since the tile is
+       signed off.
