@@ -66,6 +66,9 @@ munising_miu spine M, grt        ad73ed3  global route   -352.6 ps  -8,848 ps   
 munising_miu spine Q, tree       (draft)  clock tree     -141.2 ps  -4,455 ps   +5.0  n/m       n/m    n/m / 150,892
 munising_miu spine N, tree       bebf9e0  clock tree     -140.5 ps  -695.4 ps   +5.0  n/m       n/m    n/m / 150,892
 munising_miu spine N, grt        bebf9e0  global route   -307.8 ps  -3,707 ps   -69   299       n/m    n/m / 150,892
+munising_miu spine O, grt        (draft)  global route   -173.2 ps  -1,771 ps   -61   169       n/m    n/m / 151,146
+munising_miu spine N0, grt 0 it  bebf9e0  global route   -55.6 ps   -347.4 ps   -9.0  20,803    n/m    n/m / 150,892
+munising_miu spine P0, grt 0 it  (draft)  global route   -38.9 ps   -336.0 ps   -0.9  19,627    n/m    n/m / 150,892
 ===============================  =======  =============  =========  ==========  ====  ========  =====  ======================
 
 n/m: not measured at that stage. The tile's run-6 route row gives the

@@ -475,6 +475,49 @@ edge.
 The placement picture at the top of the README (runs/munising_miu_place.png)
 is run N's.
 
+11. Trials O and P
+==================
+
+Trial O builds the skid buffer's head register without its clock gate, as
+the idle-power plan lists it among the ungated logic, by unmapping its
+enables before synthesis inserts the gates (yosys dffunmap -ce-only on
+u_job_in). The top's cells grew from 6,897.8 to 7,044.4 um2, the solved die
+came to 151,219 um2 and the floorplan stopped at the area goal, so O capped
+the logic column at the goal (33.170 um, a 448.200 x 337.230 um die). Setup
+after the tree was -33.6 ps at 137 endpoints (run N: -140.5 ps at 8), the
+enable net from job_valid now reaching 363 multiplexers instead of eight
+gate copies. After 30 extra iterations its global route ended at 169 gcell
+edges of overflow (M6 148), the lowest so far, again at the west tiles' pin
+edge (49 of its gcells at x = 188 um), and setup at global route was
+-173.2 ps at 139 endpoints, hold -60.6 ps. The worst path now runs from the
+hub's reset register at the north end through a NOR2 to cfg_out_valid on
+the south edge, 300 um away::
+
+  place10240/Y (BUFx3_ASAP7_75t_L)   91.0 fF   263.4 ps slew
+  place10239/Y (BUFx3_ASAP7_75t_L)   463.9 ps
+  cfg_out_valid (out)                -173.2 ps slack
+
+The review of these changes (doc/design_review.rst, DR-30 and DR-31) found
+that O still misses on the job port and breaks the outline's derivation, so
+O is not adopted. The head register that loads from its own state whenever
+it is free, named there, is the next candidate. Its files (flow/lib/synth.tcl,
+flow/flow.mk, the top's config.mk and floorplan.tcl) were not committed.
+
+Trial P placed the north pins of the south-west tiles' chains (tiles 6 to 8)
+over the stack instead of over the logic column, so that their 96 wires run
+down over the stack and cross the column on M4 and M6 at their tiles' rows.
+On run N's files, at global route without extra iterations:
+
+  ======  ===========  ======  ======  ======  =========
+  Run     Overflow     M3      M5      M6      WNS
+  ======  ===========  ======  ======  ======  =========
+  N0      20,803       3,722   4,991   9,846   -55.6 ps
+  P0      19,627       3,217   4,773   9,431   -38.9 ps
+  ======  ===========  ======  ======  ======  =========
+
+P took 1,176 gcell edges off, 6% of N's, and was not run with extra
+iterations. Its change was not committed.
+
 12. Not done
 ============
 
@@ -483,4 +526,7 @@ routed timing were not measured, and sign-off was not run on it. The clock
 figures are on placement parasitics at SS only; FF was not reported. The
 lanes' drivers and the collector's quadrant registers were fenced only in
 run K, whose global route failed, and the placer's own placement was
-otherwise only compared with the plan by unit centres.
+otherwise only compared with the plan by unit centres. Repair at global
+route stayed off at the top in runs M to P, and no run combined trials O
+and P. The cut counts of section 9 were taken on run J's and run M's guides
+only.
