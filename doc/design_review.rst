@@ -582,7 +582,9 @@ against the cases tried.
        ports then reach only D pins, and any clock gate's enable comes from
        a flop.
      - Setup after the tree and at global route on the top, job port paths.
-     - Open. The RTL is unchanged.
+     - Partly measured. miu_job_in loads its head whenever it is free (run
+       R): setup after the tree +8.0 ps with no failing endpoint, against
+       -140.5 ps in run N. Its global route was not run.
    * - DR-31
      - Without its clock gate, the job input register adds about 147 um2 of
        cells. The specification's derivation then gives a 448.416 um die,

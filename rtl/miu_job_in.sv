@@ -47,12 +47,14 @@ module miu_job_in (
     end
   end
 
-  // The head loads only for a job or the spare's contents. The late port
-  // valid reaches the head's clock gate alone and never the data muxes.
-  // Bits 383:363 are reserved.
+  // The head loads whenever it is free or being emptied, whether or not a
+  // job is offered, so that its enable comes from registered state and
+  // out_ready alone. The late port valid reaches only head_full_q: through
+  // the head's clock gate, whose copies are clocked ahead of their
+  // registers, it had missed setup by 140 ps. Bits 383:363 are reserved.
   logic head_load;
 
-  assign head_load = (~head_full_q & job_valid) | (pop & (spare_full_q | job_valid));
+  assign head_load = ~head_full_q | pop;
 
   always_ff @(posedge clk) begin
     if (head_load) begin

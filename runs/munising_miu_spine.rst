@@ -518,7 +518,33 @@ On run N's files, at global route without extra iterations:
 P took 1,176 gcell edges off, 6% of N's, and was not run with extra
 iterations. Its change was not committed.
 
-12. Not done
+12. Run R: the head register loads whenever it is free
+=======================================================
+
+Run R takes the fix that the review names for DR-30. The skid buffer's head
+register loads whenever it is free or being emptied, offered job or not, so
+its clock gate's enable comes from head_full_q and the index unit's ready
+alone, and job_valid reaches only the occupancy flops. The ports see no
+difference, since the head's contents count only while out_valid is high,
+and make check passed on it in a clean clone (763 s) with the same mutant
+survivors. The top's cells grew by 20.7 um2 to 6,918.5 um2, so the derived
+die is 447.606 x 337.230 um (150,946 um2, column 32.576 um). After the tree:
+
+  ===========================  ============  ============
+  Figure                       Run N         Run R
+  ===========================  ============  ============
+  Setup, SS                    -140.5 ps     +8.0 ps
+  Failing endpoints            8             0
+  Hold                         +5.0 ps       +5.0 ps
+  All flops (estimate)         542.2 to      551.7 to
+                               635.0 ps      634.8 ps
+  ===========================  ============  ============
+
+The worst path is now an enable of a gate copy in the collector (_62268_,
++8.0 ps). R was built to the tree only, on the files of the commit that adds
+it; its global route was not run.
+
+13. Not done
 ============
 
 The top was not routed in detail on the spine, so routing, DRC, LVS and
