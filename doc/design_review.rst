@@ -620,7 +620,12 @@ against the cases tried.
        the scanned netlist with one flop's SE tied to 1 as a bad input.
      - Gate-level bench (signoff gatesim) on the stitched netlist, and the
        fan-out check.
-     - Open. Neither was run.
+     - Partly measured. scripts/scan_ports.py (make scan-sim) holds the
+       stitched top to scan_in reaching only SI and tile scan_in pins,
+       scan_out driven only by a flop or a tile, and every SE pin following
+       scan_en. It passes on run N's tree database and failed all three
+       rules on a copy with one D pin, one scan_out and one SE pin moved.
+       The junk bench was not run on the netlist.
    * - DR-34
      - The timing models are made per corner. If they are written in func,
        the setup exception removes the arcs of all 448 scan pins, and the

@@ -7,7 +7,7 @@ VERIFY_BUILD   ?= build/verify
 VERIFY_THREADS ?= 4
 SCAN_STAGE     ?= 6_final
 
-.PHONY: coverage reset-x scan-sim scan-sim-tile scan-sim-top
+.PHONY: coverage reset-x scan-sim scan-sim-tile scan-sim-top scan-ports
 
 # ============================================================================
 # RTL coverage of the top-level bench at both levels
@@ -34,7 +34,12 @@ TILE_CHAINS  := $(FLOW_BUILD)/miu_tile/4_1_cts.chains.txt
 TOP_NETLIST  := $(FLOW_BUILD)/munising_miu/$(SCAN_STAGE).v
 TOP_CHAINS   := $(FLOW_BUILD)/munising_miu/4_1_cts.chains.txt
 
-scan-sim: scan-sim-tile scan-sim-top
+scan-sim: scan-sim-tile scan-sim-top scan-ports
+
+# The top times its scan ports for hold alone in func, which rests on the
+# stitched netlist's structure (flow/sdc/munising_miu.sdc).
+scan-ports:
+	$(PYTHON) scripts/scan_ports.py $(FLOW_BUILD)/munising_miu/$(SCAN_STAGE).odb
 
 scan-sim-tile:
 	$(PYTHON) scripts/scan_shift_sim.py $(TILE_NETLIST) --top miu_tile --chains $(TILE_CHAINS) \
