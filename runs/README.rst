@@ -70,6 +70,7 @@ munising_miu spine O, grt        (draft)  global route   -173.2 ps  -1,771 ps   
 munising_miu spine N0, grt 0 it  bebf9e0  global route   -55.6 ps   -347.4 ps   -9.0  20,803    n/m    n/m / 150,892
 munising_miu spine P0, grt 0 it  (draft)  global route   -38.9 ps   -336.0 ps   -0.9  19,627    n/m    n/m / 150,892
 munising_miu spine R, tree       49012ce  clock tree     +8.0 ps    0           +5.0  n/m       n/m    n/m / 150,946
+munising_miu spine R, grt        49012ce  global route   -203.2 ps  -4,623 ps   -88   233       n/m    n/m / 150,946
 ===============================  =======  =============  =========  ==========  ====  ========  =====  ======================
 
 n/m: not measured at that stage. The tile's run-6 route row gives the

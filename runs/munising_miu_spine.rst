@@ -540,9 +540,15 @@ die is 447.606 x 337.230 um (150,946 um2, column 32.576 um). After the tree:
                                635.0 ps      634.8 ps
   ===========================  ============  ============
 
-The worst path is now an enable of a gate copy in the collector (_62268_,
-+8.0 ps). R was built to the tree only, on the files of the commit that adds
-it; its global route was not run.
+The worst path after the tree is an enable of a gate copy in the
+collector (_62268_, +8.0 ps), and the repair before the router ended at
++3.9 ps. After 30 extra iterations (1 h 8 min) R's global route ended at 233
+gcell edges of overflow (M6 213), again at the north-west tiles' pin edge
+(59 gcells at x = 188 um) and the stack's west strip (24), with setup at
+-203.2 ps (63 endpoints), now from the collector's lane registers into its
+output register (u_collect.out_data_q[232]), and hold at -87.9 ps. The
+job port no longer appears among the failing paths. R is not routed in
+detail either.
 
 13. Not done
 ============
