@@ -71,9 +71,15 @@ munising_miu spine N0, grt 0 it  bebf9e0  global route   -55.6 ps   -347.4 ps   
 munising_miu spine P0, grt 0 it  (draft)  global route   -38.9 ps   -336.0 ps   -0.9  19,627    n/m    n/m / 150,892
 munising_miu spine R, tree       49012ce  clock tree     +8.0 ps    0           +5.0  n/m       n/m    n/m / 150,946
 munising_miu spine R, grt        49012ce  global route   -203.2 ps  -4,623 ps   -88   233       n/m    n/m / 150,946
+munising_miu spine R0, grt 0 it  ba2639e  global route   -12.1 ps   n/r         n/r   19,358    n/m    n/m / 150,946
+munising_miu spine S8, grt 0 it  (draft)  global route   +10.4 ps   n/r         n/r   20,546    n/m    n/m / 150,946
+munising_miu spine S9, grt 0 it  (draft)  global route   +2.7 ps    n/r         n/r   14,529    n/m    n/m / 150,946
+munising_miu spine S10 grt 0 it  (draft)  global route   -21.5 ps   n/r         n/r   16,111    n/m    n/m / 150,946
+munising_miu spine S9, grt       (draft)  global route   -285.8 ps  -984.1 ps   -204  340       n/m    n/m / 150,946
+munising_miu spine S10, grt      (draft)  global route   -54.8 ps   -301.8 ps   -122  350       n/m    n/m / 150,946
 ===============================  =======  =============  =========  ==========  ====  ========  =====  ======================
 
-n/m: not measured at that stage. The tile's run-6 route row gives the
+n/m: not measured at that stage; n/r: measured but not recorded. The tile's run-6 route row gives the
 router's count at the end of its 64 iterations. The tile's detailed-route
 rows give the routed timing before the ECO stage, and the ECO rows the
 stage's own timing on extracted parasitics. Runs G and H are the route views
@@ -119,7 +125,8 @@ Records
 - ``signoff_pass3.rst``: ``signoff run`` on the routed tile of run 4 and on
   the first routed top, with the own checks on the same builds.
 - ``munising_miu_spine.rst``: the top on the hub spine floorplan to global
-  route, its clock trunk, the corridor fix of the route views and the job
-  input region that failed.
+  route, its clock trunk, the corridor fix of the route views, the job
+  input region that failed, and the trials on chain pins, uplinks and strap
+  widths (runs R to S10).
 - ``munising_miu_rtl.rst``: why the top's RTL comparison fails, and the
   synthesis change that keeps the RTL's register names.

@@ -550,7 +550,89 @@ output register (u_collect.out_data_q[232]), and hold at -87.9 ps. The
 job port no longer appears among the failing paths. R is not routed in
 detail either.
 
-13. Not done
+13. Trials S1 to S10: chain pins, uplink merge and M7 straps
+============================================================
+
+Run R's guides were cut at y = 250 um, through the north-west tiles, and the
+nets with a vertical guide were counted by layer and by stretch of x. The
+column's vertical layers were full (M3 660, M5 490 and M7 284 nets between
+x = 190 and 222 um), while the stack, which has no cells, carried M5 387 and
+M7 114 nets and had about 280 free M7 tracks. Over the west tiles the
+router ran about 280 nets on M7. Of the top's M7, each pair of 0.544 um
+supply straps every 5.4 um took 22%. The trials below were each built from
+run R's synthesized netlist to global route on four threads and compared
+there without extra iterations (run R: R0). None of their files were
+committed except as this section says.
+
+======  ==============================================================  ==========  =========
+Trial   Change from run R                                               Overflow    WNS
+======  ==============================================================  ==========  =========
+R0      none                                                            19,358      -12.1 ps
+S1      each tile's chain pins on M7 over its own tile column           34,521      n/r
+S2      S1, and the tiles' uplinks merged in OR2 stages in the          38,566      n/r
+        collector (kept through synthesis)
+S3      the merge alone, stages placed freely                           27,482      n/r
+S4      S1 and the merge, stages placed at their tile rows              35,961      n/r
+S5      the merge, stages held at their rows through global placement   27,889      n/r
+S6      S5 with 0.288 um M7 straps                                      22,122      n/r
+S7      S6, stages held until global route                              19,877      n/r
+S8      all tile chain pins north over the stack, the top's own pins    20,546      +10.4 ps
+        over the column
+S9      0.288 um M7 straps, pins as run R                               14,529      +2.7 ps
+S10     S8 and S9                                                       16,111      -21.5 ps
+======  ==============================================================  ==========  =========
+
+By layer, the narrower straps took the vertical overflow down by half:
+
+======  ======  ======  ======  ======
+Trial   M3      M5      M6      M7
+======  ======  ======  ======  ======
+R0      3,369   4,560   9,287   1,619
+S9      1,481   2,253   9,447   738
+S10     1,496   2,347   10,370  742
+======  ======  ======  ======  ======
+
+In S1 the router took the chains along the north edge to the column, so the
+free M7 over the tiles did not carry them; in S2 to S7 the merge of the
+uplinks added gates that the placer and the detailed placer pulled back to
+the tile-0 row, and held at the rows until global route it only came back
+to R0's figure, so the merge was dropped and its module was not committed.
+The WNS column is setup at that global route, recorded for R0 and S8 to S10
+only; n/r marks a figure that was not recorded.
+
+S9 and S10 were then routed with the flow's 30 extra iterations, on four
+threads, from their own trees:
+
+======  ========  =================  ==========  ==========  ==========
+Trial   Overflow  By layer           WNS tree    WNS grt     Hold grt
+======  ========  =================  ==========  ==========  ==========
+R       233       M6 213             +8.0 ps     -203.2 ps   -87.9 ps
+S9      340       M6 328, M4 2,      -9.9 ps     -285.8 ps   -203.9 ps
+                  M5 6, M7 4
+S10     350       M6 311, M4 35,     +0.4 ps     -54.8 ps    -121.9 ps
+                  M2 1, M3 1, M5 1,
+                  M7 1
+======  ========  =================  ==========  ==========  ==========
+
+(The global route took 60 and 68 minutes, the whole stage 78 and 79.) Both
+ended above run R, so the count without extra iterations did not predict
+the count after them, and neither change is kept. The congestion report of
+S9 lists 57 gcells: 45 inside the west tiles' pin edge at x = 186.4 to
+189.2 um (the tiles end at 190.89 um and the route view opens their last
+1.2 um), each with no capacity and one net, and 12 over the stack's west
+strip at x = 225 um, y = 276 to 316 um, with 8 nets on 7 tracks. S10's 217
+gcells lie at the same two places, all north of the gaps: 152 inside the
+north-west tiles' edge and 65 over the stack's strip, where the west tiles'
+chain wires now cross the column. The nets inside the tiles are the
+collector's uplinks (u_collect.up_data), the lanes' dn_data nets and the
+hub's own nets, which leave a tile pin or the column, turn west into the
+tile on M6 and run north or south on the tile's free M7: the column's three
+vertical layers are full, and the router prefers one gcell of overflow to a
+detour round them. S9's worst setup path at global route is one such net,
+place9510 to dn_data[11] of tiles 0 to 2, at 3.3 ns of slew. Hold is before
+any repair at that stage (munising_miu_GRT_REPAIR = 0).
+
+14. Not done
 ============
 
 The top was not routed in detail on the spine, so routing, DRC, LVS and
