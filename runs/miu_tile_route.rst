@@ -656,3 +656,19 @@ specification allows over every flop. The insertion-delay target is judged
 over the whole macro (scripts/clock_latency.py), which needs the routed
 top and was not run. The ungated branch still holds its delay buffers
 (DR-01), which this run did not change.
+
+Rebuild of run 10 on a new machine
+==================================
+
+The tile was built again from a291c42, whose tile inputs are those of run
+10, into an empty build folder with make (four flow threads, eight for the
+router and the ECO). Synthesis gave the same 45,752 cells, the detailed route
+took 31 minutes and the ECO stage 68, its second round again ending at
++10.1 ps of setup and +2.2 ps of hold in its own extraction. Sign-off on the
+result (signoff run on eight jobs, 14 minutes) ended::
+
+  SIGNOFF PASS miu_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+
+with the figures of run 10: setup +10.9 ps, hold +5.0 ps, 16.243 mW and
+6,304.8 um2 of cells. The record check, not applicable in run 10, passed
+its 21 items.
