@@ -182,14 +182,16 @@ Supply pins
 
 The macro's supply pins are its vertical M7 straps, VDD and VSS, which run
 the full height of the core, 0.53 um inside the south and north edges. One
-pair stands in each 5.4 um, as listed below, with x measured from the macro's
-west edge.
+pair stands in each 5.4 um over the tiles and the SRAM stack, as listed
+below, with x measured from the macro's west edge; the logic column between
+them (x = 190.89 to 223.466 um) has a pair at each edge only, so k runs from
+0 to 35 and from 41 to 82, 78 straps of each net.
 
 =====  =====================  =========
 Net    Strap centres          Width
 =====  =====================  =========
-VSS    x = 1.540 + 5.4 k um   0.544 um
-VDD    x = 2.212 + 5.4 k um   0.544 um
+VSS    x = 1.540 + 5.4 k um   0.288 um
+VDD    x = 1.956 + 5.4 k um   0.288 um
 =====  =====================  =========
 
 Chip grid
@@ -217,6 +219,9 @@ Static IR drop is at most 2% per rail. The drops of the two levels add, so
 the limit is shared between them as listed below, counted from the feed
 points. The chip's own drop down to the M8 straps is outside these figures.
 The measured drops are estimates, since the SRAMs have a typical model only.
+The top's figure is from the band floorplan's grid; the spine's grid, with
+narrower M7 straps and fewer M5 and M7 straps in the logic column, has not
+been analysed yet.
 
 ===========================================  =====  ======================  ===============================
 Part                                         Limit  Measured                Build

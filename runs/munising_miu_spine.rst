@@ -632,7 +632,79 @@ detour round them. S9's worst setup path at global route is one such net,
 place9510 to dn_data[11] of tiles 0 to 2, at 3.3 ns of slew. Hold is before
 any repair at that stage (munising_miu_GRT_REPAIR = 0).
 
-14. Not done
+14. Runs S11 and S12: the supply grid leaves the column's vertical tracks
+=========================================================================
+
+S9's residual is single nets that leave the column's west edge into the
+tiles because the column's vertical layers are full, so S11 and S12 give
+those layers back from the supply grid. Both start from S9's floorplan and
+differ from it in the grid stage only (flow/munising_miu/pdn.tcl):
+
+- S11: of the 0.288 um M7 pairs, only the one at each edge of the logic
+  column stays (VSS at x = 190.54 um over the west tiles' pin edge with its
+  VDD strap in the halo, and the pair at 222.94 um beside the stack); the
+  five pairs between them go. The column's M6 straps reach an edge pair
+  within 16.2 um. The router's M7 resource grew by 25,370 (0.9%).
+- S12: S11, and the top's M5 pairs (0.12 um, in the column and the gaps)
+  every 5.4 um instead of 2.7 um. The SRAMs' own M5 pairs stay every 2.7 um.
+  The router's M5 resource grew by 31,640 (2.7%), and its M3 resource by
+  24,460, since fewer M2 to M5 via stacks stand in the column.
+
+Placement and the tree are the same as S9's (setup -9.9 ps at 2 endpoints
+after the tree, hold +5.0 ps), since the placer does not see the straps.
+After 30 extra iterations, on four threads:
+
+======  ========  ======  ========================  ==========  ==========
+Run     Overflow  Gcells  By layer                  WNS grt     Hold grt
+======  ========  ======  ========================  ==========  ==========
+S9      340       57      M6 328, M5 6, M7 4, M4 2  -285.8 ps   -203.9 ps
+S11     265       28      M6 260, M5 4, M7 1        -77.9 ps    -53.8 ps
+S12     213       10      M6 205, M5 6, M4 2        +5.9 ps     -24.2 ps
+======  ========  ======  ========================  ==========  ==========
+
+(Gcells: the entries of the router's congestion report; the cut counts
+below are over the guide boxes whose centre lies in each stretch. Global route took
+50 and 43 minutes, against S9's 60.) S12 is the first spine run whose global
+route meets setup, with no failing endpoint; its worst paths are
+u_job_in.spare_full_q (+5.9 ps) and the job_ready port (+20.2 ps). Hold at
+global route is before any repair at that stage. Of S12's ten gcells, eight
+are inside the north-west tiles' pin edge (x = 188.1 to 189.8 um), each
+with no capacity and one net (u_collect.up_data[568], dn_data[89] and six of
+the hub's buffered nets), and two over the stack's west strip (x = 225 um,
+8 nets on 7 tracks and 7 on 6).
+
+Nets with a guide on a vertical layer across three cuts of S12's global
+route (scripts/guide_cuts.py on its guide file, nets counted once per layer
+and stretch):
+
+=================================  =========  =========  =========
+Stretch and layer                  y = 250    y = 200    y = 110
+=================================  =========  =========  =========
+Column (x = 190.89 to 223.47), M3  637        576        617
+Column, M5                         526        459        491
+Column, M7                         343        236        330
+Stack (x = 223.47 to 256.72), M5   345        270        454
+Stack, M7                          90         47         136
+West tiles (x = 140 to 190.9), M7  177        137        150
+=================================  =========  =========  =========
+
+The column stays near its capacity on all three layers (about 680, 540 and
+420 usable tracks), while the stack has M7 to spare; its wires are the
+west tiles' own (the lanes' dn_data to tiles 0 to 2 and 6 to 8, the west
+tiles' uplinks), which would cross the column twice to use it. The map
+below is scripts/congestion_png.py on S12's global route, drawn as in
+section 4 (an estimate from the guides).
+
+.. image:: munising_miu_grt_congestion_s12.png
+   :width: 640
+
+S12's static IR drop has not been analysed: its column cells reach M7 over
+at most 16.2 um of M6 and their rails reach M5 every 5.4 um instead of
+2.7 um. The band floorplan's grid read 0.41% (VDD) and 0.45% (VSS) at
+sign-off pass 3 against the top's share of 1.4%. S12's files are those of
+the commit that adds this section.
+
+15. Not done
 ============
 
 The top was not routed in detail on the spine, so routing, DRC, LVS and

@@ -147,7 +147,7 @@ foreach inst [$block getInsts] {
 set m6_strap_first [expr {$south_y + 1.964}]
 proc free_tracks {layer low high} {
   set grid [dict create M4 {0.012 0.048} M5 {0.012 0.048} M6 {0.016 0.064} M7 {0.016 0.064}]
-  set straps [dict create M5 {0.78 2.7 0.312} M6 [list $::m6_strap_first 5.4 0.672] M7 {1.268 5.4 1.216}]
+  set straps [dict create M5 {0.78 2.7 0.312} M6 [list $::m6_strap_first 5.4 0.672] M7 {1.396 5.4 0.704}]
   lassign [dict get $grid $layer] offset pitch
   set tracks {}
   for {set track [expr {int(ceil(($low - $offset) / $pitch))}]} {$offset + $track * $pitch <= $high} {incr track} {

@@ -86,9 +86,37 @@ set m6_offset  [expr {fmod($south_y + 1.964 + 0.144 - $core_south + 5.4, 5.4)}]
 define_pdn_grid -name top -voltage_domains CORE -pins M7
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12  -spacing 0.072 -pitch 2.7  -offset 0.3
+add_pdn_stripe -grid top -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset $m6_offset
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.128 -pitch 5.4  -offset 1.0
+# The M7 pairs stand every 5.4 um over the tiles and the stack, and only at
+# the edges of the logic column, whose vertical layers limit the global route.
+# The column's M6 straps reach the pairs at its west edge (over the west
+# tiles' pin edge) and its east edge (the stack's west edge), at most 16.2 um
+# away. Pairs are counted from the core's west edge.
+set m7_core_west [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+set m7_column_west ""
+set m7_column_east ""
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  set name [[$inst getMaster] getName]
+  if {$name eq "miu_tile" && [$inst getOrient] in {R0 MX}} {
+    set x [expr {[$box xMax] / double($dbu)}]
+    if {$m7_column_west eq "" || $x > $m7_column_west} { set m7_column_west $x }
+  } elseif {[string match fakeram* $name]} {
+    set x [expr {[$box xMin] / double($dbu)}]
+    if {$m7_column_east eq "" || $x < $m7_column_east} { set m7_column_east $x }
+  }
+}
+if {$m7_column_west eq "" || $m7_column_east eq ""} { error "pdn: logic column edges not found" }
+# The last pair that starts over the west tiles, and the last that starts
+# before the stack, each with its second strap in the halo
+set m7_west_pairs [expr {int(floor(($m7_column_west - $m7_core_west - 1.0) / 5.4)) + 1}]
+set m7_east_first [expr {int(floor(($m7_column_east - $m7_core_west - 1.0) / 5.4))}]
+puts "pdn: M7 pairs 0 to [expr {$m7_west_pairs - 1}] and from $m7_east_first on, column $m7_column_west to $m7_column_east um"
+add_pdn_stripe -grid top -layer M7 -width 0.288 -spacing 0.128 -pitch 5.4  -offset 1.0 \
+  -number_of_straps $m7_west_pairs
+add_pdn_stripe -grid top -layer M7 -width 0.288 -spacing 0.128 -pitch 5.4 \
+  -offset [expr {1.0 + 5.4 * $m7_east_first}]
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
