@@ -77,6 +77,8 @@ munising_miu spine S9, grt 0 it  (draft)  global route   +2.7 ps    n/r         
 munising_miu spine S10 grt 0 it  (draft)  global route   -21.5 ps   n/r         n/r   16,111    n/m    n/m / 150,946
 munising_miu spine S9, grt       (draft)  global route   -285.8 ps  -984.1 ps   -204  340       n/m    n/m / 150,946
 munising_miu spine S10, grt      (draft)  global route   -54.8 ps   -301.8 ps   -122  350       n/m    n/m / 150,946
+munising_miu spine S11, grt      (draft)  global route   -77.9 ps   -175.6 ps   -54   265       n/m    n/m / 150,946
+munising_miu spine S12, grt      c892cee  global route   +5.9 ps    0           -24   213       n/m    n/m / 150,946
 ===============================  =======  =============  =========  ==========  ====  ========  =====  ======================
 
 n/m: not measured at that stage; n/r: measured but not recorded. The tile's run-6 route row gives the
