@@ -698,6 +698,37 @@ section 4 (an estimate from the guides).
 .. image:: munising_miu_grt_congestion_s12.png
    :width: 640
 
+Three more trials started from S12, each on four threads:
+
+- S13: S12, and the SRAMs' own M5 pairs every 5.4 um as well. The router's M5
+  resource grew by another 19,816, over the stack. After 30 extra iterations
+  it ended at 239 gcell edges in 17 gcells, all inside the west tiles' pin
+  edge, setup -15.6 ps, hold -59.0 ps. Not kept: the stack's M5 was not
+  short.
+- S15: S12 with the column's west pair moved one pitch east, from 190.54 um
+  (over the west tiles' pin edge) to 195.94 um, so that no M7 strap stands
+  within 5.1 um west or 4.9 um east of that edge, where the residual nets look
+  for vertical tracks. It ended at 240 in 11 gcells, all inside the
+  north-west tiles' edge (x = 188.1 to 189.2 um, y = 241 to 335 um), none
+  over the stack; setup -28.4 ps, hold -51.3 ps. Not kept.
+- S16: S12 with repair after global route (munising_miu_GRT_REPAIR = 1). Its
+  global route repeated S12's exactly (213 in the same 10 gcells, +5.9 ps),
+  so the route is repeatable on the same inputs and threads. The repair
+  that follows then stopped at its first command::
+
+    [ERROR EST-0104] inconsistent parasitics state
+    Error: route_global.tcl, 254 EST-0104
+
+  The tile runs the same repair without error; the top differs in its macros'
+  route views, which the stage swaps in before the global route. The cause
+  was not traced, and the top keeps GRT_REPAIR = 0.
+
+Between S12, S13 and S15 the final count moves by 10 to 15%, which is as
+much as a change of the grid gains here, while all three leave one net in
+each of 10 to 17 gcells of no capacity. The residual sits in the north-west
+quadrant in every one of them, where the column also carries the 192 scan
+wires between the north edge and the west tiles' chains.
+
 S12's static IR drop has not been analysed: its column cells reach M7 over
 at most 16.2 um of M6 and their rails reach M5 every 5.4 um instead of
 2.7 um. The band floorplan's grid read 0.41% (VDD) and 0.45% (VSS) at
