@@ -744,6 +744,9 @@ figures are on placement parasitics at SS only; FF was not reported. The
 lanes' drivers and the collector's quadrant registers were fenced only in
 run K, whose global route failed, and the placer's own placement was
 otherwise only compared with the plan by unit centres. Repair at global
-route stayed off at the top in runs M to P, and no run combined trials O
-and P. The cut counts of section 9 were taken on run J's and run M's guides
-only.
+route stayed off at the top in runs M to S15, and its first trial since (S16)
+stopped at EST-0104, which was not traced. No run combined trials O and P.
+The cut counts of section 9 were taken on run J's and run M's guides, those
+of section 14 on S12's. The static IR drop of S12's grid, with fewer straps
+in the column, was not analysed, and the grid change was not reviewed
+independently.
