@@ -729,6 +729,12 @@ each of 10 to 17 gcells of no capacity. The residual sits in the north-west
 quadrant in every one of them, where the column also carries the 192 scan
 wires between the north edge and the west tiles' chains.
 
+The placed top of S12 (scripts/layout_png.py on its placement database),
+which the README shows:
+
+.. image:: munising_miu_place_s12.png
+   :width: 640
+
 S12's static IR drop has not been analysed: its column cells reach M7 over
 at most 16.2 um of M6 and their rails reach M5 every 5.4 um instead of
 2.7 um. The band floorplan's grid read 0.41% (VDD) and 0.45% (VSS) at
