@@ -723,9 +723,21 @@ Three more trials started from S12, each on four threads:
   route views, which the stage swaps in before the global route. The cause
   was not traced, and the top keeps GRT_REPAIR = 0.
 
+S17 takes trial P's pin order onto S12's grid: the chains of the
+south-west tiles (6, 7, 8) stand north over the stack's west part instead
+of over the column, so that their 96 wires run down over the stack and
+cross the column at their own rows, out of the column's north half, where
+every residual lay (flow/munising_miu/floorplan.tcl; the comment above the
+pin order was corrected after the run). Placement and the tree change with
+the pins (setup -5.4 ps after the tree, hold +5.0 ps). After 30 extra
+iterations (38 minutes) it ended at 130 gcell edges (M6 124, M5 3, M7 3) in
+6 gcells, all single nets inside the north-west tiles' pin edge (x = 188.1
+to 189.2 um, y = 242 to 294 um), with setup +2.5 ps and hold -16.5 ps.
+S17 is kept: the fewest gcells yet, and setup met at global route.
+
 Between S12, S13 and S15 the final count moves by 10 to 15%, which is as
 much as a change of the grid gains here, while all three leave one net in
-each of 10 to 17 gcells of no capacity. The residual sits in the north-west
+each of 10 to 17 gcells of no capacity; S17's pin order took it to 6. The residual sits in the north-west
 quadrant in every one of them, where the column also carries the 192 scan
 wires between the north edge and the west tiles' chains.
 

@@ -200,9 +200,13 @@ set gap_tracks [concat [free_tracks M4 [expr {$gap_low + 0.1}] [expr {$gap_high 
 place_edge [concat job_valid job_ready [bus_bits {job_data[*]}]] west $gap_tracks
 place_edge [concat res_valid res_ready [bus_bits {res_data[*]}]] east $gap_tracks
 
-# North over the spine, west to east: the west tiles' chains, the top's scan
-# inputs, clock, reset, scan enable, the chain input, the top's scan outputs
-# and the east tiles' chains, on M5 and M7.
+# North over the spine, west to east, on M5 and M7: the chains of the
+# north-west tiles (0, 1, 2), the top's scan inputs, clock, reset, scan
+# enable, the chain input and the top's scan outputs over the logic column,
+# then the chains of the south-west tiles (6, 7, 8) and of the east tiles
+# over the SRAM stack. The south-west tiles' chain wires run down over the
+# stack and cross the column at their own rows, so that they leave the
+# column's north half, whose vertical layers are the fullest.
 proc tile_chains {tiles} {
   set pins {}
   foreach tile $tiles {
@@ -217,8 +221,8 @@ for {set chain 192} {$chain < 224} {incr chain} {
   lappend top_inputs "scan_in\[$chain\]"
   lappend top_outputs "scan_out\[$chain\]"
 }
-set north_pins [concat [tile_chains {8 7 6 0 1 2}] $top_inputs clk rst_n scan_en cfg_in_valid cfg_in_sop \
-  [bus_bits {cfg_in_data[*]}] $top_outputs [tile_chains {3 4 5 9 10 11}]]
+set north_pins [concat [tile_chains {0 1 2}] $top_inputs clk rst_n scan_en cfg_in_valid cfg_in_sop \
+  [bus_bits {cfg_in_data[*]}] $top_outputs [tile_chains {6 7 8 3 4 5 9 10 11}]]
 set spine_low  [expr {$column_west + 0.5}]
 set spine_high [expr {$east_x - 0.5}]
 place_edge $north_pins north [concat [free_tracks M5 $spine_low $spine_high] [free_tracks M7 $spine_low $spine_high]]
