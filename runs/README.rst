@@ -83,6 +83,7 @@ munising_miu spine S13, grt      (draft)  global route   -15.6 ps   -15.6 ps    
 munising_miu spine S15, grt      (draft)  global route   -28.4 ps   -28.4 ps    -51   240       n/m    n/m / 150,946
 munising_miu spine S16, grt      (draft)  grt, EST-0104  +5.9 ps    0           -24   213       n/m    n/m / 150,946
 munising_miu spine S17, grt      defddaa  global route   +2.5 ps    0           -17   130       n/m    n/m / 150,946
+munising_miu spine S18, grt      (draft)  global route   -383.8 ps  -2,199 ps   -37   161       n/m    n/m / 150,946
 ===============================  =======  =============  =========  ==========  ====  ========  =====  ======================
 
 n/m: not measured at that stage; n/r: measured but not recorded. The tile's run-6 route row gives the

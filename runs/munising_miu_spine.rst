@@ -735,6 +735,14 @@ iterations (38 minutes) it ended at 130 gcell edges (M6 124, M5 3, M7 3) in
 to 189.2 um, y = 242 to 294 um), with setup +2.5 ps and hold -16.5 ps.
 S17 is kept: the fewest gcells yet, and setup met at global route.
 
+S18 puts the pins of S8 and S10 on S12's grid: every tile chain over the
+stack and only the top's own pins over the column. It ended at 161 gcell
+edges in 34 gcells (M6 147, M7 9, M4 3, M5 2), with setup -383.8 ps at
+global route (after +0.4 ps after the tree) and hold -37.1 ps. Not kept.
+S14, S12 with 50 extra iterations instead of 30, was still at iteration 48
+when this record was written, six minutes an iteration by then; its result
+is not recorded.
+
 Between S12, S13 and S15 the final count moves by 10 to 15%, which is as
 much as a change of the grid gains here, while all three leave one net in
 each of 10 to 17 gcells of no capacity; S17's pin order took it to 6. The residual sits in the north-west
