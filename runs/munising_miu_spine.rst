@@ -733,7 +733,11 @@ the pins (setup -5.4 ps after the tree, hold +5.0 ps). After 30 extra
 iterations (38 minutes) it ended at 130 gcell edges (M6 124, M5 3, M7 3) in
 6 gcells, all single nets inside the north-west tiles' pin edge (x = 188.1
 to 189.2 um, y = 242 to 294 um), with setup +2.5 ps and hold -16.5 ps.
-S17 is kept: the fewest gcells yet, and setup met at global route.
+S17 is kept: the fewest gcells yet, and setup met at global route. Its
+placed top, which the README shows:
+
+.. image:: munising_miu_place_s17.png
+   :width: 640
 
 S18 puts the pins of S8 and S10 on S12's grid: every tile chain over the
 stack and only the top's own pins over the column. It ended at 161 gcell
@@ -749,8 +753,7 @@ each of 10 to 17 gcells of no capacity; S17's pin order took it to 6. The residu
 quadrant in every one of them, where the column also carries the 192 scan
 wires between the north edge and the west tiles' chains.
 
-The placed top of S12 (scripts/layout_png.py on its placement database),
-which the README shows:
+The placed top of S12 (scripts/layout_png.py on its placement database):
 
 .. image:: munising_miu_place_s12.png
    :width: 640
