@@ -84,6 +84,12 @@ munising_miu spine S15, grt      (draft)  global route   -28.4 ps   -28.4 ps    
 munising_miu spine S16, grt      (draft)  grt, EST-0104  +5.9 ps    0           -24   213       n/m    n/m / 150,946
 munising_miu spine S17, grt      defddaa  global route   +2.5 ps    0           -17   130       n/m    n/m / 150,946
 munising_miu spine S18, grt      (draft)  global route   -383.8 ps  -2,199 ps   -37   161       n/m    n/m / 150,946
+munising_miu spine S19, grt      (draft)  global route   -8.8 ps    -8.8 ps     -8.1  119       n/m    n/m / 150,946
+munising_miu spine S20, grt      (draft)  global route   +3.1 ps    0           -6.0  130       n/m    n/m / 150,946
+munising_miu spine S21, grt      (draft)  global route   -85.1 ps   -372.7 ps   -4.4  112       n/m    n/m / 150,946
+munising_miu spine S22, grt      (draft)  RSZ-0060       n/m        n/m         n/m   n/m       n/m    n/m / 150,946
+munising_miu spine S23, grt      (draft)  global route   -0.4 ps    -0.4 ps     -8.5  0         n/m    n/m / 150,946
+munising_miu spine F1, grt       (draft)  GRT, repaired  +0.7 ps    0           +5.1  0         n/m    n/m / 150,946
 ===============================  =======  =============  =========  ==========  ====  ========  =====  ======================
 
 n/m: not measured at that stage; n/r: measured but not recorded. The tile's run-6 route row gives the
@@ -137,3 +143,6 @@ Records
   widths (runs R to S10).
 - ``munising_miu_rtl.rst``: why the top's RTL comparison fails, and the
   synthesis change that keeps the RTL's register names.
+- ``munising_miu_spine_route.rst``: the top's global route without
+  overflow (runs S19 to S23), the trace of EST-0104 and repair at global
+  route (F1), and the routing that follows.

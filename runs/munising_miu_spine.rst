@@ -779,3 +779,6 @@ The cut counts of section 9 were taken on run J's and run M's guides, those
 of section 14 on S12's. The static IR drop of S12's grid, with fewer straps
 in the column, was not analysed, and the grid change was not reviewed
 independently.
+
+The global route without overflow, the trace of EST-0104 and the routing
+of the top continue in munising_miu_spine_route.rst, from run S19 on.

@@ -19,7 +19,6 @@ source $::env(FLOW_DIR)/lib/design.tcl
 set_global_routing_layer_adjustment M2 0.3
 set_global_routing_layer_adjustment M3 0.25
 set_global_routing_layer_adjustment M4-$::env(FLOW_TOP_LAYER) 0.15
-if {[file exists $::env(FLOW_BLOCK_DIR)/route_global.tcl]} { source $::env(FLOW_BLOCK_DIR)/route_global.tcl }
 
 # ----------------------------------------------------------------------------
 # Macro views for global routing
@@ -190,7 +189,13 @@ proc restore_macro_views {} {
   foreach lib $::route_view_libs { odb::dbLib_destroy $lib }
 }
 
+# A level's own settings and repairs before the router (flow/BLOCK/
+# route_global.tcl) follow the swap: a master swapped after parasitics were
+# estimated leaves its nets marked stale, and every repair after the global
+# route then stopped with EST-0104 (inconsistent parasitics state; runs S16
+# and E, runs/munising_miu_spine.rst).
 swap_route_views
+if {[file exists $::env(FLOW_BLOCK_DIR)/route_global.tcl]} { source $::env(FLOW_BLOCK_DIR)/route_global.tcl }
 pin_access
 # The top's tile pins sit inside the tiles' bloated obstructions, and the
 # top's congestion report puts most of its overflow in the gcell rows just

@@ -66,11 +66,12 @@ munising_miu_GRT_ITERATIONS := 30
 # and began again, nine rounds in 36 minutes; the top's clock nets take the
 # default rule (flow/lib/route_global.tcl).
 munising_miu_GRT_NO_NDR    := 1
-# Repair at global route, and the antenna repair after it, each end in an
-# incremental global route, which on the top had not ended after two hours
-# (runs/munising_miu_route.rst). The top goes to the detailed router as the
-# tree left it; its slack and antennas stand at sign-off.
-munising_miu_GRT_REPAIR    := 0
+# Repair at global route, as at the tile. Its incremental global route had
+# not ended after two hours on the band floorplan's overflow
+# (runs/munising_miu_route.rst), and on the spine its first command stopped
+# with EST-0104 until the level's hook was sourced after the route views'
+# swap (runs/munising_miu_spine_route.rst section 3).
+munising_miu_GRT_REPAIR    := 1
 munising_miu_MACRO_GDS     := $(FLOW_BUILD)/miu_tile/6_final.gds
 
 # Final views
@@ -79,15 +80,11 @@ munising_miu_MACRO_GDS     := $(FLOW_BUILD)/miu_tile/6_final.gds
 # ones that placement and routing used.
 munising_miu_FINAL_MACRO_LEFS    := $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x256.lef $(FLOW_BUILD)/miu_tile/miu_tile.lef
 munising_miu_FINAL_MACRO_LIBS_SS := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_256x256.lib $(FLOW_BUILD)/miu_tile/miu_tile_SS.lib
-# Detailed routing of the top runs beside the tile's, which starts from the
-# tile's tree stage. The tile's router is the longer of the two and the top's
-# GDS waits for the tile's, so the top has 5 threads and the tile 10. The
-# top's first pass took 46 minutes on 12 threads and left 40,708 violations,
-# the second 39 minutes and 10,464 (runs/munising_miu_route.rst); for the
-# first pass to GDS and sign-off the router stops after those two, and the
-# violations that remain stand at sign-off's drc check.
-munising_miu_ROUTE_THREADS := 5
-munising_miu_DRT_ITERATIONS := 2
+# Detailed routing of the top starts from a global route without overflow
+# (run S23 on) and runs to the router's own end, on 7 threads beside the
+# tile's 8. The first route on the band floorplan stopped after two
+# iterations with 9,504 violations (runs/munising_miu_route.rst).
+munising_miu_ROUTE_THREADS := 7
 # The ECO ends in an incremental global route, which on the top had not ended
 # after two hours with the overflow above; the top's routed database goes to
 # the final stage as it is until that overflow is gone.

@@ -4,9 +4,21 @@
 # Placement parasitics read the top's long nets short. In run M the tree
 # stage ended at -119.1 ps and the global route, with no repair after it, at
 # -352.6 ps, with gate enables at 0.9 ns of slew (runs/munising_miu_spine.rst).
-# The top does not repair at global route (FLOW_GRT_REPAIR = 0), so slew,
-# capacitance and setup are repaired here with margins for the router's
-# detours, and hold again after them.
+# Slew, capacitance and setup are therefore repaired here with margins for
+# the router's detours, and hold again after them; the stage repairs once
+# more on global-route parasitics (FLOW_GRT_REPAIR). The stage sources this
+# file after the route views' swap (flow/lib/route_global.tcl).
+
+# M5 to M7 hold no standard-cell pins; at the top they hold only the tiles'
+# M6 pins, the north pins and straps. Their 15% derating, kept for pin access,
+# is given back: with it, the logic column's north-west quadrant ended at 119
+# to 130 gcell edges of overflow after 30 extra iterations (runs S17 and S19),
+# and with M5 to M7 at 0 it ended at none after 11 (run S23;
+# runs/munising_miu_spine_route.rst section 2).
+set_global_routing_layer_adjustment M5-M7 0.0
+# The router writes its congestion report only when overflow remains, so a
+# report from an earlier run is removed first.
+file delete -force $::env(FLOW_OUT)/5_1_grt.congestion.rpt
 
 # Electrical repair
 # scan_en is let free so that its own tree is repaired as well.
