@@ -89,7 +89,7 @@ munising_miu spine S20, grt      (draft)  global route   +3.1 ps    0           
 munising_miu spine S21, grt      (draft)  global route   -85.1 ps   -372.7 ps   -4.4  112       n/m    n/m / 150,946
 munising_miu spine S22, grt      (draft)  RSZ-0060       n/m        n/m         n/m   n/m       n/m    n/m / 150,946
 munising_miu spine S23, grt      (draft)  global route   -0.4 ps    -0.4 ps     -8.5  0         n/m    n/m / 150,946
-munising_miu spine F1, grt       (draft)  GRT, repaired  +0.7 ps    0           +5.1  0         n/m    n/m / 150,946
+munising_miu spine F1, grt       55156dd  GRT, repaired  +0.7 ps    0           +5.1  0         n/m    n/m / 150,946
 ===============================  =======  =============  =========  ==========  ====  ========  =====  ======================
 
 n/m: not measured at that stage; n/r: measured but not recorded. The tile's run-6 route row gives the
