@@ -155,9 +155,14 @@ shorter), with the guides, timing and cell counts equal; the stage run
 again in the project's build with the new order wrote D2's database, byte
 for byte. A rebuild of the tile from committed files therefore starts its
 detailed route from that database whichever order stands, and the new
-order is taken: the top repairs at global route (munising_miu_GRT_REPAIR =
-1), and the tile is routed, repaired and signed off again from its global
-route (section 5).
+order is taken, and the top repairs at global route
+(munising_miu_GRT_REPAIR = 1). The tile's detailed route then ran again
+from that database (23 minutes on eight threads, 0 violations) and wrote
+its routed database byte for byte as before, so the tile's ECO, final
+stage, views and GDS stayed up to date. ``signoff run
+signoff/miu_tile.toml`` on that build of commit 55156dd ended ``SIGNOFF PASS
+miu_tile: 27 passed``, with tile run 10's figures (setup +10.9 ps, hold
++5.0 ps, 16.243 mW).
 
 F1, the flow of this record's commit on S23's settings, ended its global
 route without overflow (2 minutes) and its repair with setup +0.7 ps and
