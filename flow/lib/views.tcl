@@ -16,12 +16,23 @@ switch $::env(FLOW_VIEWS_STEP) {
       exit 0
     }
     write_def $out/5_3_eco.def
+    # DEF has no core area, and read_def takes the rows' bounding box for it.
+    # The top's rows end 0.81 um from its macros, so an SRAM at the die's
+    # south edge would leave that box; the routed core goes alongside.
+    set core [[ord::get_db_block] getCoreArea]
+    set sink [open $out/5_3_eco.core w]
+    puts $sink [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
+    close $sink
   }
   db {
     if {![llength $final_lefs]} { exit 0 }
     foreach lef [lrange $physical_views 0 end-[llength $::env(FLOW_MACRO_LEFS)]] { read_lef $lef }
     foreach lef $final_lefs { read_lef $lef }
     read_def $out/5_3_eco.def
+    set source [open $out/5_3_eco.core]
+    odb::Rect core {*}[string trim [read $source]]
+    close $source
+    [ord::get_db_block] setCoreArea core
 
     # DEF carries no supply connection rules, which fill needs later
     add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
@@ -29,7 +40,7 @@ switch $::env(FLOW_VIEWS_STEP) {
     global_connect
     puts "views: [llength [[ord::get_db_block] getInsts]] instances on [llength $final_lefs] final macro views"
     write_db $out/5_4_views.odb
-    file delete $out/5_3_eco.def
+    file delete $out/5_3_eco.def $out/5_3_eco.core
   }
   default { error "views: unknown step $::env(FLOW_VIEWS_STEP)" }
 }
