@@ -171,3 +171,188 @@ incremental global route after the repair wrote no congestion report and
 no congestion warning. The
 antenna repair found no diode cell (``[WARNING GRT-0246] No diode with LEF
 class CORE ANTENNACELL found``) and changed nothing, as at the tile.
+
+4. Detailed route from F1
+=========================
+
+F1's global route went to the detailed router as the project's build, with
+the router's own end (64 iterations at most) on seven threads, beside the
+tile's route. It was stopped after its tenth iteration (iteration 9),
+1 hour 37 minutes in, since the count no longer fell fast enough to end in
+the session:
+
+=========  ==========  ========
+Iteration  Violations  Minutes
+=========  ==========  ========
+0          246,430     18.6
+1          22,612      18.7
+2          13,770      11.5
+3          9,165       10.8
+4          8,302       5.9
+5          7,710       6.4
+6          7,049       6.4
+7          6,760       5.7
+8          6,670       5.8
+9          6,399       7.8
+=========  ==========  ========
+
+After iteration 9 the router's table read::
+
+  Viol/Layer          M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+  CutSpcTbl            0      0      0     12      0     41      0    191      0    334      0
+  EOL                 10      0      9      0     12      0     83      0     56      0     27
+  Metal Spacing       52      0     11      0     56      0    149      0    158      0    304
+  Short               94      2     98      0    126      1    257     15   1964     43   1180
+  eolKeepOut          24      0     42      0     44      0    260      0    585      0    159
+
+Shorts on M6 (1,964) and M7 (1,180) fell by less than half from iteration 1
+(3,574 and 2,247), while every layer below M5 was nearly clean. The router
+writes its violation report only at its end, so these counts have no
+places; section 5 places those of a shorter run.
+
+5. Where the router's violations lie
+====================================
+
+The same database routed again with the router stopped after its third
+iteration (``make munising_miu-gds munising_miu_DRT_ITERATIONS=2
+munising_miu_ROUTE_THREADS=14``; the counts of iterations 0 to 2 equal
+those of section 4 on seven threads) wrote its 13,770 violations with
+their places (5_2_route.drc.rpt). Binned by stretch, on the tile edges'
+1.2 um strips (x = 189.69 to 190.89 um and 256.716 to 258.0 um) and
+between them:
+
+=====================================  ======  ======  ======
+Stretch                                M6      M7      All
+=====================================  ======  ======  ======
+West tiles' pin edge, 1.2 um           1,058   1,547   3,338
+Column                                 64      9       4,025
+Stack                                  1,435   363     3,399
+East tiles' pin edge, 1.284 um         1,133   570     2,007
+=====================================  ======  ======  ======
+
+(All: every layer, vias included; the other 1,001 lie over the tiles.)
+By kind and place, the largest groups are:
+
+- 949 M7 shorts between signal nets at the west tiles' pin edge, at
+  x = 190.4 and 190.7 um, on both sides of the VSS strap of the column's
+  west M7 pair (x = 190.396 to 190.684 um; its VDD strap stands at 190.812
+  to 191.1 um), and 381 M7 spacings there between a signal and a strap;
+- 666 M6 shorts and 514 M6 end-of-line keep-outs between signal nets over
+  the stack: 458 and 318 of them within 1.5 um of its west edge (x < 225
+  um), beside the SRAMs' pins and the column's east M7 pair (x = 222.796 to
+  223.5 um), and 164 and 185 at its east end (x >= 255.5 um), beside the
+  east tiles' edge;
+- 505 M6 shorts between a signal net and a tile at the east tiles' edge
+  (x = 256.8 to 257.0 um);
+- 409 M6 shorts between a signal net and a tile at the west tiles' edge;
+- in the column, 1,315 violations on M2 and 1,399 on M3, most of them
+  end-of-line keep-outs on M2 (780) and spacings on M3 that name VDD or
+  VSS (587).
+
+Every tile pin is on M6 at the tile's column-side edge, 295 of them in
+54 um, up to six in a gcell. The global router's view carves the tile's M6
+obstruction 1.2 um back from that edge and, with M7 no longer derated,
+counts the M7 tracks over the edge strip as free; so nets came down M7
+over the strip to their pins, next to the west edge's supply pair, and
+ran M6 inside the strip, where only the pins themselves are free in the
+tile's real abstract. The M6 and M7 violations at the two pin edges
+(4,308 of the 13,770) are of the kinds that fell slowest in section 4.
+
+
+6. Sign-off on the route of section 5
+=====================================
+
+The route of section 5 went on through the ECO stage (which passes the top
+through, munising_miu_ECO = 0), the views, the final stage and the GDS.
+The final stage's macro gate first failed: the views stage writes the
+routed top to DEF and reads it over the tiles' routed abstract, and DEF
+has no core area, so read_def took the rows' box, whose south edge lies
+0.81 um above the SRAM at the die's south edge. The views stage now carries
+the routed core area through DEF (16a4798); the tile's views stage, which
+does not go through DEF, wrote the same database again, so the tile's
+later stages stayed up to date.
+
+``signoff run signoff/munising_miu.toml --only layout,timing,logic`` on
+that build (drc and lvs left out, since the router's violations stand):
+
+.. image:: munising_miu_route_f1.png
+   :width: 640
+
+(scripts/layout_png.py on the final database: cells by unit, tiles and
+SRAMs by their obstructions.)
+
+
+============  ========  ===================================================
+Check         Verdict   Figures
+============  ========  ===================================================
+placement     PASS      4 of 4 items
+size          PASS      36,883 cells (at most 57,000), tiles not counted
+grid          PASS      7 of 7 items
+structure     PASS      7 of 7 items
+macros        PASS      11 of 11 items
+equiv         PASS      6 of 6 items
+rtl           FAIL      the pending row's failure is gone: the comparison
+                        passes, with 31 of 40,286 compare points on 20,000
+                        random cycles; only the stale row fails
+crossings     FAIL      192 scan_in ports to u_tile_*.scan_in pins with no
+                        [[crossing]] entry in func
+parasitics    PASS      3 of 3 items
+corners       PASS      11 of 11 items
+power         PASS      227.92 mW, 215.32 mW of it in the macros' views
+ir            FAIL      VDD 1.568%, VSS 1.722% (at most 1.4%)
+clocks        FAIL      the pending row's failures are gone: latency
+                        564.6 ps at SS, skew 56.9 ps, port skew 30.4 ps,
+                        clock slew 30.1 ps; only the stale row fails
+slack         OPEN      setup func SS -12.7 ps at 12 endpoints; hold
+                        -17.0 / -21.5 / -25.4 ps at SS / TT / FF
+electrical    OPEN      slew over 0.32 ns at 52 pins at SS, 104 at FF
+routing       OPEN      35 of 39 rule items fail
+sdc           PASS      20 of 20 items
+constrained   PASS      19 of 19 items
+exceptions    PASS      3 of 3 items
+antenna       N/A       the kit has no antenna rules
+============  ========  ===================================================
+
+The verdict was ``SIGNOFF FAIL munising_miu``. The pending rows of rtl,
+clocks and levels (the last still named the tile's open run of pass 3; the
+tile has since passed) are taken out, and the other rows of the top now
+give this run's figures (signoff/pending).
+
+- Setup: 12 of 27,499 endpoints fail at SS; the report's five worst start
+  at input ports, four of them at res_ready (the enables of clock gates
+  _62239_ and _62234_, -12.7 to -6.3 ps, and u_collect.out_data_q[197]) and
+  one at job_data[101] (u_job_in.head_q[101], -6.7 ps).
+- Hold: the worst paths run from a scan_in port straight to a tile's chain
+  input (scan_in[32] to u_tile_2/scan_in[0], -25.4 ps at FF), where the
+  port's budget and the tile's hold at its pin meet with no cell of the top
+  between them; 28 endpoints at FF in func, 30 in shift.
+- Crossings: the same 192 tile chain inputs. The top's constraints time the
+  scan ports in shift only, so in func the check takes each scan_in port as
+  asynchronous, and the tile's timing view clocks the pin that it feeds.
+- Slew: worst at the scan enables of u_kf_store's odd-half registers
+  (0.391 ns at SS, 0.410 ns at FF).
+- IR drop: the grid of run S12 (M7 pairs 0.288 um wide, every 5.4 um over
+  the tiles and none inside the logic column) drops 1.568% on VDD and
+  1.722% on VSS, worst in the middle of the west tiles (x = 95.7 um). The
+  band floorplan's wider straps read 0.41% and 0.45% at pass 3. The
+  narrower straps were taken for the column's routing tracks; over the
+  tiles, where the top's own M7 wires use 7 to 10% of the layer, wider
+  straps would not cost the column any track.
+
+The project's own checks on the same build (scripts/checks.mk, on four
+threads):
+
+- Clock tree (scripts/clock_latency.py, every flop with every tile's SPEF):
+  575.6 to 766.7 ps at SS (skew 191.1 ps) and 354.0 to 479.9 ps at FF
+  (skew 125.9 ps), against 600 ps and 100 ps; FAIL. The top's 12,344
+  registers span 575.6 to 637.6 ps at SS, and each tile's 5,389 flops about
+  110 ps (651.8 to 762.3 ps in u_tile_0), so a tile's own spread alone is
+  above the skew limit, and the tiles' mean arrivals lie 72 to 83 ps after
+  the top registers' mean (603.6 ps).
+- Flat timing (scripts/sta_flat.py, func and shift at SS and FF): setup
+  -80.34 ps at SS (TNS -8,803 ps), res_ready to the enable of clock gate
+  _62239_, and hold -4.69 ps at FF into u_tile_6 (u_dispatch's
+  beat_data_q[66] to the tile's downlink_data_q[66]); FAIL. Across the tile
+  edges the worst setup is +143.9 ps into a tile and +318.8 ps out of one.
+  Sign-off, which times the tiles by their views, read -12.7 ps for the
+  same path's endpoint.
