@@ -326,9 +326,16 @@ give this run's figures (signoff/pending).
   input (scan_in[32] to u_tile_2/scan_in[0], -25.4 ps at FF), where the
   port's budget and the tile's hold at its pin meet with no cell of the top
   between them; 28 endpoints at FF in func, 30 in shift.
-- Crossings: the same 192 tile chain inputs. The top's constraints time the
-  scan ports in shift only, so in func the check takes each scan_in port as
-  asynchronous, and the tile's timing view clocks the pin that it feeds.
+- Crossings: the same 192 tile chain inputs. The top's constraints take
+  setup off the scan inputs in func, so there the check takes each scan_in
+  port as asynchronous, and the tile's timing view clocks the pin that it
+  feeds. Inside the tile the pin reaches only the SI pin of the chain's
+  first flop, which scan_en = 0 leaves unselected, and the top bench drives
+  junk on scan_in in func. The top's sign-off configuration now lists them
+  (a [[crossing]] of scheme "other" in func, with that reason), and
+  ``signoff run ... --only crossings`` on the same build then passed every
+  item but the stale pending row, which is taken out; the check prints such
+  an entry as listed and not verified.
 - Slew: worst at the scan enables of u_kf_store's odd-half registers
   (0.391 ns at SS, 0.410 ns at FF).
 - IR drop: the grid of run S12 (M7 pairs 0.288 um wide, every 5.4 um over

@@ -87,6 +87,19 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and chains stitched after synthesis"
 
+# In func the SDC takes setup off the scan inputs (flow/sdc/munising_miu.sdc,
+# "Scan ports"), so each is an asynchronous input there. Each tile chain's
+# input runs from its north port straight to the tile's scan_in pin, which
+# the tile's timing view clocks; inside the tile the pin reaches only the SI
+# pin of the chain's first flop, which scan_en = 0 leaves unselected, and the
+# top bench drives junk on scan_in in func to show that it reaches nothing.
+[[crossing]]
+scheme = "other"
+from   = ["scan_in"]
+to     = ["u_tile_*.scan_in"]
+modes  = ["func"]
+reason = "tile chain inputs: in func scan_en = 0 leaves the tile's first chain flop's SI unselected, and the top bench drives junk on scan_in to show it unread; the chains are timed in shift"
+
 # ============================================================================
 # Power
 # ============================================================================
