@@ -125,13 +125,18 @@ through the SRAM's typical-only model.
 ======  ===================  ==============  ===============================
 Corner  Insertion delay      Skew            Build
 ======  ===================  ==============  ===============================
-SS      764.8 to 930.8 ps    165.9 ps        sign-off pass 3, band floorplan
-TT      to be measured       to be measured  spine build
-FF      469.1 to 560.8 ps    91.7 ps         sign-off pass 3, band floorplan
+SS      575.6 to 766.7 ps    191.1 ps        run F1, spine, route unfinished
+TT      not measured         not measured    none
+FF      354.0 to 479.9 ps    125.9 ps        run F1, spine, route unfinished
 ======  ===================  ==============  ===============================
 
-The pass-3 tree misses both limits at SS. The spine build has a new tree, and
-its figures replace these.
+The figures are from scripts/clock_latency.py on run F1, whose router was
+stopped after three iterations with 13,770 violations, so they will move
+once the top routes clean. The tree misses both limits at SS and the skew
+limit at FF: each tile's own flops spread over about 110 ps at SS, and the
+tiles' mean arrival lies 72 to 83 ps after that of the top's registers.
+Sign-off pass 3 on the band floorplan read 764.8 to 930.8 ps (skew
+165.9 ps) at SS.
 
 Reset
 =====
@@ -219,15 +224,16 @@ Static IR drop is at most 2% per rail. The drops of the two levels add, so
 the limit is shared between them as listed below, counted from the feed
 points. The chip's own drop down to the M8 straps is outside these figures.
 The measured drops are estimates, since the SRAMs have a typical model only.
-The top's figure is from the band floorplan's grid; the spine's grid, with
-narrower M7 straps and fewer M5 and M7 straps in the logic column, has not
-been analysed yet.
+The top's figure is from the spine's grid (M7 pairs 0.288 um wide every
+5.4 um over the tiles and none inside the logic column), on run F1, whose
+router was stopped after three iterations; it is above the top's share. The
+band floorplan's wider straps read 0.41% and 0.45% at sign-off pass 3.
 
 ===========================================  =====  ======================  ===============================
 Part                                         Limit  Measured                Build
 ===========================================  =====  ======================  ===============================
 Tile, M6 supply pins to its cells            0.6%   0.21%                   sign-off pass 3, tile run 4
-Top, M7 supply pins to tiles, cells, SRAMs   1.4%   0.41% VDD, 0.45% VSS    sign-off pass 3, band floorplan
+Top, M7 supply pins to tiles, cells, SRAMs   1.4%   1.57% VDD, 1.72% VSS    sign-off, run F1 (spine)
 Sum                                          2.0%
 ===========================================  =====  ======================  ===============================
 
@@ -242,13 +248,16 @@ SRAMs have a typical model only.
 ==========================================  =============  ===============================
 Load at TT                                  Power          Build
 ==========================================  =============  ===============================
-Whole macro, full load                      214.7 mW       sign-off pass 3, band floorplan
+Whole macro, full load                      227.9 mW       sign-off, run F1 (spine)
 Standard cells of both levels, full load    193.7 mW       sign-off pass 3, band floorplan
 Standard cells of both levels, idle         9.7 mW (5.0%)  sign-off pass 3, band floorplan
 ==========================================  =============  ===============================
 
 The idle figure is taken with no job in flight and is limited to 15% of the
-full-load figure.
+full-load figure. Run F1's whole-macro figure counts each tile at the
+16.24 mW of the tile's own sign-off run and its router was stopped after
+three iterations; the two lines of standard cells are from pass 3 and were
+not measured again on the spine.
 
 Hand-off views
 ==============
