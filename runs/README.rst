@@ -92,6 +92,7 @@ munising_miu spine S23, grt      (draft)  global route   -0.4 ps    -0.4 ps     
 munising_miu spine F1, grt       55156dd  GRT, repaired  +0.7 ps    0           +5.1  0         n/m    n/m / 150,946
 munising_miu spine F1, route     55156dd  route stopped  n/m        n/m         n/m   0         6399   8,119 / 150,946
 munising_miu F1 3 it, signoff    16a4798  GDS, signoff   -12.7 ps   -53.2 ps    -25   0         13770  8,119 / 150,946
+munising_miu spine S24, 3 it     (draft)  route stopped  n/m        n/m         n/m   0         11365  n/m / 150,946
 ===============================  =======  =============  =========  ==========  ====  ========  =====  ======================
 
 n/m: not measured at that stage; n/r: measured but not recorded. The tile's run-6 route row gives the

@@ -363,3 +363,43 @@ threads):
   edges the worst setup is +143.9 ps into a tile and +318.8 ps out of one.
   Sign-off, which times the tiles by their views, read -12.7 ps for the
   same path's endpoint.
+
+7. Trial S24: no M7 over the pin edges at global route
+======================================================
+
+S24 tests section 5's reading. The top's hook takes M7 away from the global
+router over each tile's pin edge, from 1.2 um inside the tile to 0.3 um
+outside it (a region adjustment of 1.0 for each tile), so that nets reach
+the pins along M6 from the column and the stack. Everything else is F1's.
+Its global route ended without overflow, with setup +4.0 ps and hold
+-8.4 ps before the repair at global route and +0.7 ps and +5.1 ps after it.
+The detailed router, stopped after its third iteration as in section 5
+(seven threads):
+
+===================================  ========  ========
+Violations                           F1        S24
+===================================  ========  ========
+After iteration 0                    246,430   236,853
+After iteration 1                    22,612    19,819
+After iteration 2                    13,770    11,365
+West tiles' pin edge, all layers     3,338     2,355
+West tiles' pin edge, M6             1,058     762
+West tiles' pin edge, M7             1,547     1,140
+Column, all layers                   4,025     4,063
+Stack, all layers                    3,399     2,803
+East tiles' pin edge, all layers     2,007     1,200
+East tiles' pin edge, M6             1,133     768
+East tiles' pin edge, M7             570       226
+===================================  ========  ========
+
+The east pin edge, which has no supply strap over it, lost 40% of its
+violations; the west one lost 29%, and 620 M7 shorts remain there at
+x = 190.4 and 190.7 um, the two edges of the VSS strap of the column's west
+M7 pair (x = 190.396 to 190.684 um). That strap stands over the outer
+0.24 um of the west tiles' pins (x = 190.65 to 190.89 um). The shorts'
+places match that overlap, which suggests that the strap, not the global
+route, is their cause; it was not traced further. The column's own violations (M2 and M3 beside the
+rails) did not change. S24's hook was not committed; its figures stand as
+a trial. The next changes this points to are the column's west M7 pair
+moved off the pin edge together with S24's region adjustment, and the
+rails' M2 and M3 spacings in the column.
