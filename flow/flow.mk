@@ -234,9 +234,8 @@ FLOW_CELL_LEFS = $(foreach vt,$($(1)_VT),$(FLOW_ORFS)/platforms/asap7/lef/asap7s
 # ----------------------------------------------------------------------------
 # Groups
 # ----------------------------------------------------------------------------
-# The top is placed and routed on the tile's early views, and takes the tile's
-# routed views and layout from the final stage on.
-munising_miu-floorplan: miu_tile-abstract_early
+# The top is placed and routed on the tile's routed views.
+munising_miu-floorplan: miu_tile-abstract
 munising_miu-views: miu_tile-abstract
 munising_miu-gds: miu_tile-gds miu_tile-abstract
 

@@ -13,15 +13,9 @@ handoff_libs     = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_256x256.lib $(
 # ----------------------------------------------------------------------------
 # Timing models of the top
 # ----------------------------------------------------------------------------
-# flow_common hands the abstract session the tile's early views, which the top
-# was placed and routed on. The top's models must time the tiles on their
-# routed views, so the abstract takes those here. The settings are private,
-# so that the stages ahead of it keep their settings and stamps.
+# The top is placed and routed on the tile's routed views, so its models
+# time the tiles on those views too.
 munising_miu-abstract: miu_tile-abstract
-munising_miu-abstract: private munising_miu_MACRO_LEFS    = $(munising_miu_FINAL_MACRO_LEFS)
-munising_miu-abstract: private munising_miu_MACRO_LIBS_SS = $(call handoff_libs,SS)
-munising_miu-abstract: private munising_miu_MACRO_LIBS_TT = $(call handoff_libs,TT)
-munising_miu-abstract: private munising_miu_MACRO_LIBS_FF = $(call handoff_libs,FF)
 
 # ----------------------------------------------------------------------------
 # Views

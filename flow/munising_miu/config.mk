@@ -22,13 +22,15 @@ munising_miu_SYNTH_LIBS    := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_256
 # Floorplan
 munising_miu_SDC           := flow/sdc/munising_miu.sdc
 munising_miu_SCAN          := 1
-# The tiles are placed, routed and timed on the tile's early views, written
-# after its clock tree; the GDS takes the tile's routed layout, and sign-off
-# times the top on the tile's routed views (signoff/munising_miu.toml).
-munising_miu_MACRO_LEFS    := $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x256.lef $(FLOW_BUILD)/miu_tile/miu_tile_early.lef
-munising_miu_MACRO_LIBS_SS := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_256x256.lib $(FLOW_BUILD)/miu_tile/miu_tile_early_SS.lib
-munising_miu_MACRO_LIBS_TT := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_256x256.lib $(FLOW_BUILD)/miu_tile/miu_tile_early_TT.lib
-munising_miu_MACRO_LIBS_FF := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_256x256.lib $(FLOW_BUILD)/miu_tile/miu_tile_early_FF.lib
+# The tiles are placed, routed and timed on the tile's routed views. On the
+# early views, written after the tile's clock tree, the top met hold at its
+# global route and missed it by 25.4 ps at sign-off on the routed views
+# (run F1, ports to the tiles' chain inputs; runs/munising_miu_spine_route.rst
+# section 6).
+munising_miu_MACRO_LEFS    := $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x256.lef $(FLOW_BUILD)/miu_tile/miu_tile.lef
+munising_miu_MACRO_LIBS_SS := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_256x256.lib $(FLOW_BUILD)/miu_tile/miu_tile_SS.lib
+munising_miu_MACRO_LIBS_TT := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_256x256.lib $(FLOW_BUILD)/miu_tile/miu_tile_TT.lib
+munising_miu_MACRO_LIBS_FF := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_256x256.lib $(FLOW_BUILD)/miu_tile/miu_tile_FF.lib
 munising_miu_SIGNAL_LAYERS := M2-M7
 munising_miu_CLOCK_LAYERS  := M5-M7
 # Rows end 0.81 um from the tiles and SRAMs. With the default 2 um, the rows
@@ -74,18 +76,15 @@ munising_miu_GRT_NO_NDR    := 1
 munising_miu_GRT_REPAIR    := 1
 munising_miu_MACRO_GDS     := $(FLOW_BUILD)/miu_tile/6_final.gds
 
-# Final views
-# Sign-off compares the tile master in the top's database with the routed
-# tile's LEF, so the final stage takes the routed views in place of the early
-# ones that placement and routing used.
-munising_miu_FINAL_MACRO_LEFS    := $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x256.lef $(FLOW_BUILD)/miu_tile/miu_tile.lef
-munising_miu_FINAL_MACRO_LIBS_SS := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_256x256.lib $(FLOW_BUILD)/miu_tile/miu_tile_SS.lib
 # Detailed routing of the top starts from a global route without overflow
-# (run S23 on) and runs to the router's own end, on 7 threads beside the
-# tile's 8. The first route on the band floorplan stopped after two
-# iterations with 9,504 violations (runs/munising_miu_route.rst).
-munising_miu_ROUTE_THREADS := 7
-# The ECO ends in an incremental global route, which on the top had not ended
-# after two hours with the overflow above; the top's routed database goes to
-# the final stage as it is until that overflow is gone.
-munising_miu_ECO           := 0
+# (run S23 on) and runs to the router's own end, on 12 threads once the tile
+# is routed; the router's counts were the same on 7 and 14 threads (run F1).
+# The first route on the band floorplan stopped after two iterations with
+# 9,504 violations (runs/munising_miu_route.rst).
+munising_miu_ROUTE_THREADS := 12
+# The routed top is repaired on extracted parasitics in both modes and
+# routed again where it changed (flow/lib/eco.tcl). The ECO had stayed off
+# while the global route overflowed; from run S23 on it ends without
+# overflow, and an incremental global route from the routed database's
+# guides took 3 s in a probe.
+munising_miu_ECO           := 1

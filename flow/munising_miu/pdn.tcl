@@ -88,35 +88,63 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset $m6_offset
-# The M7 pairs stand every 5.4 um over the tiles and the stack, and only at
-# the edges of the logic column, whose vertical layers limit the global route.
-# The column's M6 straps reach the pairs at its west edge (over the west
-# tiles' pin edge) and its east edge (the stack's west edge), at most 16.2 um
-# away. Pairs are counted from the core's west edge.
+# M7 pairs. sign-off feeds a macro's current into each of its supply pins
+# at the pin's middle, so over each tile column the pairs stand every 5.4 um
+# with one pair centred on the tiles' middle, at 0.544 um, from the
+# column's west edge to 2 um short of the west tiles' pin edge and from the
+# stack to the east edge. The logic column between them has three pairs of
+# 0.288 um: one 0.7 um clear of the west tiles' pin edge, so that the pins
+# are reached from M7 as well as along M6, one in the middle, and the first
+# pair of the east group at the stack's edge (run F1 dropped 1.57/1.72% with
+# 0.288 um pairs every 5.4 um from the core's west edge, one of them over the
+# west tiles' pins; runs/munising_miu_spine_route.rst).
 set m7_core_west [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+set m7_core_east [expr {[[$block getCoreArea] xMax] / double($dbu)}]
 set m7_column_west ""
 set m7_column_east ""
+set m7_west_middle ""
+set m7_east_middle ""
 foreach inst [$block getInsts] {
   set box [$inst getBBox]
   set name [[$inst getMaster] getName]
+  set middle [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
   if {$name eq "miu_tile" && [$inst getOrient] in {R0 MX}} {
     set x [expr {[$box xMax] / double($dbu)}]
     if {$m7_column_west eq "" || $x > $m7_column_west} { set m7_column_west $x }
+    set m7_west_middle $middle
+  } elseif {$name eq "miu_tile"} {
+    set m7_east_middle $middle
   } elseif {[string match fakeram* $name]} {
     set x [expr {[$box xMin] / double($dbu)}]
     if {$m7_column_east eq "" || $x < $m7_column_east} { set m7_column_east $x }
   }
 }
-if {$m7_column_west eq "" || $m7_column_east eq ""} { error "pdn: logic column edges not found" }
-# The last pair that starts over the west tiles, and the last that starts
-# before the stack, each with its second strap in the halo
-set m7_west_pairs [expr {int(floor(($m7_column_west - $m7_core_west - 1.0) / 5.4)) + 1}]
-set m7_east_first [expr {int(floor(($m7_column_east - $m7_core_west - 1.0) / 5.4))}]
-puts "pdn: M7 pairs 0 to [expr {$m7_west_pairs - 1}] and from $m7_east_first on, column $m7_column_west to $m7_column_east um"
-add_pdn_stripe -grid top -layer M7 -width 0.288 -spacing 0.128 -pitch 5.4  -offset 1.0 \
-  -number_of_straps $m7_west_pairs
-add_pdn_stripe -grid top -layer M7 -width 0.288 -spacing 0.128 -pitch 5.4 \
-  -offset [expr {1.0 + 5.4 * $m7_east_first}]
+if {$m7_column_west eq "" || $m7_column_east eq "" || $m7_west_middle eq "" || $m7_east_middle eq ""} {
+  error "pdn: logic column edges or tile middles not found"
+}
+# A pair of two straps of width w with 0.128 um between them; its first
+# strap's centre lies w/2 + 0.064 um west of the pair's centre.
+proc m7_pairs {centre count width} {
+  set first [expr {$centre - $width / 2.0 - 0.064 - $::m7_core_west}]
+  add_pdn_stripe -grid top -layer M7 -width $width -spacing 0.128 -pitch 5.4 \
+    -offset [format %.3f $first] -number_of_straps $count
+}
+set ::m7_core_west $m7_core_west
+# West tiles: the first pair 2 um inside the core, the last 2 um short of the pins
+set half_wide [expr {0.544 + 0.064}]
+set west_low  [expr {int(ceil(($m7_core_west + 2.0 + $half_wide - $m7_west_middle) / 5.4))}]
+set west_high [expr {int(floor(($m7_column_west - 2.0 - $half_wide - $m7_west_middle) / 5.4))}]
+m7_pairs [expr {$m7_west_middle + 5.4 * $west_low}] [expr {$west_high - $west_low + 1}] 0.544
+# Stack and east tiles: the first pair within 2 um west of the stack
+set east_low  [expr {int(ceil(($m7_column_east - 2.0 + $half_wide - $m7_east_middle) / 5.4))}]
+set east_high [expr {int(floor(($m7_core_east - 2.0 - $half_wide - $m7_east_middle) / 5.4))}]
+m7_pairs [expr {$m7_east_middle + 5.4 * $east_low}] [expr {$east_high - $east_low + 1}] 0.544
+# Logic column
+set column_west_pair [expr {$m7_column_west + 0.7 + 0.288 + 0.064}]
+set column_east_pair [expr {$m7_east_middle + 5.4 * $east_low}]
+m7_pairs $column_west_pair 1 0.288
+m7_pairs [expr {($column_west_pair + $column_east_pair) / 2.0}] 1 0.288
+puts "pdn: M7 pairs over the west tiles [expr {$west_high - $west_low + 1}], over the stack and east tiles [expr {$east_high - $east_low + 1}], column pairs at [format %.3f $column_west_pair] and [format %.3f [expr {($column_west_pair + $column_east_pair) / 2.0}]] um"
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
@@ -142,7 +170,7 @@ add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch {0.078 0.078}
 # fakeram supply pins are horizontal M4 stripes, reached from M5 straps over
 # the macro.
 define_pdn_grid -name srams -voltage_domains CORE -macro -cells fakeram7_256x256 -orient {R0 MY} \
-  -halo {2.0 2.0 2.0 2.0}
+  -halo {0.81 0.81 0.81 0.81}
 add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
 add_pdn_connect -grid srams -layers {M4 M5}
 add_pdn_connect -grid srams -layers {M5 M6}

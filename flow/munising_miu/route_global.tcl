@@ -16,6 +16,37 @@
 # and with M5 to M7 at 0 it ended at none after 11 (run S23;
 # runs/munising_miu_spine_route.rst section 2).
 set_global_routing_layer_adjustment M5-M7 0.0
+# Pin edges. Every tile pin is on M6 at the tile's column-side edge, and
+# every SRAM pin on M4 at the SRAM's west edge. Nets that ran along M7 over
+# a tile's pin edge left 949 M7 shorts at the west tiles' edge and 520 at
+# the east tiles' after three router iterations (run F1); with M7 taken from
+# the global router over each tile's edge, from 1.2 um inside the tile to
+# 0.3 um outside, they fell by 29% and 40% (run S24;
+# runs/munising_miu_spine_route.rst sections 5 and 7). M5 is taken the same
+# way over each SRAM's west edge, up to its first M5 supply strap, where
+# nets along M5 crowded the pins' own vias (1,200 M5 and M6 violations at
+# x = 223.5 to 224 um in run F1).
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  set box [$inst getBBox]
+  set y0 [expr {[$box yMin] / double($dbu)}]
+  set y1 [expr {[$box yMax] / double($dbu)}]
+  set x0 [expr {[$box xMin] / double($dbu)}]
+  set x1 [expr {[$box xMax] / double($dbu)}]
+  if {$master eq "miu_tile"} {
+    if {[$inst getOrient] in {R0 MX}} {
+      set strip [list [expr {$x1 - 1.2}] $y0 [expr {$x1 + 0.3}] $y1]
+    } else {
+      set strip [list [expr {$x0 - 0.3}] $y0 [expr {$x0 + 1.2}] $y1]
+    }
+    set_global_routing_region_adjustment $strip -layer M7 -adjustment 1.0
+  } elseif {[string match fakeram* $master]} {
+    set_global_routing_region_adjustment [list [expr {$x0 - 0.3}] $y0 [expr {$x0 + 0.9}] $y1] \
+      -layer M5 -adjustment 1.0
+  }
+}
 # The router writes its congestion report only when overflow remains, so a
 # report from an earlier run is removed first.
 file delete -force $::env(FLOW_OUT)/5_1_grt.congestion.rpt
