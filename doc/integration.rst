@@ -186,18 +186,23 @@ Supply pins
 -----------
 
 The macro's supply pins are its vertical M7 straps, VDD and VSS, which run
-the full height of the core, 0.53 um inside the south and north edges. One
-pair stands in each 5.4 um over the tiles and the SRAM stack, as listed
-below, with x measured from the macro's west edge; the logic column between
-them (x = 190.89 to 223.466 um) has a pair at each edge only, so k runs from
-0 to 35 and from 41 to 82, 78 straps of each net.
+the full height of the core, 0.53 um inside the south and north edges. Over
+the west tiles and over the SRAM stack and the east tiles the pairs stand
+every 5.4 um, with one pair centred on each tile column's middle. The logic
+column between them (x = 190.89 to 223.466 um) has a narrower pair 0.7 um
+east of the west tiles' pin edge and one at its middle. The straps are
+listed below, with x measured from the macro's west edge, 79 of each net.
 
-=====  =====================  =========
-Net    Strap centres          Width
-=====  =====================  =========
-VSS    x = 1.540 + 5.4 k um   0.288 um
-VDD    x = 1.956 + 5.4 k um   0.288 um
-=====  =====================  =========
+=========================  ===========================  ========  ========
+Part                       Strap centres                k         Width
+=========================  ===========================  ========  ========
+West tiles, VSS            x = 3.579 + 5.4 k um         0 to 34   0.544 um
+West tiles, VDD            x = 4.251 + 5.4 k um         0 to 34   0.544 um
+Logic column, VSS          x = 191.734 and 206.908 um             0.288 um
+Logic column, VDD          x = 192.150 and 207.324 um             0.288 um
+Stack and east tiles, VSS  x = 221.955 + 5.4 k um       0 to 41   0.544 um
+Stack and east tiles, VDD  x = 222.627 + 5.4 k um       0 to 41   0.544 um
+=========================  ===========================  ========  ========
 
 Chip grid
 ---------
@@ -224,16 +229,17 @@ Static IR drop is at most 2% per rail. The drops of the two levels add, so
 the limit is shared between them as listed below, counted from the feed
 points. The chip's own drop down to the M8 straps is outside these figures.
 The measured drops are estimates, since the SRAMs have a typical model only.
-The top's figure is from the spine's grid (M7 pairs 0.288 um wide every
-5.4 um over the tiles and none inside the logic column), on run F1, whose
-router was stopped after three iterations; it is above the top's share. The
-band floorplan's wider straps read 0.41% and 0.45% at sign-off pass 3.
+The top's figure is from run G1, whose router was stopped after five
+iterations. Its M7 pairs over the tiles are 0.544 um wide every 5.4 um, with
+one pair at the middle of each tile column, where sign-off feeds each tile
+supply pin's current. The narrower 0.288 um pairs of run F1 dropped 1.57%
+and 1.72%.
 
 ===========================================  =====  ======================  ===============================
 Part                                         Limit  Measured                Build
 ===========================================  =====  ======================  ===============================
 Tile, M6 supply pins to its cells            0.6%   0.21%                   sign-off pass 3, tile run 4
-Top, M7 supply pins to tiles, cells, SRAMs   1.4%   1.57% VDD, 1.72% VSS    sign-off, run F1 (spine)
+Top, M7 supply pins to tiles, cells, SRAMs   1.4%   0.95% VDD, 1.03% VSS    sign-off, run G1 (spine)
 Sum                                          2.0%
 ===========================================  =====  ======================  ===============================
 
@@ -248,15 +254,15 @@ SRAMs have a typical model only.
 ==========================================  =============  ===============================
 Load at TT                                  Power          Build
 ==========================================  =============  ===============================
-Whole macro, full load                      227.9 mW       sign-off, run F1 (spine)
+Whole macro, full load                      228.1 mW       sign-off, run G1 (spine)
 Standard cells of both levels, full load    193.7 mW       sign-off pass 3, band floorplan
 Standard cells of both levels, idle         9.7 mW (5.0%)  sign-off pass 3, band floorplan
 ==========================================  =============  ===============================
 
 The idle figure is taken with no job in flight and is limited to 15% of the
-full-load figure. Run F1's whole-macro figure counts each tile at the
+full-load figure. Run G1's whole-macro figure counts each tile at the
 16.24 mW of the tile's own sign-off run and its router was stopped after
-three iterations; the two lines of standard cells are from pass 3 and were
+five iterations; the two lines of standard cells are from pass 3 and were
 not measured again on the spine.
 
 Hand-off views

@@ -93,6 +93,9 @@ munising_miu spine F1, grt       55156dd  GRT, repaired  +0.7 ps    0           
 munising_miu spine F1, route     55156dd  route stopped  n/m        n/m         n/m   0         6399   8,119 / 150,946
 munising_miu F1 3 it, signoff    16a4798  GDS, signoff   -12.7 ps   -53.2 ps    -25   0         13770  8,119 / 150,946
 munising_miu spine S24, 3 it     (draft)  route stopped  n/m        n/m         n/m   0         11365  n/m / 150,946
+munising_miu spine G1, grt       f8d878b  GRT, repaired  -1.7 ps    -1.7 ps     +5.0  0         n/m    8,122 / 150,946
+munising_miu spine G1, route     f8d878b  route stopped  n/m        n/m         n/m   0         5264   n/m / 150,946
+munising_miu G1 5 it, signoff    f8d878b  GDS, signoff   -34.5 ps   -269.5 ps   -1.5  0         6737   8,122 / 150,946
 ===============================  =======  =============  =========  ==========  ====  ========  =====  ======================
 
 n/m: not measured at that stage; n/r: measured but not recorded. The tile's run-6 route row gives the
@@ -111,7 +114,10 @@ stack's global route (8). The rows from 9642599 on build the top on the
 tile's early views; their final rows give the flow's own timing at SS and FF
 after extraction, and the DRC column there is the router's count. Hold is in ps. The 25.11 um strip row's tree is from be04c1a with the
 legalization fallback of 0afb815. The tile's run-5 route row gives the router's count after
-iteration 18, where the run was stopped.
+iteration 18, where the run was stopped. From G1 on the top is built on the tile's routed views.
+G1's route row gives the count after iteration 7 of an uncapped route that
+was stopped, and its signoff row a route stopped after five iterations with
+the ECO off, whose DRC column is sign-off's count.
 
 Records
 =======

@@ -403,3 +403,112 @@ rails) did not change. S24's hook was not committed; its figures stand as
 a trial. The next changes this points to are the column's west M7 pair
 moved off the pin edge together with S24's region adjustment, and the
 rails' M2 and M3 spacings in the column.
+
+8. Run G1: grid, routed tile views and pin edges
+================================================
+
+G1 changes four things against F1 at once, each from a cause found in
+sections 5 to 7.
+
+- The top is placed, routed and timed on the tile's routed views (run 10)
+  from the floorplan on. On the early views F1 met hold at global route and
+  missed it by 25.4 ps at sign-off, on ports that run straight to the tiles'
+  chain inputs.
+- Sign-off's drop analysis puts a macro's current into each of its supply
+  pins at the pin's middle. In F1 the current of each tile M6 pin (up to
+  3.1 mA in the solver's segment currents) ran 1 to 3 um along that 0.288 um pin to the next M7 strap and then
+  along a 0.288 um strap to the chip's M8 straps, 21.6 um apart (M6 0.38 and
+  M7 0.401 ohm a square in sign-off). The M7 pairs over the tiles are now
+  0.544 um wide, with one pair centred on each tile column's middle. The
+  column's east-edge cells, the worst outside the tiles (10.1 mV), sat 4.5
+  to 6 um from the last M5 strap, since the SRAMs' 2 um grid halo removed
+  the column's M5 pair at x = 222.24 um; the halo is now 0.81 um, the rows'
+  own distance from the macros.
+- The column's west M7 pair stood over the west tiles' pins. It now stands
+  0.7 um east of the pin edge, with a third pair in the middle of the column.
+- S24's hook (section 7) is kept, and M5 is taken from the global router
+  over each SRAM's west edge, up to its first M5 strap, in the same way.
+
+To judge the grid before routing, F1's final database was given G1's grid
+with its signal wires kept, and sign-off's ir check was run on it alone
+(``--only ir``). That run found no sign-off of the tile beside it and so
+counted the tiles at their Liberty power only (33.1 mW for the die against
+228 mW), and scripts/power_sources.tcl found 37 of the 79 VDD straps in that
+database, since pdngen worked around the kept wires. Its figures (VSS
+0.421%) do not stand; section 9 gives G1's own.
+
+G1's global route ended without overflow after 13 extra iterations (2 min
+31 s), with setup at -13.3 ps and hold at +4.7 ps before its repair and
+-1.7 ps (one endpoint) and +5.0 ps after it, on 47,412 cells. M7 is 8.0%
+used. The detailed router, on 12 threads and without an iteration cap,
+went as follows against F1's full route (section 4):
+
+===================  ========  ========
+After iteration      F1        G1
+===================  ========  ========
+0                    246,430   226,964
+1                    22,612    17,719
+2                    13,770    11,223
+3                    9,165     6,503
+5                    7,710     5,669
+7                    6,760     5,264
+===================  ========  ========
+
+G1 was stopped in its eighth iteration. After iteration 7 its violations
+were 1,977 shorts on M6, 1,038 on M7, 575 end-of-line keep-outs on M6 and
+291 cut spacings on V6, against F1's 2,038, 1,212, 679 and 331 at the same
+point. The shorts on M6 and M7 had stood at about 3,000 since iteration 2
+in both runs, so they are not a matter of more iterations. Section 5 placed
+them at the tiles' pin edges and the SRAMs' west edges. The tile's pins lie
+on every free M6 track or every other one along its edge (295 pins at a
+step of 1.5 to 2 tracks, flow/miu_tile/floorplan.tcl), so a net leaving a
+pin along M6 has a neighbour on the next track or the one after it, and the
+vias that take the nets to M5 and M7 must be staggered within a few microns
+of the edge.
+
+9. Sign-off of G1 after five router iterations
+==============================================
+
+The route of G1 was run again with the router stopped after five
+iterations (make override ``munising_miu_DRT_ITERATIONS=4``, 12 threads,
+44 min), with the same 5,987 violations as the uncapped run at that point.
+The ECO stage then stopped in its setup repair:
+
+.. code-block:: text
+
+   eco: func before            hold     -1.5 ps at 3 endpoints
+   eco: 9 signal nets with loads over the slew limit on extracted parasitics
+   [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
+   Error: eco.tcl, 311 GRT-0703
+
+The top's ECO is therefore off again (``munising_miu_ECO = 0``), and the
+final stage took the routed database as it was. Sign-off ran with
+``--only layout,timing,logic`` (drc and lvs not run), with the tile's own
+sign-off in place for its power:
+
+===========================  ==========================  ==========================
+Item                         F1, 3 iterations            G1, 5 iterations
+===========================  ==========================  ==========================
+Router violations (signoff)  13,770 (router)             6,737
+Setup, func SS               -12.7 ps, 12 endpoints      -34.5 ps, 20 endpoints
+Hold, worst corner           -25.4 ps FF, 28 endpoints   -1.5 ps FF, 3 endpoints
+Slew pins over 0.32 ns, SS   52                          80
+IR drop VDD / VSS            1.568% / 1.722%             0.950% / 1.028%
+Power                        227.9 mW                    228.1 mW
+Clock latency / skew         564.6 ps / 56.9 ps          598.3 ps / 70.2 ps
+Port skew                    30.4 ps                     37.6 ps
+===========================  ==========================  ==========================
+
+IR drop now passes on both nets, and the pending row goes; the worst points
+are the tiles' middle pins (6.65 mV at u_tile_7, 7.2 mV at u_tile_5). The
+hold misses on the tiles' chain inputs are gone with the routed tile views;
+the three left are 1.5 ps at FF on u_cfg_decoder.record_q[4][5] to the
+write data of SRAM e1. Setup misses on res_ready to the clock gates' copies
+at the trunk taps (_62234__E3 and others), which the repair at global route
+had brought to -1.7 ps; the routed wires cost them 33 ps. The slew misses
+are the scan enables of u_kf_store's flops (0.387 ns at SS, 0.409 ns at FF)
+and one placement buffer (place9896, 0.395 ns). The ECO stage was written
+for exactly these three classes, so its GRT-0703 stop is the next fix after
+routing. Placement, size, grid, structure, crossings, equiv, parasitics,
+corners, macros, rtl, power, exceptions, constrained, clocks and sdc pass.
+The project's own clock and flat timing scripts were not run on G1.

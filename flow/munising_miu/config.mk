@@ -82,9 +82,9 @@ munising_miu_MACRO_GDS     := $(FLOW_BUILD)/miu_tile/6_final.gds
 # The first route on the band floorplan stopped after two iterations with
 # 9,504 violations (runs/munising_miu_route.rst).
 munising_miu_ROUTE_THREADS := 12
-# The routed top is repaired on extracted parasitics in both modes and
-# routed again where it changed (flow/lib/eco.tcl). The ECO had stayed off
-# while the global route overflowed; from run S23 on it ends without
-# overflow, and an incremental global route from the routed database's
-# guides took 3 s in a probe.
-munising_miu_ECO           := 1
+# The ECO passes the routed top on unchanged. On run G1 its setup repair
+# stopped in its first iteration with GRT-0703 (no segment of the
+# incremental global route reaches a pin position), after one clock leaf
+# and 9 signal nets had been split and repair_design had resized 25 cells
+# and added 11 buffers (runs/munising_miu_spine_route.rst section 8).
+munising_miu_ECO           := 0
