@@ -125,14 +125,14 @@ through the SRAM's typical-only model.
 ======  ===================  ==============  ===============================
 Corner  Insertion delay      Skew            Build
 ======  ===================  ==============  ===============================
-SS      575.6 to 766.7 ps    191.1 ps        run F1, spine, route unfinished
+SS      597.7 to 770.0 ps    172.3 ps        run G1, spine, route unfinished
 TT      not measured         not measured    none
-FF      354.0 to 479.9 ps    125.9 ps        run F1, spine, route unfinished
+FF      368.5 to 483.8 ps    115.3 ps        run G1, spine, route unfinished
 ======  ===================  ==============  ===============================
 
-The figures are from scripts/clock_latency.py on run F1, whose router was
-stopped after three iterations with 13,770 violations, so they will move
-once the top routes clean. The tree misses both limits at SS and the skew
+The figures are from scripts/clock_latency.py on run G1, whose router was
+stopped after five iterations with 6,737 violations, so they will move once
+the top routes clean. Run F1 read 575.6 to 766.7 ps (skew 191.1 ps) at SS. The tree misses both limits at SS and the skew
 limit at FF: each tile's own flops spread over about 110 ps at SS, and the
 tiles' mean arrival lies 72 to 83 ps after that of the top's registers.
 Sign-off pass 3 on the band floorplan read 764.8 to 930.8 ps (skew

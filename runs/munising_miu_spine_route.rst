@@ -426,8 +426,14 @@ sections 5 to 7.
   own distance from the macros.
 - The column's west M7 pair stood over the west tiles' pins. It now stands
   0.7 um east of the pin edge, with a third pair in the middle of the column.
-- S24's hook (section 7) is kept, and M5 is taken from the global router
-  over each SRAM's west edge, up to its first M5 strap, in the same way.
+- S24's hook (section 7) was meant to be kept, and M5 is taken from the
+  global router over each SRAM's west edge, up to its first M5 strap, in
+  the same way. The hook runs while the macros are on their route views,
+  whose masters are named ``miu_tile_route`` and
+  ``fakeram7_256x256_route``; G1's hook compared the tile's master name
+  with ``miu_tile`` exactly, so only the SRAMs' M5 strips took effect, and
+  G1 ran without S24's M7 strips. This was found after G1's sign-off
+  (section 10).
 
 To judge the grid before routing, F1's final database was given G1's grid
 with its signal wires kept, and sign-off's ir check was run on it alone
@@ -512,3 +518,88 @@ for exactly these three classes, so its GRT-0703 stop is the next fix after
 routing. Placement, size, grid, structure, crossings, equiv, parasitics,
 corners, macros, rtl, power, exceptions, constrained, clocks and sdc pass.
 The project's own clock and flat timing scripts were not run on G1.
+
+10. Run G3: S24's strips restored, M7 blocked over the pins
+===========================================================
+
+G1's hook compared the tile master's name with ``miu_tile``, while the
+tiles are on their route views (``miu_tile_route``) when the hook runs, so
+S24's M7 strips over the tiles' pin edges were never set (section 8). A
+rerun of G1 with only M7 routing obstructions added (run G2) wrote the
+same global route and the same 226,964 violations after the router's first
+iteration, since the obstructions were skipped by the same comparison. G2
+was stopped, and G3 matches the tile's master name by pattern.
+
+G3 keeps G1's grid and views and adds, at the global-route stage:
+
+- S24's M7 region adjustment of 1.0 over each tile's pin edge, from 1.2 um
+  inside the tile to 0.3 um outside it, now in effect.
+- An M7 routing obstruction over each tile's pin strip, from 0.6 um inside
+  the tile to 0.1 um outside it. In G1 the detailed router still reached the
+  pins through V6 from M7 above them, where the pads of neighbouring pin
+  tracks short (526 M7 shorts within the west tiles' strip after five
+  iterations), and jogged on M6 into the tiles' obstruction (478 shorts with
+  the tile instances at the west edge, 506 at the east edge). With M7
+  blocked there, each pin is reached along M6 from outside the tile.
+
+Its global route ended without overflow after 12 extra iterations, with
+setup +6.6 ps and hold +5.0 ps after the repair at global route.
+
+The detailed router, on 12 threads, against G1:
+
+===================  ========  ========
+After iteration      G1        G3
+===================  ========  ========
+0                    226,964   200,101
+1                    17,719    22,521
+2                    11,223    11,809
+M6 shorts, it. 2     2,100     1,280
+M7 shorts, it. 2     1,188     531
+M3 to M5 shorts      945       2,219
+===================  ========  ========
+
+The shorts on M6 and M7, which had not moved with iterations in F1 and G1,
+fell by 45% at iteration 2, while the lower layers took more violations of
+the kind that later iterations clear.
+
+ECO stage on the top
+--------------------
+
+The ECO's stop in section 9 was traced on G1's routed database in a session
+of its own. Setup repair's first move removed the repeater wire14837
+between the input buffer of res_ready and its first gate. Removing a buffer
+merges its two nets, and the incremental global router then joins their
+global routes at the buffer's pins; the ECO session holds no global routes,
+since ``global_route -start_incremental`` on a database read from disk does
+not load the guides stored in it, so the join stops with GRT-0703. The
+tile's three ECO rounds removed no buffer, which is why they never met it.
+With ``-skip_buffer_removal`` on the setup repair, the ECO ran through its
+repairs and the incremental global route (setup -34.2 to -24.8 ps, hold
+-1.5 ps to +5.0 ps on estimates for the touched nets); its detailed route
+was stopped in its first pass by a 12 GB memory guard and was not judged.
+That run showed a second fault: the clock-leaf split takes the tiles' clock
+pins for register clock pins and put u_tile_1 and u_tile_4 behind a
+BUFx12f placed at the middle of the tile's outline, which took hold to
+-82.1 ps at 126 endpoints before repair. Both changes are in the shared
+ECO script, which the signed-off tile runs as well, so they were not made
+in this pass.
+
+Tile clock tree
+---------------
+
+A trial at the tile's tree stage looked at the tile's 110 ps spread. The
+stage loads SS and FF together, so its latency report pairs the FF minimum
+with the SS maximum (170.3 to 390.5 ps); at SS alone the tree stage spans
+337.6 to 392.1 ps (54.5 ps). The tree builder balances the clock gates'
+branches a delay buffer at a time: branches under the 128-flop gates reach
+345 ps on average, those under 32-flop gates with three delay buffers
+391 ps. It also moves the root gate 93 um from the clock pin to the tile's
+middle and pads the ungated and receive branches with 14 and 11 delay
+buffers on short nets. Routing then adds 37 to 47 ps to every gated branch
+and about 5 ps to the delay chains, and the tile's ECO delays 35 flops'
+clocks by up to 44 ps. Rebalancing after the tree by timing (the last delay
+buffer off each late chain, pads before the highest early cells) took the
+tree stage to 350.7 to 377.6 ps (26.9 ps) and 51.5 ps on global-route
+parasitics, with 28 more clock buffers and 458 fewer hold buffers. Since
+routing's share stays, that alone does not bring the routed tile under the
+100 ps over every flop, and it was not taken into a build.

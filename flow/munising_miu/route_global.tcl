@@ -35,7 +35,7 @@ foreach inst [$block getInsts] {
   set y1 [expr {[$box yMax] / double($dbu)}]
   set x0 [expr {[$box xMin] / double($dbu)}]
   set x1 [expr {[$box xMax] / double($dbu)}]
-  if {$master eq "miu_tile"} {
+  if {[string match miu_tile* $master]} {
     if {[$inst getOrient] in {R0 MX}} {
       set strip [list [expr {$x1 - 1.2}] $y0 [expr {$x1 + 0.3}] $y1]
     } else {
@@ -47,6 +47,25 @@ foreach inst [$block getInsts] {
       -layer M5 -adjustment 1.0
   }
 }
+# The detailed router still reached the tile pins through V6 from M7 above
+# them, where pads on neighbouring pin tracks short (526 M7 shorts within
+# the west tiles' pin strip after four iterations of run G1), and jogged on
+# M6 into the tiles' obstruction. M7 is blocked over each tile's pin strip,
+# so that every pin is reached along M6 from outside the tile.
+foreach inst [$block getInsts] {
+  if {![string match miu_tile* [[$inst getMaster] getName]]} continue
+  set box [$inst getBBox]
+  if {[$inst getOrient] in {R0 MX}} {
+    set x0 [expr {[$box xMax] - 0.6 * $dbu}]
+    set x1 [expr {[$box xMax] + 0.1 * $dbu}]
+  } else {
+    set x0 [expr {[$box xMin] - 0.1 * $dbu}]
+    set x1 [expr {[$box xMin] + 0.6 * $dbu}]
+  }
+  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M7] \
+    [expr {int($x0)}] [$box yMin] [expr {int($x1)}] [$box yMax]
+}
+
 # The router writes its congestion report only when overflow remains, so a
 # report from an earlier run is removed first.
 file delete -force $::env(FLOW_OUT)/5_1_grt.congestion.rpt
