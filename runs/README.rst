@@ -96,6 +96,9 @@ munising_miu spine S24, 3 it     (draft)  route stopped  n/m        n/m         
 munising_miu spine G1, grt       f8d878b  GRT, repaired  -1.7 ps    -1.7 ps     +5.0  0         n/m    8,122 / 150,946
 munising_miu spine G1, route     f8d878b  route stopped  n/m        n/m         n/m   0         5264   n/m / 150,946
 munising_miu G1 5 it, signoff    f8d878b  GDS, signoff   -34.5 ps   -269.5 ps   -1.5  0         6737   8,122 / 150,946
+munising_miu spine G2, route     (draft)  route stopped  n/m        n/m         n/m   0         n/m    n/m / 150,946
+munising_miu spine G3, grt       cd9fc2c  GRT, repaired  +6.6 ps    0           +5.0  0         n/m    n/m / 150,946
+munising_miu G3 5 it, signoff    cd9fc2c  GDS, signoff   -37.5 ps   -268.0 ps   +0.8  0         6291   n/m / 150,946
 ===============================  =======  =============  =========  ==========  ====  ========  =====  ======================
 
 n/m: not measured at that stage; n/r: measured but not recorded. The tile's run-6 route row gives the
@@ -117,7 +120,9 @@ legalization fallback of 0afb815. The tile's run-5 route row gives the router's 
 iteration 18, where the run was stopped. From G1 on the top is built on the tile's routed views.
 G1's route row gives the count after iteration 7 of an uncapped route that
 was stopped, and its signoff row a route stopped after five iterations with
-the ECO off, whose DRC column is sign-off's count.
+the ECO off, whose DRC column is sign-off's count. G2 was stopped after the
+router's first iteration, whose count (226,964) equalled G1's; G3's signoff
+row is set up as G1's.
 
 Records
 =======

@@ -517,7 +517,9 @@ and one placement buffer (place9896, 0.395 ns). The ECO stage was written
 for exactly these three classes, so its GRT-0703 stop is the next fix after
 routing. Placement, size, grid, structure, crossings, equiv, parasitics,
 corners, macros, rtl, power, exceptions, constrained, clocks and sdc pass.
-The project's own clock and flat timing scripts were not run on G1.
+The project's own scripts on G1 read a clock tree of 597.7 to 770.0 ps at
+SS over every flop (skew 172.3 ps; FF 368.5 to 483.8 ps, 115.3 ps) and flat
+timing of -73.07 ps setup (func SS) and -1.47 ps hold (FF).
 
 10. Run G3: S24's strips restored, M7 blocked over the pins
 ===========================================================
@@ -553,14 +555,44 @@ After iteration      G1        G3
 0                    226,964   200,101
 1                    17,719    22,521
 2                    11,223    11,809
-M6 shorts, it. 2     2,100     1,280
-M7 shorts, it. 2     1,188     531
-M3 to M5 shorts      945       2,219
+3                    6,503     6,935
+4                    5,987     6,070
+M6 shorts, it. 4     2,054     1,162
+M7 shorts, it. 4     1,116     434
+M2 to M5 shorts      482       1,770
 ===================  ========  ========
 
 The shorts on M6 and M7, which had not moved with iterations in F1 and G1,
-fell by 45% at iteration 2, while the lower layers took more violations of
-the kind that later iterations clear.
+fell by half, and the lower layers took about as many more, so the total
+stayed where it was. In G3's report 5,260 of the 6,070 violations lie within
+1.3 um of a tile's pin edge, 2,005 of them at x = 256 to 257 um, between
+the stack's east edge and the east tiles' pins. There the first M7 pair of
+the east tiles' grid stands 1.3 um west of the blocked strip (x = 254.08 to
+255.30 um) and the SRAMs' own M5 straps run at 2.7 um, so the nets that
+leave the east tiles' pins along M6 have little room to change layer before
+they cross the stack. The obstructions stay in the top's database and so
+in its abstract view as well; that was not yet reviewed.
+
+G3 went through the final stage with its ECO off and was signed off as G1
+(``--only layout,timing,logic``, drc and lvs not run):
+
+===========================  ==========================  ==========================
+Item                         G1                          G3
+===========================  ==========================  ==========================
+Router violations (signoff)  6,737                       6,291
+Shorts in sign-off's trace   2,130                       1,433
+Setup, func SS               -34.5 ps, 20 endpoints      -37.5 ps, 15 endpoints
+Hold, worst corner           -1.5 ps FF, 3 endpoints     +0.8 ps
+Slew pins over 0.32 ns       80 SS, 31 TT, 38 FF         73 SS, 46 TT, 56 FF
+IR drop VDD / VSS            0.950% / 1.028%             passes, worst 1.028%
+Clock latency / skew         598.3 ps / 70.2 ps          581.8 ps / 67.0 ps
+===========================  ==========================  ==========================
+
+Sixteen checks pass; routing, slack and electrical stay open. The setup
+misses are the same res_ready paths to the trunk's gate copies (_62240__E3
+worst), and the slew misses the same placement buffers and u_kf_store scan
+enables, which wait for the ECO. The project's own clock and flat timing
+scripts were run on G1 only (section 9 and the pending list).
 
 ECO stage on the top
 --------------------
