@@ -30,7 +30,9 @@ module miu_dispatch (
 
   output logic [11:0]  dn_valid,
   output logic [511:0] dn_data,
-  input  logic [11:0]  dn_credit
+  input  logic [11:0]  dn_credit,
+
+  input  logic [11:0]  up_grant
 );
 
   // ==========================================================================
@@ -76,6 +78,34 @@ module miu_dispatch (
     always_ff @(posedge clk) begin
       if (reset_mark_q == RESET_MARK && !reset) begin
         assert (credit_next <= 3'd2);
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Jobs held by each tile
+  // ==========================================================================
+  // A tile holds a job from the lane's start toward it until the collector
+  // grants the job's result. Its two input slots and two result entries
+  // bound the count at 4.
+  logic [2:0]  held_q [12];
+  logic [11:0] tile_idle;
+
+  for (genvar t = 0; t < 12; t++) begin : g_held
+    logic [3:0] held_next;
+
+    assign held_next    = 4'(held_q[t]) + 4'(credit_take[t]) - 4'(up_grant[t]);
+    assign tile_idle[t] = (held_q[t] == 3'd0);
+
+    always_ff @(posedge clk) begin
+      if (reset | credit_take[t] | up_grant[t]) begin
+        held_q[t] <= reset ? 3'd0 : held_next[2:0];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (reset_mark_q == RESET_MARK && !reset) begin
+        assert (held_next <= 4'd4);
       end
     end
   end
@@ -147,6 +177,7 @@ module miu_dispatch (
     logic [1:0]   credit_2;
     logic [2:0]   has_credit;
     logic [2:0]   full_credit;
+    logic [2:0]   idle_credit;
     logic [2:0]   preferred;
     logic [2:0]   choice;
     logic         arriving;
@@ -161,7 +192,9 @@ module miu_dispatch (
     assign credit_2    = credit_q[3*n+2];
     assign has_credit  = enable_q & {credit_2 != 2'd0, credit_1 != 2'd0, credit_0 != 2'd0};
     assign full_credit = enable_q & {credit_2 == 2'd2, credit_1 == 2'd2, credit_0 == 2'd2};
-    assign preferred   = (full_credit != 3'b000) ? full_credit : has_credit;
+    assign idle_credit = has_credit & tile_idle[3*n +: 3];
+    assign preferred   = (idle_credit != 3'b000) ? idle_credit :
+                         (full_credit != 3'b000) ? full_credit : has_credit;
     assign choice      = preferred & (~preferred + 3'd1);
 
     // Beat 0 can leave straight from the read-data register in the cycle the

@@ -172,7 +172,8 @@ module munising_miu (
     .record_1      (record_1),
     .dn_valid      (dn_valid),
     .dn_data       (dn_data),
-    .dn_credit     (dn_credit)
+    .dn_credit     (dn_credit),
+    .up_grant      (up_grant)
   );
 
   miu_collect u_collect (

@@ -464,6 +464,10 @@ def run_workload():
     return run
 
 
+LIGHT_SPACINGS = (18, 20, 22)
+LIGHT_JOBS     = 40
+
+
 def run_latency():
     run = Run('latency', 12)
     rng = run.random
@@ -483,8 +487,19 @@ def run_latency():
         run.idle(rng.choice((1, 5, 30, 100, 200)))
         run.job(ray_job(rng, rng.choice(group)))
         run.drain(1000)
+
+    # A quarter of the rated rate leaves an idle tile in every lane, so no
+    # job meets contention. A job line takes no cycle, and the idle after it
+    # sets the cycles from one acceptance to the next.
+    for spacing in LIGHT_SPACINGS:
+        run.idle(4 * FRAME)
+        for _ in range(LIGHT_JOBS):
+            run.job(ray_job(rng, rng.choice(group)))
+            run.idle(spacing)
+        run.drain()
     run.mark(MARK_LATENCY)
     return run
+
 
 
 STALL_JOBS   = 480
