@@ -85,9 +85,9 @@ the outside delays listed below. The macro's share is the period less the
 outside delay and the 33 ps setup uncertainty (Munising-MIU specification,
 section 8.2). Minimum delays are 0.
 
-========================================  =========  =====  ========
+========================================  =========  =====  =========
 Ports                                     Direction  Mode   Outside
-========================================  =========  =====  ========
+========================================  =========  =====  =========
 job_valid, job_data                       in         func   555 ps
 job_ready                                 out        func   555 ps
 res_ready                                 in         func   500 ps
@@ -95,10 +95,10 @@ res_valid, res_data                       out        func   500 ps
 cfg_in_valid, cfg_in_sop, cfg_in_data     in         func   390 ps
 cfg_out_valid, cfg_out_sop, cfg_out_data  out        func   390 ps
 rst_n                                     in         func   555 ps
-scan_in, scan_out                         in, out    func   333 ps
+scan_in, scan_out                         in, out    func   hold only
 scan_in, scan_out                         in, out    shift  3000 ps
 scan_en                                   in         shift  2000 ps
-========================================  =========  =====  ========
+========================================  =========  =====  =========
 
 In shift, the job, result, chain and reset ports keep their functional
 delays. Inputs are timed with a BUFx4_ASAP7_75t_L driver and outputs with a
@@ -162,17 +162,17 @@ Scan
 The macro has 224 scan chains. Chain k runs from scan_in[k] to scan_out[k],
 and all 448 scan pins are on the north edge. While scan_en is high, the
 chains shift at up to 100 MHz, all clock gates are open and the SRAMs are not
-written. scan_en is low in functional operation. The chains are listed below
-with their lengths on the pass-3 build, which held 77,016 flops in all.
+written. scan_en is low in functional operation. The chains are listed
+below. Their lengths are given in the Munising-MIU specification, section
+6.4.
 
-============  =============  ==============================  ====================
-Chains        Flops          Ports                           Build
-============  =============  ==============================  ====================
-0 to 191      336 to 337     scan_in and scan_out [191:0],   sign-off pass 3,
-                             16t to 16t + 15 in tile t       band floorplan
-192 to 223    385 to 386     scan_in and scan_out [223:192]  sign-off pass 3,
-                                                             band floorplan
-============  =============  ==============================  ====================
+============  ==============================
+Chains        Ports
+============  ==============================
+0 to 191      scan_in and scan_out [191:0],
+              16t to 16t + 15 in tile t
+192 to 223    scan_in and scan_out [223:192]
+============  ==============================
 
 No chain may hold more than 500 flops. The shift replaces the contents of all
 flops, so rst_n must be low in the first cycle after scan_en falls, and the

@@ -175,7 +175,10 @@ The cases that follow from these rules are listed below.
 Job                                                  Outcome
 ===================================================  =======================================
 time, start or inverse interval NaN                  u = +0, i = 0, f = +0
-time before start, or inverse interval 0 or < 0      u = +0, i = 0, f = +0
+time before start, inverse interval > 0              u = +0, i = 0, f = +0
+time after start, inverse interval < 0               u = +0, i = 0, f = +0
+inverse interval 0                                   u = +0, i = 0, f = +0
+time before start, inverse interval < 0              u >= +0, clamped as any other u
 time - start beyond the binary32 range               infinite, then clamped as any other u
 time equal to start, inverse interval infinite       0 times infinity is NaN, so u = +0
 time at or after the last keyframe                   i = n - 2, f = 1.0
@@ -456,9 +459,9 @@ Requests that meet
 
 The outcome wherever two requests meet on one resource is listed below.
 
-=================================================  ==================================================
+=================================================  ===================================================
 Requests                                           Outcome
-=================================================  ==================================================
+=================================================  ===================================================
 keyframe write and job read in one cycle           write first, read one cycle later
 keyframe write and a job in flight on its record   seen if 16 cycles apart (section 6), else free
 two keyframe writes to one address                 the later one in chain order stays
@@ -466,11 +469,13 @@ mask change and a job already in a lane            the job keeps the tiles captu
 tile disabled while it holds jobs                  they complete and return, no later job
 two tiles complete in one cycle                    round-robin, order free, each result once
 two lanes empty for the next job                   round-robin
-equal credits in a lane's tiles                    the lowest tile index
+several of a lane's enabled tiles with a credit    a tile that holds no job first, then the most
+                                                   credits, then the lowest index (Munising-MIU
+                                                   specification, section 3.3)
 reset and traffic in flight                        all discarded, the store kept (section 9.2)
 reset and a transfer at the same edge              the transfer completes, then reset discards the job
-reset and a transfer in cycle b + 10               job and chain beat taken, no result (section 9.3)
+reset and a transfer in cycle b + 10               job and chain beat taken, the job's result returned
 reset and a keyframe write                         section 9.2
 rst_n low between two rising edges                 no effect
 scan_en and traffic in flight                      all lost, no store write during shift (section 10)
-=================================================  ==================================================
+=================================================  ===================================================
