@@ -54,8 +54,12 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # The keyframe SRAM has a typical view only, so it takes 10% both ways.
+# OpenSTA scales a hold check by the early derate and a setup check by the
+# late one, so both checks grow by 10% (50 ps to 55 ps).
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_256x256]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_256x256]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeram7_256x256]
+set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeram7_256x256]
 
 # ----------------------------------------------------------------------------
 # Scan enable
