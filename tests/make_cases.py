@@ -466,6 +466,8 @@ def run_workload():
 
 LIGHT_SPACINGS = (18, 20, 22)
 LIGHT_JOBS     = 40
+TRIO_ROUNDS    = 8
+TRIO_SPACING   = 9
 
 
 def run_latency():
@@ -496,6 +498,16 @@ def run_latency():
         for _ in range(LIGHT_JOBS):
             run.job(ray_job(rng, rng.choice(group)))
             run.idle(spacing)
+        run.drain()
+
+    # Jobs 9 cycles apart reach each lane 36 cycles apart, so that the third
+    # of three finds the lane's first two tiles busy with their slots back,
+    # and only the job counts send it to the idle third tile.
+    for _ in range(TRIO_ROUNDS):
+        run.idle(4 * FRAME)
+        for _ in range(12):
+            run.job(ray_job(rng, rng.choice(group)))
+            run.idle(TRIO_SPACING)
         run.drain()
     run.mark(MARK_LATENCY)
     return run
