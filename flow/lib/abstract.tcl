@@ -44,16 +44,23 @@ write_abstract_lef -bloat_occupied_layers $out/$name.lef
 # blocked different extents. Each layer is blocked over the whole outline
 # instead, less the block's own routing obstructions that run across its full
 # width from an edge (the tile's corridor on M4 and M6), which the level above
-# may route through.
+# may route through. The top's blocks over the tiles' pin strips lie inside
+# the outline and are covered by the layer's own block.
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set die   [$block getDieArea]
 set open_bands [dict create]
+set inner 0
 foreach obstruction [$block getObstructions] {
   set box [$obstruction getBBox]
   set layer [[$box getTechLayer] getName]
   if {[$box xMin] > [$die xMin] || [$box xMax] < [$die xMax]} {
-    error "abstract: the $layer obstruction does not span the outline's width"
+    if {[$box xMin] < [$die xMin] || [$box xMax] > [$die xMax] ||
+        [$box yMin] < [$die yMin] || [$box yMax] > [$die yMax]} {
+      error "abstract: the $layer obstruction reaches outside the outline"
+    }
+    incr inner
+    continue
   }
   if {[$box yMin] == [$die yMin]} {
     dict set open_bands $layer [list [expr {[$box yMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
@@ -78,4 +85,4 @@ set text [string map [list "\n  OBS\n$obstruction\n  END\n" "\n  OBS\n[join $lin
 set handle [open $out/$name.lef w]
 puts -nonewline $handle $text
 close $handle
-puts "abstract: obstructions over the outline, open bands [dict keys $open_bands]"
+puts "abstract: obstructions over the outline, open bands [dict keys $open_bands], $inner inner obstructions covered"

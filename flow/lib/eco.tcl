@@ -182,8 +182,12 @@ proc split_loads {net cell buffer_name net_name} {
   return 1
 }
 
+# A macro's clock pin is not a leaf of this level's tree, and a buffer in
+# front of a tile moves that tile's whole tree (hold -82.1 ps on the top's
+# first ECO trial).
 set leaves [dict create]
 foreach pin [all_registers -clock_pins] {
+  if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} continue
   if {[pin_slew $pin TT] <= $clock_slew_limit} continue
   set net [get_nets -of_objects $pin]
   dict set leaves [get_full_name $net] $net
@@ -252,6 +256,7 @@ set skew_step 15.0
 set skew_leaves [dict create]
 set register_clock [dict create]
 foreach pin [all_registers -clock_pins] {
+  if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} continue
   dict set register_clock [get_full_name [get_cells -of_objects $pin]] $pin
 }
 # Path ends go stale at the next path search, so the misses are read first.
@@ -308,7 +313,12 @@ repair_design -slew_margin 10 -max_utilization $::env(FLOW_MAX_UTIL)
 use_mode shift
 repair_design -slew_margin 10 -max_utilization $::env(FLOW_MAX_UTIL)
 use_mode func
-repair_timing -setup -setup_margin 10 -repair_tns 100 -max_utilization $::env(FLOW_MAX_UTIL)
+
+# Removing a buffer merges two nets, whose global routes the incremental
+# router must then join, but a database read from disk brings no global
+# routes (GRT-0703 on the top's first ECO trial).
+repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffer_removal \
+  -max_utilization $::env(FLOW_MAX_UTIL)
 repair_timing -hold -hold_margin $::env(FLOW_HOLD_MARGIN) -max_utilization $::env(FLOW_MAX_UTIL)
 report_hold "func repaired"
 
