@@ -82,6 +82,11 @@ munising_miu_MACRO_GDS     := $(FLOW_BUILD)/miu_tile/6_final.gds
 # The first route on the band floorplan stopped after two iterations with
 # 9,504 violations (runs/munising_miu_route.rst).
 munising_miu_ROUTE_THREADS := 12
+# The router stops after five iterations. From there to the seventh G1 went
+# from 5,987 to 5,264 violations, nearly all at the tiles' pin edges, which
+# more iterations have not cleared in any run; five keep the stage to about
+# 45 minutes (runs/munising_miu_spine_route.rst sections 8 to 11).
+munising_miu_DRT_ITERATIONS := 4
 # The ECO passes the routed top on unchanged. On run G1 its setup repair
 # stopped in its first iteration with GRT-0703 (no segment of the
 # incremental global route reaches a pin position), after one clock leaf

@@ -93,17 +93,21 @@ add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offs
 # with one pair centred on the tiles' middle, at 0.544 um, from the
 # column's west edge to 2 um short of the west tiles' pin edge and from the
 # stack to the east edge. The logic column between them has three pairs of
-# 0.288 um: one 0.7 um clear of the west tiles' pin edge, so that the pins
-# are reached from M7 as well as along M6, one in the middle, and the first
-# pair of the east group at the stack's edge (run F1 dropped 1.57/1.72% with
-# 0.288 um pairs every 5.4 um from the core's west edge, one of them over the
-# west tiles' pins; runs/munising_miu_spine_route.rst).
+# 0.288 um: one 2 um clear of the west tiles' pin edge, one in the middle,
+# and the first pair of the east group at the stack's edge (run F1 dropped
+# 1.57/1.72% with 0.288 um pairs every 5.4 um from the core's west edge, one
+# of them over the west tiles' pins; runs/munising_miu_spine_route.rst).
+# Every pair keeps 2 um from a tile's pin edge, where the nets that leave the
+# pins along M6 change layer. In run G3 the east group's pair 1.4 um short of
+# the east tiles' pins and the column's pair 0.7 um from the west tiles' pins
+# stood beside most of the router's 5,260 violations at the pin edges.
 set m7_core_west [expr {[[$block getCoreArea] xMin] / double($dbu)}]
 set m7_core_east [expr {[[$block getCoreArea] xMax] / double($dbu)}]
 set m7_column_west ""
 set m7_column_east ""
 set m7_west_middle ""
 set m7_east_middle ""
+set m7_east_pins   ""
 foreach inst [$block getInsts] {
   set box [$inst getBBox]
   set name [[$inst getMaster] getName]
@@ -114,12 +118,14 @@ foreach inst [$block getInsts] {
     set m7_west_middle $middle
   } elseif {$name eq "miu_tile"} {
     set m7_east_middle $middle
+    set m7_east_pins [expr {[$box xMin] / double($dbu)}]
   } elseif {[string match fakeram* $name]} {
     set x [expr {[$box xMin] / double($dbu)}]
     if {$m7_column_east eq "" || $x < $m7_column_east} { set m7_column_east $x }
   }
 }
-if {$m7_column_west eq "" || $m7_column_east eq "" || $m7_west_middle eq "" || $m7_east_middle eq ""} {
+if {$m7_column_west eq "" || $m7_column_east eq "" || $m7_west_middle eq "" || $m7_east_middle eq "" ||
+    $m7_east_pins eq ""} {
   error "pdn: logic column edges or tile middles not found"
 }
 # A pair of two straps of width w with 0.128 um between them; its first
@@ -137,14 +143,17 @@ set west_high [expr {int(floor(($m7_column_west - 2.0 - $half_wide - $m7_west_mi
 m7_pairs [expr {$m7_west_middle + 5.4 * $west_low}] [expr {$west_high - $west_low + 1}] 0.544
 # Stack and east tiles: the first pair within 2 um west of the stack
 set east_low  [expr {int(ceil(($m7_column_east - 2.0 + $half_wide - $m7_east_middle) / 5.4))}]
+set stack_high [expr {int(floor(($m7_east_pins - 2.0 - $half_wide - $m7_east_middle) / 5.4))}]
+set tiles_low  [expr {int(ceil(($m7_east_pins + 2.0 + $half_wide - $m7_east_middle) / 5.4))}]
 set east_high [expr {int(floor(($m7_core_east - 2.0 - $half_wide - $m7_east_middle) / 5.4))}]
-m7_pairs [expr {$m7_east_middle + 5.4 * $east_low}] [expr {$east_high - $east_low + 1}] 0.544
+m7_pairs [expr {$m7_east_middle + 5.4 * $east_low}] [expr {$stack_high - $east_low + 1}] 0.544
+m7_pairs [expr {$m7_east_middle + 5.4 * $tiles_low}] [expr {$east_high - $tiles_low + 1}] 0.544
 # Logic column
-set column_west_pair [expr {$m7_column_west + 0.7 + 0.288 + 0.064}]
+set column_west_pair [expr {$m7_column_west + 2.0 + 0.288 + 0.064}]
 set column_east_pair [expr {$m7_east_middle + 5.4 * $east_low}]
 m7_pairs $column_west_pair 1 0.288
 m7_pairs [expr {($column_west_pair + $column_east_pair) / 2.0}] 1 0.288
-puts "pdn: M7 pairs over the west tiles [expr {$west_high - $west_low + 1}], over the stack and east tiles [expr {$east_high - $east_low + 1}], column pairs at [format %.3f $column_west_pair] and [format %.3f [expr {($column_west_pair + $column_east_pair) / 2.0}]] um"
+puts "pdn: M7 pairs over the west tiles [expr {$west_high - $west_low + 1}], over the stack [expr {$stack_high - $east_low + 1}], over the east tiles [expr {$east_high - $tiles_low + 1}], column pairs at [format %.3f $column_west_pair] and [format %.3f [expr {($column_west_pair + $column_east_pair) / 2.0}]] um"
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
