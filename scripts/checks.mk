@@ -66,8 +66,17 @@ idle-power:
 	  --threads $(CHECKS_THREADS) --out $(CHECKS_OUT)/idle_power
 
 # ----------------------------------------------------------------------------
-# Tile timing views
+# Timing views of the tile and the top
 # ----------------------------------------------------------------------------
+# The top is timed on the tile's models and the SRAM's typical one. Both
+# levels run even when the first fails.
 timing-views:
-	$(CHECKS_PYTHON) scripts/sta_model.py --netlist $(TILE_NETLIST) --spef $(TILE_SPEF) \
-	  --liberty $(TILE_LIBERTY) --corners SS TT FF --threads $(CHECKS_THREADS) --out $(CHECKS_OUT)/timing_views
+	status=0; \
+	$(CHECKS_PYTHON) scripts/sta_model.py --cell miu_tile --netlist $(TILE_NETLIST) --spef $(TILE_SPEF) \
+	  --liberty $(TILE_LIBERTY) --corners SS TT FF --threads $(CHECKS_THREADS) \
+	  --out $(CHECKS_OUT)/timing_views/miu_tile || status=1; \
+	$(CHECKS_PYTHON) scripts/sta_model.py --cell munising_miu --netlist $(TOP_NETLIST) --spef $(TOP_SPEF) \
+	  --liberty $(TOP_DIR)/munising_miu_CORNER.lib --tile-liberty $(TILE_LIBERTY) \
+	  --sram-liberty $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_256x256.lib \
+	  --corners SS TT FF --threads $(CHECKS_THREADS) --out $(CHECKS_OUT)/timing_views/munising_miu || status=1; \
+	exit $$status
