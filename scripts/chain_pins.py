@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# chain_pins.py  Chain pins and tile pins match north and south
+# chain_pins.py  Chain pins north and south, tile pins on the spine
 # ============================================================================
 """Usage: chain_pins.py TOP_DATABASE TILE_LEF
 
@@ -15,6 +15,9 @@ import sys
 
 CHAIN_PORTS = [("cfg_in_valid", 1), ("cfg_in_sop", 1), ("cfg_in_data", 64)]
 TILE_COUNT  = 12
+COLUMN_SIZE = 6
+M6_OFFSET   = 0.016
+M6_PITCH    = 0.064
 TOLERANCE   = 0.0005
 SHOWN       = 20
 
@@ -171,14 +174,14 @@ def lef_against_database(block, lef):
         if len(mine) != len(held[name]) or any(a[0] != b[0] or max(abs(p - q) for p, q in zip(a[1:], b[1:])) > TOLERANCE
                                                for a, b in zip(mine, held[name])):
             problems.append(f"{name}: shapes differ between the LEF and the database")
-    off_edge = [name for name, shapes in pins.items() if any(abs(shape[2]) > TOLERANCE for shape in shapes)]
-    problems += [f"{name}: not on the tile's south edge" for name in sorted(off_edge)]
+    off_edge = [name for name, shapes in pins.items() if any(abs(shape[3] - width) > TOLERANCE for shape in shapes)]
+    problems += [f"{name}: not on the tile's east edge" for name in sorted(off_edge)]
     report("lef", problems, f"tile abstract of {len(pins)} signal pins against the database")
     return True
 
 
 def tiles(block, lef):
-    """North tile (R0) and south tile (MX) of a column face the strip with the same pins."""
+    """Every tile faces the spine with its pins, each on one of the top's M6 tracks."""
     width, height, pins = lef
     scale = block.getDbUnitsPerMicron()
     columns, problems = {}, []
@@ -186,30 +189,33 @@ def tiles(block, lef):
         if inst.getMaster().getName() != "miu_tile":
             continue
         box = inst.getBBox()
-        ll = (box.xMin() / scale, box.yMin() / scale)
-        columns.setdefault(round(ll[0], 3), []).append((inst.getName(), str(inst.getOrient()), ll))
+        corners = (box.xMin() / scale, box.yMin() / scale, box.xMax() / scale, box.yMax() / scale)
+        columns.setdefault(round(corners[0], 3), []).append((inst.getName(), str(inst.getOrient()), corners))
     count = sum(len(members) for members in columns.values())
     if count != TILE_COUNT:
         problems.append(f"{count} tiles, {TILE_COUNT} expected")
+    if len(columns) != 2:
+        problems.append(f"{len(columns)} tile columns, 2 expected")
 
-    for x, members in sorted(columns.items()):
-        members.sort(key=lambda member: member[2][1])
-        if len(members) != 2:
+    # The west column stands R0 and MX, the east column MY and R180.
+    for index, (x, members) in enumerate(sorted(columns.items())):
+        if len(members) != COLUMN_SIZE:
             problems.append(f"column at x {x:.3f} um holds {', '.join(m[0] for m in members)}")
-            continue
-        (south_name, south_orient, south_ll), (north_name, north_orient, north_ll) = members
-        if north_orient != "R0" or south_orient != "MX":
-            problems.append(f"{north_name} {north_orient} and {south_name} {south_orient}, R0 over MX expected")
-            continue
-        north_edge, south_edge = north_ll[1], south_ll[1] + height
-        for name, shapes in sorted(pins.items()):
-            for shape in shapes:
-                up = placed(shape, north_ll, north_orient, width, height)
-                down = placed(shape, south_ll, south_orient, width, height)
-                if abs(up[2] - north_edge) > TOLERANCE or abs(down[4] - south_edge) > TOLERANCE:
-                    problems.append(f"{name}: not on the strip edge of {north_name} or {south_name}")
-                elif up[0] != down[0] or abs(up[1] - down[1]) > TOLERANCE or abs(up[3] - down[3]) > TOLERANCE:
-                    problems.append(f"{name}: {north_name} at x {up[1]:.3f} on {up[0]}, {south_name} at x {down[1]:.3f} on {down[0]}")
+        allowed = ("R0", "MX") if index == 0 else ("MY", "R180")
+        for name, orientation, corners in members:
+            if orientation not in allowed:
+                problems.append(f"{name}: {orientation} in the column at x {x:.3f} um, {' or '.join(allowed)} expected")
+                continue
+            spine_edge = corners[2] if index == 0 else corners[0]
+            for pin, shapes in sorted(pins.items()):
+                for shape in shapes:
+                    layer, x0, y0, x1, y1 = placed(shape, corners[:2], orientation, width, height)
+                    edge = x1 if index == 0 else x0
+                    track = (((y0 + y1) / 2 - M6_OFFSET) / M6_PITCH)
+                    if abs(edge - spine_edge) > TOLERANCE:
+                        problems.append(f"{name} {pin}: not on the spine edge at x {spine_edge:.3f} um")
+                    elif layer == "M6" and abs(track - round(track)) * M6_PITCH > TOLERANCE:
+                        problems.append(f"{name} {pin}: centre y {(y0 + y1) / 2:.3f} um off the top's M6 tracks")
     report("tiles", problems, f"{len(columns)} tile columns, {len(pins)} pins each")
 
 
