@@ -157,6 +157,7 @@ module munising_miu_tb;
   bit         scan_level;
   bit         scan_before;
   bit         quiet;
+  bit         assertions_off;
   bit         glitch_now;
   int         glitch_phase;
   bit         result_transfer;
@@ -475,6 +476,18 @@ module munising_miu_tb;
       fail("scan_en fell without a reset in the next cycle");
     end
 
+    // The design's assertions are off from the rise of scan_en until the hub
+    // leaves the reset after the shift, as the tiles do two cycles before it.
+    // Shifted flops may drive the tiles out of protocol until then.
+    if (scan_en && !scan_before) begin
+      $assertoff(0, dut);
+      assertions_off = 1'b1;
+    end
+    if (assertions_off && !quiet && hub_reset_before && !hub_reset) begin
+      $asserton(0, dut);
+      assertions_off = 1'b0;
+    end
+
     // job port
     if (ready_before && !transfer_before && !hub_reset && !job_ready && !quiet) begin
       fail("job_ready fell without a transfer");
@@ -772,6 +785,7 @@ module munising_miu_tb;
     scan_level       = 1'b0;
     scan_before      = 1'b0;
     quiet            = 1'b0;
+    assertions_off   = 1'b0;
     glitch_now       = 1'b0;
     beat_now         = 1'b0;
     reset_request    = 1'b1;
