@@ -99,6 +99,9 @@ munising_miu G1 5 it, signoff    f8d878b  GDS, signoff   -34.5 ps   -269.5 ps   
 munising_miu spine G2, route     (draft)  route stopped  n/m        n/m         n/m   0         n/m    n/m / 150,946
 munising_miu spine G3, grt       cd9fc2c  GRT, repaired  +6.6 ps    0           +5.0  0         n/m    n/m / 150,946
 munising_miu G3 5 it, signoff    cd9fc2c  GDS, signoff   -37.5 ps   -268.0 ps   +0.8  0         6291   n/m / 150,946
+munising_miu spine E1, route     (draft)  route stopped  n/m        n/m         n/m   0         5884   n/m / 151,001
+munising_miu spine H1, grt       a0712e0  GRT, repaired  +12.2 ps   0           +5.0  0         n/m    n/m / 151,001
+munising_miu H1 5 it, signoff    a0712e0  GDS, signoff   -11.4 ps   -20.8 ps    -0.7  0         5912   8,150 / 151,001
 ===============================  =======  =============  =========  ==========  ====  ========  =====  ======================
 
 n/m: not measured at that stage; n/r: measured but not recorded. The tile's run-6 route row gives the
@@ -122,7 +125,11 @@ G1's route row gives the count after iteration 7 of an uncapped route that
 was stopped, and its signoff row a route stopped after five iterations with
 the ECO off, whose DRC column is sign-off's count. G2 was stopped after the
 router's first iteration, whose count (226,964) equalled G1's; G3's signoff
-row is set up as G1's.
+row is set up as G1's. E1 runs H1's files on the tile's early views, with
+the router stopped after five iterations on six threads. H1 is built from an
+empty folder with the router stopped after five iterations by the
+configuration and the ECO off; its signoff row is a full sign-off run (drc
+and lvs included), whose DRC column is the routing check's count.
 
 Records
 =======

@@ -635,3 +635,99 @@ tree stage to 350.7 to 377.6 ps (26.9 ps) and 51.5 ps on global-route
 parasitics, with 28 more clock buffers and 458 fewer hold buffers. Since
 routing's share stays, that alone does not bring the routed tile under the
 100 ps over every flop, and it was not taken into a build.
+
+11. Runs E1, H1 and E2: supply pairs off the pin edges, dispatcher RTL
+======================================================================
+
+H1 is the first top built from an empty build folder on this commit's
+files: the dispatcher that prefers a tile holding no job (miu_dispatch),
+the SRAM's setup and hold checks derated by 10%, the ECO's two fixes of
+section 10 (which the rebuilt tile ran through with run 10's sign-off
+figures), and one rule for the M7 supply pairs: every pair keeps 2 um from
+a tile's pin edge. That rule takes out the east group's pair 1.4 um short
+of the east tiles' pins (x = 254.08 to 255.30 um) and moves the column's
+west pair from 0.7 to 2 um east of the west tiles' pins, which leaves 78
+straps a net. The router now stops after five iterations in the committed
+configuration (``munising_miu_DRT_ITERATIONS = 4``), so that make rebuilds
+the database that sign-off judges.
+
+E1 ran the same files on the tile's early views while the tile routed, on
+six router threads. Both global routes ended without overflow, E1 after 11
+extra iterations (+7.2 ps, +4.6 ps after repair) and H1 after 12 (+12.2 ps,
++5.0 ps). The detailed router against G1 and G3 (section 10):
+
+===================  ========  ========  ========  ========
+After iteration      G1        G3        E1        H1
+===================  ========  ========  ========  ========
+0                    226,964   200,101   159,502   149,242
+1                    17,719    22,521    21,169    21,542
+2                    11,223    11,809    11,940    11,618
+3                    6,503     6,935     7,150     6,781
+4                    5,987     6,070     5,884     5,730
+===================  ========  ========  ========  ========
+
+H1's route took 46 min 45 s on 12 threads with a peak of 22.6 GB. Its
+5,730 violations lie as follows (router's report, 1.3 um each side of a
+tile pin edge, 1.5 um at the stack's west edge):
+
+=====================================  ======  ======
+Stretch                                E1      H1
+=====================================  ======  ======
+East tiles' pin edge (x = 256.716)     3,711   3,471
+West tiles' pin edge (x = 190.89)      1,434   1,355
+Stack's west edge (x = 223.47)         475     661
+Over the stack                         123     115
+Over the tiles                         115     98
+Column                                 26      30
+=====================================  ======  ======
+
+Keeping the pairs off the pins moved the count little; the east edge still
+holds 61% of it. There the SRAMs, whose obstruction covers M1 to M4 over
+the whole macro, abut the tiles, so the nets to the east tiles' pins can
+change layer only on M5 to M7 over the SRAMs, and the router leaves wires
+and vias inside the tiles' outline: shorts with the tile instances on M2 to
+M6 at x = 256.8 to 257.5 um (1,050 in H1) and end-of-line keep-outs on M5
+and M6 between neighbouring pin tracks (599). At the west edge the rows
+end 0.81 um from the tiles, so every layer is free in that strip, and the
+count is a third of the east edge's.
+
+H1 went through the ECO stage (off), the final stage and the abstracts,
+and sign-off ran in full on it, drc and lvs included, with the tile's own
+sign-off in place for its power (first run 47 min on eight jobs):
+
+.. code-block:: text
+
+   SIGNOFF FAIL munising_miu (not signed off): 23 passed; failed: gatesim, record;
+   open: routing, drc, lvs, slack, electrical
+
+===========================  ==========================  ==========================
+Item                         G3, 5 iterations            H1, 5 iterations
+===========================  ==========================  ==========================
+Router violations (signoff)  6,291                       5,912
+Setup, func SS               -37.5 ps, 15 endpoints      -11.4 ps, 3 endpoints
+Setup to outputs, func SS    n/r                         -7.6 ps (res_valid)
+Hold, worst corner           +0.8 ps                     -0.7 ps FF, 2 endpoints
+Slew pins over 0.32 ns       73 SS, 46 TT, 56 FF         68 SS, 44 TT, 76 FF
+IR drop, worst net           1.028%                      1.028%
+Power                        228.08 mW                   228.05 mW
+Clock latency / skew         581.8 ps / 67.0 ps          605.4 ps / 64.0 ps
+DRC                          not run                     743 markers, 18 rules
+LVS                          not run                     73 shorts
+===========================  ==========================  ==========================
+
+The res_ready paths to the trunk's gate copies, G3's worst, now meet; the
+setup misses are three job_data bits into the skid buffer's head register
+and the hub reset register to res_valid. The hold misses are 0.7 ps at FF
+on two scan inputs of the head register. The SRAM checks are derated now
+and show no miss. The gate-level simulation failed in the bench's scan run
+only: the routed top's collector flops, shifting, pulsed up_grant to a tile
+that the simulation takes from RTL, and the tile's protocol assertion
+stopped the run in the second shift cycle. The bench now turns the
+design's assertions off from the rise of scan_en until the hub leaves the
+reset that follows, and all 48 gate-level runs pass on both netlists with
+that bench. The record check failed on runs/signoff.csv, which still held
+pass 3's figures of the band floorplan.
+
+.. image:: munising_miu_route_h1.png
+   :width: 480
+   :alt: run H1 after its five router iterations, tiles in green, SRAMs in red and the hub's units in colour
