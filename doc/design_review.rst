@@ -634,7 +634,10 @@ against the cases tried.
      - The models keep a setup arc on each scan_in pin and a delay arc on
        each scan_out pin, from the shift mode where func has none.
      - Arc count of each model at SS, TT and FF (scripts/sta_model.py).
-     - Open. No model was written since the change.
+     - Open. The tile's models carry 16 of 16 scan_in setup and scan_out
+       delay arcs. The top's models of run H1 carry all 224 scan_out arcs
+       but no scan_in setup arc at any corner, since they are written in
+       func.
    * - DR-35
      - The port table still gives scan_in and scan_out 333 ps outside in
        func, which now bounds nothing, since setup is not timed there and

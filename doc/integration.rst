@@ -188,21 +188,22 @@ Supply pins
 The macro's supply pins are its vertical M7 straps, VDD and VSS, which run
 the full height of the core, 0.53 um inside the south and north edges. Over
 the west tiles and over the SRAM stack and the east tiles the pairs stand
-every 5.4 um, with one pair centred on each tile column's middle. The logic
-column between them (x = 190.89 to 223.466 um) has a narrower pair 0.7 um
-east of the west tiles' pin edge and one at its middle. The straps are
-listed below, with x measured from the macro's west edge, 79 of each net.
+every 5.4 um, with one pair centred on each tile column's middle, and no
+pair stands within 2 um of a tile's pin edge. The logic column between them
+(x = 190.89 to 223.628 um) has a narrower pair 2 um east of the west tiles'
+pin edge and one at its middle. The straps are listed below, with x
+measured from the macro's west edge, 78 of each net.
 
-=========================  ===========================  ========  ========
-Part                       Strap centres                k         Width
-=========================  ===========================  ========  ========
-West tiles, VSS            x = 3.579 + 5.4 k um         0 to 34   0.544 um
-West tiles, VDD            x = 4.251 + 5.4 k um         0 to 34   0.544 um
-Logic column, VSS          x = 191.734 and 206.908 um             0.288 um
-Logic column, VDD          x = 192.150 and 207.324 um             0.288 um
-Stack and east tiles, VSS  x = 221.955 + 5.4 k um       0 to 41   0.544 um
-Stack and east tiles, VDD  x = 222.627 + 5.4 k um       0 to 41   0.544 um
-=========================  ===========================  ========  ========
+=========================  ===========================  ===============  ========
+Part                       Strap centres                k                Width
+=========================  ===========================  ===============  ========
+West tiles, VSS            x = 3.579 + 5.4 k um         0 to 34          0.544 um
+West tiles, VDD            x = 4.251 + 5.4 k um         0 to 34          0.544 um
+Logic column, VSS          x = 193.034 and 207.639 um                    0.288 um
+Logic column, VDD          x = 193.450 and 208.055 um                    0.288 um
+Stack and east tiles, VSS  x = 222.117 + 5.4 k um       0 to 5, 7 to 41  0.544 um
+Stack and east tiles, VDD  x = 222.789 + 5.4 k um       0 to 5, 7 to 41  0.544 um
+=========================  ===========================  ===============  ========
 
 Chip grid
 ---------
@@ -229,7 +230,7 @@ Static IR drop is at most 2% per rail. The drops of the two levels add, so
 the limit is shared between them as listed below, counted from the feed
 points. The chip's own drop down to the M8 straps is outside these figures.
 The measured drops are estimates, since the SRAMs have a typical model only.
-The top's figure is from run G1, whose router was stopped after five
+The top's figure is from run H1, whose router was stopped after five
 iterations. Its M7 pairs over the tiles are 0.544 um wide every 5.4 um, with
 one pair at the middle of each tile column, where sign-off feeds each tile
 supply pin's current. The narrower 0.288 um pairs of run F1 dropped 1.57%
@@ -238,8 +239,8 @@ and 1.72%.
 ===========================================  =====  ======================  ===============================
 Part                                         Limit  Measured                Build
 ===========================================  =====  ======================  ===============================
-Tile, M6 supply pins to its cells            0.6%   0.21%                   sign-off pass 3, tile run 4
-Top, M7 supply pins to tiles, cells, SRAMs   1.4%   0.95% VDD, 1.03% VSS    sign-off, run G1 (spine)
+Tile, M6 supply pins to its cells            0.6%   0.24%                   sign-off, tile run 10 (3f1101c)
+Top, M7 supply pins to tiles, cells, SRAMs   1.4%   1.03%, worst net        sign-off, run H1 (a0712e0)
 Sum                                          2.0%
 ===========================================  =====  ======================  ===============================
 

@@ -673,21 +673,21 @@ tile pin edge, 1.5 um at the stack's west edge):
 =====================================  ======  ======
 Stretch                                E1      H1
 =====================================  ======  ======
-East tiles' pin edge (x = 256.716)     3,711   3,471
+East tiles' pin edge (x = 256.878)     3,672   3,447
 West tiles' pin edge (x = 190.89)      1,434   1,355
-Stack's west edge (x = 223.47)         475     661
-Over the stack                         123     115
-Over the tiles                         115     98
+Stack's west edge (x = 223.628)        479     673
+Over the stack                         179     154
+Over the tiles                         94      71
 Column                                 26      30
 =====================================  ======  ======
 
-Keeping the pairs off the pins moved the count little; the east edge still
-holds 61% of it. There the SRAMs, whose obstruction covers M1 to M4 over
+Keeping the pairs off the pins moved the count little, and the east edge
+still holds 60% of it. There the SRAMs, whose obstruction covers M1 to M4 over
 the whole macro, abut the tiles, so the nets to the east tiles' pins can
 change layer only on M5 to M7 over the SRAMs, and the router leaves wires
 and vias inside the tiles' outline: shorts with the tile instances on M2 to
-M6 at x = 256.8 to 257.5 um (1,050 in H1) and end-of-line keep-outs on M5
-and M6 between neighbouring pin tracks (599). At the west edge the rows
+M6 at x = 256.9 to 257.6 um (1,062 in H1) and end-of-line keep-outs on M5
+and M6 between neighbouring pin tracks (615). At the west edge the rows
 end 0.81 um from the tiles, so every layer is free in that strip, and the
 count is a third of the east edge's.
 
