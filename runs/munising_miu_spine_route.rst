@@ -728,6 +728,47 @@ reset that follows, and all 48 gate-level runs pass on both netlists with
 that bench. The record check failed on runs/signoff.csv, which still held
 pass 3's figures of the band floorplan.
 
+A second full sign-off on the same build with that bench and
+``--record`` gave gatesim 24 of 24 and renewed runs/signoff.csv. The
+project's own scripts on H1 read:
+
+===========================  ===============================================
+Check                        H1
+===========================  ===============================================
+Clock tree, every flop       614.5 to 782.4 ps at SS, skew 167.9 ps (FF 380.3
+                             to 495.3 ps, 115.1 ps); each tile spreads about
+                             110 ps, its mean 42 to 56 ps after the top's
+Idle power                   5.2% of full load, 10.7 of 207.7 mW at TT
+Scan shift                   224 chains of 336 to 387 flops, 77,048 flops
+Chain and tile pins          no difference
+Timing models, tile          pass, worst -2.16 ps of 8.20 ps at FF
+Timing models, top           1,355 misses: no scan_in setup arc, the tiles'
+                             own trees left out of the clock-tree arc,
+                             res_data[126] 16.5 ps low at FF
+===========================  ===============================================
+
+Trial E2 tests the cause at the east edge. It is H1 with a routing channel
+of 1.566 um between the SRAM stack and the east tiles, taken from the logic
+column (32.738 to 31.172 um), so that the die and the rows stay as they are
+and no row fits in the channel beside the macros' 0.81 um halos. Its global
+route ended without overflow after 13 extra iterations (-9.2 ps and
+-13.0 ps before repair). Its first detailed route was killed by the kernel
+when memory ran out during a full sign-off of H1. The second, on six
+threads beside the sign-off runs, stood as follows when this record was
+written:
+
+===================  ========  ========
+After iteration      H1        E2
+===================  ========  ========
+0                    149,242   125,737
+1                    21,542    17,737
+2                    11,618    8,868
+===================  ========  ========
+
+E2's later iterations and its violations by place were not read. The
+channel narrows the column, whose vertical layers limited the global route
+before (section 2), and it is not yet in the committed floorplan.
+
 .. image:: munising_miu_route_h1.png
    :width: 480
    :alt: run H1 after its five router iterations, tiles in green, SRAMs in red and the hub's units in colour

@@ -18,21 +18,22 @@ miu_tile,setup_slack_ns,0.010928
 miu_tile,synth_cells,45752
 miu_tile,timed_endpoints,27441
 miu_tile,wire_length_um,308476
+munising_miu,bench_after_stall_jobs_per_kcycle,187.5
 munising_miu,bench_idle_end_ns,7819.77
 munising_miu,bench_idle_start_ns,6682.11
 munising_miu,bench_steady_end_ns,5513.34
 munising_miu,bench_steady_start_ns,2100.35
 munising_miu,bench_sustained_jobs_per_kcycle,187.5
 munising_miu,bench_uncontended_latency_cycles,135
-munising_miu,cell_area_um2,8034.34
-munising_miu,core_area_um2,163651
-munising_miu,die_area_um2,164526
-munising_miu,excepted_endpoints,0
-munising_miu,exceptions,1
-munising_miu,hold_slack_ns,-0.046524
+munising_miu,cell_area_um2,8150.44
+munising_miu,core_area_um2,150154
+munising_miu,die_area_um2,151001
+munising_miu,excepted_endpoints,448
+munising_miu,exceptions,3
+munising_miu,hold_slack_ns,-0.000677
 munising_miu,period_ns,1.111
-munising_miu,power_mw,214.736
-munising_miu,setup_slack_ns,-0.108353
-munising_miu,synth_cells,38765
-munising_miu,timed_endpoints,68883
-munising_miu,wire_length_um,1.03591e+06
+munising_miu,power_mw,228.048
+munising_miu,setup_slack_ns,-0.011439
+munising_miu,synth_cells,39426
+munising_miu,timed_endpoints,68877
+munising_miu,wire_length_um,941937
