@@ -102,7 +102,7 @@ munising_miu G3 5 it, signoff    cd9fc2c  GDS, signoff   -37.5 ps   -268.0 ps   
 munising_miu spine E1, route     (draft)  route stopped  n/m        n/m         n/m   0         5884   n/m / 151,001
 munising_miu spine H1, grt       a0712e0  GRT, repaired  +12.2 ps   0           +5.0  0         n/m    n/m / 151,001
 munising_miu H1 5 it, signoff    a0712e0  GDS, signoff   -11.4 ps   -20.8 ps    -0.7  0         5912   8,150 / 151,001
-munising_miu spine E2, route     (draft)  route stopped  n/m        n/m         n/m   0         8868   n/m / 151,001
+munising_miu spine E2, route     (draft)  route stopped  n/m        n/m         n/m   0         3244   n/m / 151,001
 ===============================  =======  =============  =========  ==========  ====  ========  =====  ======================
 
 n/m: not measured at that stage; n/r: measured but not recorded. The tile's run-6 route row gives the
@@ -131,9 +131,8 @@ the router stopped after five iterations on six threads. H1 is built from an
 empty folder with the router stopped after five iterations by the
 configuration and the ECO off; its signoff row is a full sign-off run (drc
 and lvs included), whose DRC column is the routing check's count. E2 is H1
-with a 1.566 um channel between the SRAM stack and the east tiles; its DRC
-column is the router's count after iteration 2, where this record was
-written.
+with a 1.566 um channel between the SRAM stack and the east tiles, its
+router stopped after five iterations on six threads.
 
 Records
 =======

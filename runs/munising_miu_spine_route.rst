@@ -754,20 +754,26 @@ and no row fits in the channel beside the macros' 0.81 um halos. Its global
 route ended without overflow after 13 extra iterations (-9.2 ps and
 -13.0 ps before repair). Its first detailed route was killed by the kernel
 when memory ran out during a full sign-off of H1. The second, on six
-threads beside the sign-off runs, stood as follows when this record was
-written:
+threads beside the sign-off runs, took 1 h 17 min (peak 19.5 GB):
 
-===================  ========  ========
-After iteration      H1        E2
-===================  ========  ========
-0                    149,242   125,737
-1                    21,542    17,737
-2                    11,618    8,868
-===================  ========  ========
+===================================  ========  ========
+After iteration                      H1        E2
+===================================  ========  ========
+0                                    149,242   125,737
+1                                    21,542    17,737
+2                                    11,618    8,868
+3                                    6,781     3,877
+4                                    5,730     3,244
+East tiles' pin edge, 1.3 um         3,447     1,567
+West tiles' pin edge, 1.3 um         1,355     1,180
+Stack's west edge, 1.5 um            673       122
+===================================  ========  ========
 
-E2's later iterations and its violations by place were not read. The
-channel narrows the column, whose vertical layers limited the global route
-before (section 2), and it is not yet in the committed floorplan.
+The channel halves the east edge's count and takes the total after five
+iterations from 5,730 to 3,244, the lowest of any run. E2 was neither timed
+after its route nor signed off. The channel narrows the column, whose
+vertical layers limited the global route before (section 2), and it is not
+yet in the committed floorplan.
 
 .. image:: munising_miu_route_h1.png
    :width: 480
