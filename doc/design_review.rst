@@ -121,7 +121,7 @@ named.
      - Schedule generator report (model/schedule.py) of slot time and frame
        rate for both values. Bench run workload.
      - Passed. The report gives 187.5 jobs per 1000 cycles for two pipes and
-       168.5 for three, whose jobs span three frames, so FMA_PIPES is 2. Bench
+       166.7 for three, whose jobs span three frames, so FMA_PIPES is 2. Bench
        run workload passed and sustains 187.5.
    * - DR-06
      - If a job starts whenever its slot is full, job B can start 6 cycles into

@@ -1407,9 +1407,18 @@ def rates(config, jobs=64):
         if decision is None:
             decision = max(done, free)
         starts.append(decision + 1)
-    span = starts[-1] - starts[jobs // 2]
-    config.frames_per_job = span / (jobs - 1 - jobs // 2) / interval
-    config.tile_rate = 1000.0 * (jobs - 1 - jobs // 2) / span
+
+    # Measure over whole periods of the start intervals in the second half,
+    # since with three frames a job the intervals alternate.
+    gaps = [later - earlier for earlier, later in zip(starts, starts[1:])][jobs // 2:]
+    period = next((p for p in range(1, len(gaps) // 2 + 1)
+                   if all(gaps[i] == gaps[i + p] for i in range(len(gaps) - p))), None)
+    if period is None:
+        raise ScheduleError("FMA_PIPES = %d: job starts reach no steady period" % config.pipes)
+    count = len(gaps) // period * period
+    span = sum(gaps[-count:])
+    config.frames_per_job = span / count / interval
+    config.tile_rate = 1000.0 * count / span
 
 
 # ============================================================================

@@ -28,11 +28,17 @@ frame (II)                   64 cycles       48 cycles
 frames per job               2               3
 JOB_LENGTH                   100 cycles      111 cycles
 uncontended latency          135 cycles      146 cycles
-jobs per 1000 cycles, 12     187.5           168.5
+jobs per 1000 cycles, 12     187.5           166.7
 ===========================  ==============  ==============
 
 The three-pipe latency is the two-pipe bench figure plus the difference in
 job length. It was not simulated.
+
+At adb7bc7 the generator printed 168.5 jobs per 1000 cycles for three pipes.
+Its window ran over 31 start intervals, which alternate between 48 and 96
+cycles, so it held half a period too many short intervals. The generator now
+measures over whole periods and prints 166.7 (two jobs in three frames), the
+figure in the table. The schedule tables that it writes did not change.
 
 Decision
 ========
