@@ -468,7 +468,9 @@ two keyframe writes to one address                 the later one in chain order 
 mask change and a job already in a lane            the job keeps the tiles captured at its load
 tile disabled while it holds jobs                  they complete and return, no later job
 two tiles complete in one cycle                    round-robin, order free, each result once
-two lanes empty for the next job                   round-robin
+two lanes empty for the next job                   a lane with an enabled tile that holds no job
+                                                   first, round-robin within each group
+                                                   (Munising-MIU specification, section 3.3)
 several of a lane's enabled tiles with a credit    a tile that holds no job first, then the most
                                                    credits, then the lowest index (Munising-MIU
                                                    specification, section 3.3)

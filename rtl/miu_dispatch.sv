@@ -115,6 +115,8 @@ module miu_dispatch (
   // ==========================================================================
   logic [3:0] lane_busy_q;
   logic [3:0] loadable;
+  logic [3:0] lane_free;
+  logic [3:0] load_set;
   logic [3:0] load_pointer_q;
   logic [3:0] load_above;
   logic [3:0] load_candidates;
@@ -122,13 +124,18 @@ module miu_dispatch (
   logic [1:0] load_lane;
   logic       load;
 
+  // A lane is free when one of its enabled tiles holds no job.
   for (genvar n = 0; n < 4; n++) begin : g_loadable
-    assign loadable[n] = ~lane_busy_q[n] & (tile_enable[3*n +: 3] != 3'b000);
+    assign loadable[n]  = ~lane_busy_q[n] & (tile_enable[3*n +: 3] != 3'b000);
+    assign lane_free[n] = (tile_enable[3*n +: 3] & tile_idle[3*n +: 3]) != 3'b000;
   end
 
-  // Round robin: lanes above the last one loaded first, then the rest
-  assign load_above      = loadable & load_pointer_q;
-  assign load_candidates = (load_above != 4'd0) ? load_above : loadable;
+  // The loadable lanes that are free come first, and all loadable lanes when
+  // none is free. Round robin within them: lanes above the last one loaded
+  // first, then the rest.
+  assign load_set        = ((loadable & lane_free) != 4'd0) ? (loadable & lane_free) : loadable;
+  assign load_above      = load_set & load_pointer_q;
+  assign load_candidates = (load_above != 4'd0) ? load_above : load_set;
   assign load_choice     = load_candidates & (~load_candidates + 4'd1);
 
   always_comb begin

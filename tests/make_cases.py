@@ -468,6 +468,7 @@ LIGHT_SPACINGS = (18, 20, 22)
 LIGHT_JOBS     = 40
 TRIO_ROUNDS    = 8
 TRIO_SPACING   = 9
+SINGLE_MASKS   = (0xFF9, 0xFE7, 0xEBF, 0x9FF)
 
 
 def run_latency():
@@ -509,6 +510,19 @@ def run_latency():
             run.job(ray_job(rng, rng.choice(group)))
             run.idle(TRIO_SPACING)
         run.drain()
+
+    # Each lane in turn keeps one enabled tile. That tile still holds its
+    # last job when the lane's turn comes round again at a quarter of the
+    # rated rate, so the job must go to a lane with an idle tile.
+    for mask in SINGLE_MASKS:
+        run.enable(mask)
+        for spacing in LIGHT_SPACINGS:
+            run.idle(4 * FRAME)
+            for _ in range(LIGHT_JOBS):
+                run.job(ray_job(rng, rng.choice(group)))
+                run.idle(spacing)
+            run.drain()
+    run.enable(0xFFF)
     run.mark(MARK_LATENCY)
     return run
 

@@ -354,6 +354,11 @@ class Script:
         self.marks[name] = len(self.words)
 
 
+SINGLE_MASKS   = (0xFF9, 0x9FF)
+SPARSE_JOBS    = 40
+SPARSE_SPACING = 20
+
+
 def hub_script(rng):
     script = Script()
     store = miu.KeyframeStore()
@@ -404,6 +409,25 @@ def hub_script(rng):
     script.offer = False
     script.slow = 0
     script.idle(rng, 600)
+
+    # Sparse jobs with one lane down to a single tile. That tile still holds
+    # a job when the lane's turn comes round again, so the lane choice must
+    # pass over it.
+    script.mark('single')
+    script.ready_rate = 1.0
+    script.slow = 1
+    for mask in SINGLE_MASKS:
+        script.packet(rng, miu.tile_enable_packet(mask))
+        script.idle(rng, 20)
+        for _ in range(SPARSE_JOBS):
+            script.offer = True
+            script.cycle(rng)
+            script.offer = False
+            script.idle(rng, SPARSE_SPACING - 1)
+        script.idle(rng, 400)
+    script.slow = 0
+    script.packet(rng, miu.tile_enable_packet(0xFFF))
+    script.idle(rng, 20)
 
     # resets in mid-traffic, one cycle and four cycles wide, with a job
     # waiting, the result port stalled and a routed packet two cycles from
@@ -528,6 +552,7 @@ def check_hub(script, store, jobs, records):
 
     # lane loads against sends, tile choice and waiting
     credits_at = credit_model(records, sends, epoch)
+    held_at = held_model(records, sends, epoch)
     loads = {n: [] for n in range(4)}
     for c, lane, mask in records['load']:
         loads[int(lane)].append((int(c), int(mask, 16)))
@@ -555,31 +580,51 @@ def check_hub(script, store, jobs, records):
                 credit = credits_at(decision)
                 lane_credit = [credit[3 * n + j] if (enables >> j) & 1 else -1 for j in range(3)]
                 best = max(lane_credit)
-                if decision < first_beat - 1 and best > 0:
-                    raise BenchError('hub: lane %d waited at %d with credits %s' % (n, decision, lane_credit))
-                if decision == first_beat - 1 and (best <= 0 or 3 * n + lane_credit.index(best) != tile):
-                    raise BenchError('hub: lane %d chose tile %d at %d with credits %s'
-                                     % (n, tile, decision, lane_credit))
+                if decision < first_beat - 1:
+                    if best > 0:
+                        raise BenchError('hub: lane %d waited at %d with credits %s' % (n, decision, lane_credit))
+                    continue
+
+                # an idle tile with a credit first, then the most credits
+                held = held_at(decision)[3 * n:3 * n + 3]
+                idle = [j for j in range(3) if lane_credit[j] > 0 and held[j] == 0]
+                want = idle[0] if idle else lane_credit.index(best)
+                if best <= 0 or 3 * n + want != tile:
+                    raise BenchError('hub: lane %d chose tile %d at %d with credits %s and held jobs %s'
+                                     % (n, tile, decision, lane_credit, held))
         unsent = [load for load in queue if epoch(load[0]) == epoch(cycles - 1)]
         if unsent:
             raise BenchError('hub: lane %d has loads that were never sent: %s' % (n, unsent))
         busy[n] += [(load[0] + 1, reset_ends[epoch(load[0])]) for load in queue]
 
-    # round-robin lane choice over the empty lanes with an enabled tile
+    # Lane choice. The loadable lanes are the empty ones with an enabled
+    # tile, and those with an enabled tile that holds no job come first.
+    # Round robin within them, from the lane after the last one loaded.
     last_lane = None
     last_epoch = 0
+    passed_over = 0
     for c, lane, mask in sorted((int(c), int(lane), int(mask, 16)) for c, lane, mask in records['load']):
         if epoch(c) != last_epoch:
             last_lane = None
             last_epoch = epoch(c)
-        free = [m for m in range(4) if (mask >> (3 * m)) & 7
-                and not any(first <= c <= last for first, last in busy[m])]
+        held = held_at(c)
+        loadable = [m for m in range(4) if (mask >> (3 * m)) & 7
+                    and not any(first <= c <= last for first, last in busy[m])]
+        free = [m for m in loadable
+                if any((mask >> (3 * m + j)) & 1 and held[3 * m + j] == 0 for j in range(3))]
         order = list(range(4)) if last_lane is None else [(last_lane + 1 + k) % 4 for k in range(4)]
-        want = next((m for m in order if m in free), None)
+        want = next((m for m in order if m in (free or loadable)), None)
         if want != lane:
-            raise BenchError('hub: load at %d went to lane %d, free lanes %s after lane %s'
-                             % (c, lane, free, last_lane))
+            raise BenchError('hub: load at %d went to lane %d, loadable lanes %s, free lanes %s after lane %s'
+                             % (c, lane, loadable, free, last_lane))
+        if want != next((m for m in order if m in loadable), None):
+            passed_over += 1
         last_lane = lane
+
+    # A free lane must have passed over a loadable one somewhere, or the
+    # check above cannot tell the rule from plain round robin.
+    if not passed_over:
+        raise BenchError('hub: no load passed over a loadable lane for a free one')
 
     # grants
     grants = [(int(c), int(t)) for c, t in records['grant']]
@@ -643,9 +688,10 @@ def check_hub(script, store, jobs, records):
                          % (first_beat - accept_cycle, results[tag] - rise))
     return ('hub: %d cycles, %d jobs accepted, %d sent, %d results, %d resets checked; lone job: '
             'accept to beat 0 %d cycles, up_valid to res_valid %d cycles, accept to result %d cycles; '
-            '%d jobs accepted after every tile was disabled'
+            '%d jobs accepted after every tile was disabled; %d loads passed over a lane whose tiles held jobs'
             % (cycles, len(accepts), len(sends), len(results), len(script.resets),
-               first_beat - accept_cycle, results[tag] - rise, results[tag] - accept_cycle, len(taken)))
+               first_beat - accept_cycle, results[tag] - rise, results[tag] - accept_cycle, len(taken),
+               passed_over))
 
 
 def credit_model(records, sends, epoch):
@@ -666,6 +712,28 @@ def credit_model(records, sends, epoch):
                 raise BenchError('hub: credit model out of range at %d: %s' % (cycle, credit))
         return credit
     return credits_at
+
+
+def held_model(records, sends, epoch):
+    """Jobs each tile holds in a decision cycle. The count rises in the
+    cycle of beat 0, one after the lane's start, and falls one cycle after
+    the tile's up_grant pulse. Reset clears it."""
+    grants = [(int(c), int(t)) for c, t in records['grant']]
+
+    def held_at(cycle):
+        now = epoch(cycle)
+        held = [0] * 12
+        for first_beat, tile, _ in sends:
+            if first_beat <= cycle and epoch(first_beat - 1) == now:
+                held[tile] += 1
+        for grant, tile in grants:
+            if grant < cycle and epoch(grant) == now:
+                held[tile] -= 1
+        for value in held:
+            if not 0 <= value <= 4:
+                raise BenchError('hub: held-job model out of range at %d: %s' % (cycle, held))
+        return held
+    return held_at
 
 
 # ============================================================================
