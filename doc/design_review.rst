@@ -635,7 +635,7 @@ against the cases tried.
        each scan_out pin, from the shift mode where func has none.
      - Arc count of each model at SS, TT and FF (scripts/sta_model.py).
      - Open. The tile's models carry 16 of 16 scan_in setup and scan_out
-       delay arcs. The top's models of run H1 carry all 224 scan_out arcs
+       delay arcs. The top's models of run I1 carry all 224 scan_out arcs
        but no scan_in setup arc at any corner, since they are written in
        func.
    * - DR-35

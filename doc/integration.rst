@@ -230,7 +230,7 @@ Static IR drop is at most 2% per rail. The drops of the two levels add, so
 the limit is shared between them as listed below, counted from the feed
 points. The chip's own drop down to the M8 straps is outside these figures.
 The measured drops are estimates, since the SRAMs have a typical model only.
-The top's figure is from run H1, whose router was stopped after five
+The top's figure is from run I1, whose router was stopped after five
 iterations. Its M7 pairs over the tiles are 0.544 um wide every 5.4 um, with
 one pair at the middle of each tile column, where sign-off feeds each tile
 supply pin's current. The narrower 0.288 um pairs of run F1 dropped 1.57%
@@ -240,7 +240,7 @@ and 1.72%.
 Part                                         Limit  Measured                Build
 ===========================================  =====  ======================  ===============================
 Tile, M6 supply pins to its cells            0.6%   0.24%                   sign-off, tile run 10 (3f1101c)
-Top, M7 supply pins to tiles, cells, SRAMs   1.4%   1.03%, worst net        sign-off, run H1 (a0712e0)
+Top, M7 supply pins to tiles, cells, SRAMs   1.4%   1.03%, worst net        sign-off, run I1 (c353b9e)
 Sum                                          2.0%
 ===========================================  =====  ======================  ===============================
 

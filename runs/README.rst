@@ -103,6 +103,8 @@ munising_miu spine E1, route     (draft)  route stopped  n/m        n/m         
 munising_miu spine H1, grt       a0712e0  GRT, repaired  +12.2 ps   0           +5.0  0         n/m    n/m / 151,001
 munising_miu H1 5 it, signoff    a0712e0  GDS, signoff   -11.4 ps   -20.8 ps    -0.7  0         5912   8,150 / 151,001
 munising_miu spine E2, route     (draft)  route stopped  n/m        n/m         n/m   0         3244   n/m / 151,001
+munising_miu spine I1, grt       c353b9e  GRT, repaired  +31.2 ps   0           +5.0  0         n/m    n/m / 151,074
+munising_miu I1 5 it, signoff    c353b9e  GDS, signoff   +16.3 ps   0           -0.0  0         8654   8,167 / 151,074
 ===============================  =======  =============  =========  ==========  ====  ========  =====  ======================
 
 n/m: not measured at that stage; n/r: measured but not recorded. The tile's run-6 route row gives the
@@ -132,7 +134,9 @@ empty folder with the router stopped after five iterations by the
 configuration and the ECO off; its signoff row is a full sign-off run (drc
 and lvs included), whose DRC column is the routing check's count. E2 is H1
 with a 1.566 um channel between the SRAM stack and the east tiles, its
-router stopped after five iterations on six threads.
+router stopped after five iterations on six threads. I1 is H1's flow on the
+dispatcher RTL of c353b9e, built and signed off as H1; its hold is -0.5 fs
+at one endpoint.
 
 Records
 =======

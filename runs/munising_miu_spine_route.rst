@@ -778,3 +778,125 @@ yet in the committed floorplan.
 .. image:: munising_miu_route_h1.png
    :width: 480
    :alt: run H1 after its five router iterations, tiles in green, SRAMs in red and the hub's units in colour
+
+12. Run I1: lane choice in the dispatcher
+=========================================
+
+I1 is H1's flow and floorplan on the dispatcher RTL of c353b9e, in which the
+next job goes to an empty lane with an enabled tile that holds no job when
+there is one. The tile is unchanged, and its routed views of run 10 stand.
+The top was synthesized again and built from synthesis to GDS in the same
+build folder, with the router stopped after five iterations and the ECO off
+as in H1. The floorplan sizes the logic column from the synthesized cell
+area (6,978.1 um2 against H1's 6,943.2 um2), so the column is 32.954 um, the
+die 447.984 x 337.230 um (151,074 um2) and the east tiles' pin edge 0.216 um
+further east than in H1.
+
+Global route ended without overflow after 12 extra iterations, as in H1,
+and read better timing: +26.0 ps and +4.7 ps before repair, +31.2 ps and
++5.0 ps after it (H1 +12.2 ps and +5.0 ps). The detailed router took 46 min
+50 s on 12 threads (peak 22.3 GB) and ended higher than H1:
+
+===================  ========  ========
+After iteration      H1        I1
+===================  ========  ========
+0                    149,242   207,708
+1                    21,542    27,021
+2                    11,618    15,447
+3                    6,781     9,693
+4                    5,730     8,193
+===================  ========  ========
+
+The router's report places the violations as follows (1.3 um each side of
+a tile pin edge, 1.5 um at the stack's west edge). The east edge lies at
+x = 256.878 um in H1 and 257.094 um in I1, the stack's west edge at 223.628
+and 223.844 um.
+
+=====================================  ======  ======
+Stretch                                H1      I1
+=====================================  ======  ======
+East tiles' pin edge                   3,447   5,928
+West tiles' pin edge (x = 190.89)      1,355   1,468
+Stack's west edge                      673     324
+Over the stack                         154     211
+Over the tiles                         71      245
+Column                                 30      17
+=====================================  ======  ======
+
+The growth lies almost wholly at the east edge, where the SRAMs abut the
+tiles (section 11): 1,447 shorts with the tile instances on M2 to M6 and
+1,107 end-of-line keep-outs on M5 and M6 there. The floorplan did not
+change in form, so the cause is the one found in H1, and the count at that edge
+moves from run to run with the placement of the hub logic (G1 5,987, G3
+6,070, H1 5,730 and I1 8,193 in all). The channel of trial E2 is the remedy
+found so far and is not in the committed floorplan.
+
+Sign-off ran in full on I1 (drc and lvs included). The first run failed the
+levels check, because the tile's sign-off report predates the dispatcher
+file that both levels list; the tile's sign-off was run again on the same
+routed tile (SIGNOFF PASS miu_tile, 27 checks) and the top's again with
+``--record``:
+
+.. code-block:: text
+
+   SIGNOFF OPEN munising_miu (not signed off): 24 passed; open: routing, drc, lvs,
+   slack, electrical
+
+===========================  ==========================  ==========================
+Item                         H1, 5 iterations            I1, 5 iterations
+===========================  ==========================  ==========================
+Router violations (signoff)  5,912                       8,654
+Setup, func SS               -11.4 ps, 3 endpoints       +16.3 ps
+Setup to outputs, func SS    -7.6 ps (res_valid)         +57.1 ps (job_ready)
+Hold, worst corner           -0.7 ps FF, 2 endpoints     -0.5 fs FF, 1 endpoint
+Slew pins over 0.32 ns       68 SS, 44 TT, 76 FF         76 SS, 55 TT, 75 FF
+IR drop, worst net           1.028%                      1.028%
+Power                        228.05 mW                   228.22 mW
+Clock latency / skew         605.4 ps / 64.0 ps          596.4 ps / 67.1 ps
+DRC                          743 markers, 18 rules       1,090 markers, 18 rules
+LVS                          73 shorts                   64 shorts
+===========================  ==========================  ==========================
+
+Setup now passes at every corner and mode, with job_data[97] into the skid
+buffer's head register as the worst path. The one hold miss is job_data[354]
+into u_job_in.spare_q[354] at FF, 0.5 fs short, in func and shift alike.
+The slew misses are the scan enables of u_kf_store's data registers (worst
+u_kf_store.odd_q[61] SE, 0.486 ns at SS), which the ECO stage would repair
+on extracted parasitics. The LVS shorts include VDD to VSS through signal
+nets at the west tiles' pin edge (_01194_ and _01286_ at x = 190.3 um).
+
+The project's own scripts on I1 read:
+
+===========================  ===============================================
+Check                        I1
+===========================  ===============================================
+Clock tree, every flop       592.2 to 778.4 ps at SS, skew 186.2 ps (FF 366.6
+                             to 489.9 ps, 123.3 ps); each tile spreads about
+                             110 ps, its mean 42 to 61 ps after the top's
+Flat timing                  setup -73.00 ps at SS (TNS -4,202.39 ps), hold
+                             +1.29 ps at FF; the worst paths run from
+                             u_reset_ctrl.tile_reset_q into u_tile_8
+Idle power                   5.2% of full load, 10.9 of 207.9 mW at TT
+Scan shift                   224 chains of 336 to 387 flops, 77,048 flops
+Chain and tile pins          no difference
+Timing models, tile          pass, worst -2.16 ps of 8.20 ps at FF
+Timing models, top           1,355 misses: no scan_in setup arc, the tiles'
+                             own trees left out of the clock-tree arc,
+                             res_data[203] 14.1 ps low at FF
+Utilization, top             44.4% at the start, 52.0% final
+SLVT flops                   99 a tile, 1 in the top, 1,189 in the macro
+Four-state reset             3 runs pass
+===========================  ===============================================
+
+Flat timing now misses where H1's paths into the tiles met. Its worst path
+leaves u_reset_ctrl.tile_reset_q through place12093 (BUFx3, 75.9 fF, which
+drives four tiles' rst_n pins) and reaches the output of u_tile_8's input
+buffer (input306) 523.6 ps later, with a slew of 194 ps at the driver, then
+fans out through the tile's reset buffers to u_tx's data registers (-73.00
+ps at up_data_q[38]). Sign-off, which times the tiles through their Liberty
+views, reads +16.3 ps on the same database. The two differ on that reset net;
+it was not traced further in this run.
+
+.. image:: munising_miu_route_i1.png
+   :width: 480
+   :alt: run I1 after its five router iterations, tiles in green, SRAMs in red and the hub's units in colour

@@ -25,15 +25,15 @@ munising_miu,bench_steady_end_ns,5513.34
 munising_miu,bench_steady_start_ns,2100.35
 munising_miu,bench_sustained_jobs_per_kcycle,187.5
 munising_miu,bench_uncontended_latency_cycles,135
-munising_miu,cell_area_um2,8150.44
-munising_miu,core_area_um2,150154
-munising_miu,die_area_um2,151001
+munising_miu,cell_area_um2,8167.16
+munising_miu,core_area_um2,150227
+munising_miu,die_area_um2,151074
 munising_miu,excepted_endpoints,448
 munising_miu,exceptions,3
-munising_miu,hold_slack_ns,-0.000677
+munising_miu,hold_slack_ns,-0.000546
 munising_miu,period_ns,1.111
-munising_miu,power_mw,228.048
-munising_miu,setup_slack_ns,-0.011439
-munising_miu,synth_cells,39426
-munising_miu,timed_endpoints,68877
-munising_miu,wire_length_um,941937
+munising_miu,power_mw,228.22
+munising_miu,setup_slack_ns,0.016285
+munising_miu,synth_cells,39835
+munising_miu,timed_endpoints,68913
+munising_miu,wire_length_um,945799
