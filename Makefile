@@ -5,7 +5,7 @@
 SHELL  := /bin/bash
 PYTHON ?= python3
 
-.PHONY: all ci check check-parts model unit tile-bench hub-bench schedule cases bench mutants early signoff clean \
+.PHONY: all ci check check-parts model unit tile-bench hub-bench schedule cases spacing-test bench mutants early signoff clean \
         signoff-miu_tile signoff-munising_miu own-checks floorplan-checks power-sources
 
 all: bench
@@ -30,6 +30,9 @@ schedule:
 
 cases:
 	$(PYTHON) tests/make_cases.py
+
+spacing-test:
+	$(PYTHON) tests/layout/test_metal_spacing.py
 
 # ============================================================================
 # Sign-off command
@@ -94,7 +97,7 @@ CHECK_JOBS ?= 4
 check:
 	$(MAKE) -j $(CHECK_JOBS) --output-sync=target check-parts
 
-check-parts: model schedule unit tile-bench reset-x mutants early
+check-parts: model schedule unit tile-bench reset-x spacing-test mutants early
 
 ci:
 	.ci/run

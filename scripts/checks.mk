@@ -21,16 +21,18 @@ TILE_START_ODB ?= $(TILE_DIR)/2_1_floorplan.odb
 TOP_ODB        ?= $(TOP_DIR)/6_final.odb
 TILE_ODB       ?= $(TILE_DIR)/6_final.odb
 TILE_LIBERTY   ?= $(TILE_DIR)/miu_tile_CORNER.lib
+TOP_GDS        ?= $(TOP_DIR)/6_final.gds
+TILE_GDS       ?= $(TILE_DIR)/6_final.gds
 
 checks_flat = --top-netlist $(TOP_NETLIST) --tile-netlist $(TILE_NETLIST) \
               --top-spef $(TOP_SPEF) --tile-spef $(TILE_SPEF) --threads $(CHECKS_THREADS)
 
-.PHONY: spec-checks flat-timing clock-tree utilization vt-share idle-power timing-views
+.PHONY: spec-checks flat-timing clock-tree utilization vt-share idle-power timing-views metal-spacing
 
 # Every check runs even when an earlier one fails.
 spec-checks:
 	status=0; \
-	for check in flat-timing clock-tree utilization vt-share idle-power timing-views; do \
+	for check in flat-timing clock-tree utilization vt-share idle-power timing-views metal-spacing; do \
 	  $(MAKE) -f scripts/checks.mk $$check || status=1; \
 	done; \
 	exit $$status
@@ -79,4 +81,17 @@ timing-views:
 	  --liberty $(TOP_DIR)/munising_miu_CORNER.lib --tile-liberty $(TILE_LIBERTY) \
 	  --sram-liberty $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_256x256.lib \
 	  --corners SS TT FF --threads $(CHECKS_THREADS) --out $(CHECKS_OUT)/timing_views/munising_miu || status=1; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Metal spacing over the whole layout
+# ----------------------------------------------------------------------------
+# Sign-off's deck runs on a share of a large die's windows. Both levels run
+# even when the first fails.
+metal-spacing:
+	status=0; \
+	$(CHECKS_PYTHON) scripts/metal_spacing.py $(TILE_GDS) miu_tile --threads $(CHECKS_THREADS) \
+	  --out $(CHECKS_OUT)/metal_spacing/miu_tile || status=1; \
+	$(CHECKS_PYTHON) scripts/metal_spacing.py $(TOP_GDS) munising_miu --threads $(CHECKS_THREADS) \
+	  --out $(CHECKS_OUT)/metal_spacing/munising_miu || status=1; \
 	exit $$status
