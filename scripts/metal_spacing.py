@@ -72,6 +72,9 @@ def metal(layout, cell, number, threads):
             found = True
     if not found:
         raise CheckError(f"the layout has no layer {number}")
+    # The flow writes each wire's net as a shape property, and merge() keeps
+    # shapes with different properties apart.
+    region.remove_properties()
     region.threads = threads
     region.merge()
     return region

@@ -25,7 +25,11 @@ def read_cases():
             name, layer, expected, *numbers = line.split()
             if len(numbers) % 4:
                 raise SystemExit(f"{CASES}: case {name} has a partial rectangle")
-            boxes = [tuple(int(value) for value in numbers[at:at + 4]) for at in range(0, len(numbers), 4)]
+            boxes = []
+            for at in range(0, len(numbers), 4):
+                placed = numbers[at].startswith("@")
+                values = [numbers[at].lstrip("@")] + numbers[at + 1:at + 4]
+                boxes.append((placed, *(int(value) for value in values)))
             cases.append((name, layer, expected, boxes))
     if not cases:
         raise SystemExit(f"{CASES}: no cases")
@@ -37,10 +41,14 @@ def draw(cases, path):
     layout.dbu = 0.00025
     cell = layout.create_cell("spacing_cases")
     for order, (name, layer, expected, boxes) in enumerate(cases):
-        shapes = cell.shapes(layout.layer(LAYERS[layer], 0))
+        level = layout.layer(LAYERS[layer], 0)
         offset = order * CASE_PITCH_NM
-        for x0, y0, x1, y1 in boxes:
-            shapes.insert(kdb.DBox((x0 + offset) / 1000.0, y0 / 1000.0, (x1 + offset) / 1000.0, y1 / 1000.0))
+        for number, (placed, x0, y0, x1, y1) in enumerate(boxes):
+            box = kdb.DBox((x0 + offset) / 1000.0, y0 / 1000.0, (x1 + offset) / 1000.0, y1 / 1000.0)
+            if placed:
+                cell.shapes(level).insert(box, layout.properties_id([[1, f"{name}_{number}"]]))
+            else:
+                cell.shapes(level).insert(box)
     layout.write(path)
 
 
