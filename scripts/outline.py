@@ -32,6 +32,7 @@ CHANNEL_MAX      = 10.0
 TILE_COUNT       = 12
 SRAM_COUNT       = 4
 GAP              = 9.952
+EAST_CHANNEL     = 1.566
 QUADRANT_PITCH   = 54.016
 
 PHYSICAL = re.compile(r"^(TAPCELL|TIE|FILLER|FILLCELL|DECAP)")
@@ -175,7 +176,7 @@ def outline(tile, top, sram):
 
     return {"tile_core": (tile_core_width, tile_core_height), "tile": (tile_width, tile_height),
             "stack": stack, "core": (core_width, core_height), "column_height": column_height,
-            "logic_column": core_width - 2 * tile_width - sram_width, "free": free,
+            "logic_column": core_width - 2 * tile_width - sram_width - EAST_CHANNEL, "free": free,
             "die": (core_width + 2 * MARGIN, core_height + 2 * MARGIN)}
 
 
@@ -217,7 +218,8 @@ def main():
         ("tile", f"{tile_width:.3f} x {tile_height:.3f} um", f"margin {MARGIN:g} um"),
         ("SRAM stack", f"{plan['stack']:.3f} um", f"core {plan['core'][1]:.3f} um in whole rows"),
         ("tile column", f"{plan['column_height']:.3f} um", f"tiles of a quadrant {QUADRANT_PITCH:g} um apart, gap {GAP:g} um"),
-        ("logic column", f"{plan['logic_column']:.3f} um", f"free core {plan['free']:,.1f} um2 with the gaps"),
+        ("logic column", f"{plan['logic_column']:.3f} um",
+         f"free core {plan['free']:,.1f} um2 with the gaps, {EAST_CHANNEL:g} um channel east of the stack"),
         ("top utilization", f"{100 * share:.1f}%",
          f"{100 * (top['cell_area'] + top['physical_area']) / plan['free']:.1f}% with the database's taps and ties"),
         ("die", f"{die_width:.3f} x {die_height:.3f} um", f"{area:,.0f} um2, aspect {aspect:.3f}"),

@@ -87,9 +87,7 @@ munising_miu_ROUTE_THREADS := 12
 # more iterations have not cleared in any run; five keep the stage to about
 # 45 minutes (runs/munising_miu_spine_route.rst sections 8 to 11).
 munising_miu_DRT_ITERATIONS := 4
-# The ECO passes the routed top on unchanged. On run G1 its setup repair
-# stopped in its first iteration with GRT-0703 (no segment of the
-# incremental global route reaches a pin position), after one clock leaf
-# and 9 signal nets had been split and repair_design had resized 25 cells
-# and added 11 buffers (runs/munising_miu_spine_route.rst section 8).
-munising_miu_ECO           := 0
+# The ECO repairs the routed top on extracted parasitics and routes again
+# every net that the router's violation report names, so that the router's
+# last violations are met by rip-up on the routed database.
+munising_miu_ECO           := 1

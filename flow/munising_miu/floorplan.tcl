@@ -53,7 +53,14 @@ set macro_area [expr {12 * $tile_width * $tile_height + 4 * $sram_width * $sram_
 set core_width [expr {($cell_area / $utilization + $macro_area) / $core_height}]
 set core_width [expr {floor($core_width / $site_width) * $site_width}]
 set die_width  [expr {$core_width + 2 * $margin}]
-set column_width [expr {$core_width - 2 * $tile_width - $sram_width}]
+# The SRAMs block M1 to M4 over their whole outline, so where the stack abuts
+# the east tiles the nets to their pins could change layer only over the
+# SRAMs, and the router left wires and vias inside the tiles' outline. A
+# channel between the stack and the east tiles, narrower than the two macro
+# halos so that it holds no row, is taken from the column; in trial E2 it
+# halved the router's count at that edge (runs/munising_miu_spine_route.rst).
+set east_channel 1.566
+set column_width [expr {$core_width - 2 * $tile_width - $sram_width - $east_channel}]
 if {$column_width < 20.0} { error "top: logic column of $column_width um" }
 if {$die_width * $die_height > 151150.0} {
   error [format "top: die of %.1f um2 exceeds the 151,150 um2 goal" [expr {$die_width * $die_height}]]
@@ -62,7 +69,7 @@ if {$die_width * $die_height > 151150.0} {
 set west_x      $margin
 set column_west [expr {$west_x + $tile_width}]
 set stack_west  [expr {$column_west + $column_width}]
-set east_x      [expr {$stack_west + $sram_width}]
+set east_x      [expr {$stack_west + $sram_width + $east_channel}]
 
 # The gap is centred in the core. Tiles are placed from the gap outwards.
 set column_height [expr {6 * $tile_height + 4 * 0.016 + $gap}]
