@@ -87,7 +87,9 @@ munising_miu_ROUTE_THREADS := 12
 # more iterations have not cleared in any run; five keep the stage to about
 # 45 minutes (runs/munising_miu_spine_route.rst sections 8 to 11).
 munising_miu_DRT_ITERATIONS := 4
-# The ECO repairs the routed top on extracted parasitics and routes again
-# every net that the router's violation report names, so that the router's
-# last violations are met by rip-up on the routed database.
-munising_miu_ECO           := 1
+# The ECO passes the routed top on unchanged. Its detailed route on run J1,
+# with the wires of the 678 nets in the router's report and of 140 repaired
+# nets taken off, stood at 518,089 violations at 80% of its first pass when
+# the kernel stopped it at 26 GB (runs/munising_miu_spine_route.rst section
+# 13); on G1 its setup repair had stopped with GRT-0703 (section 8).
+munising_miu_ECO           := 0
