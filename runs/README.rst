@@ -105,6 +105,10 @@ munising_miu H1 5 it, signoff    a0712e0  GDS, signoff   -11.4 ps   -20.8 ps    
 munising_miu spine E2, route     (draft)  route stopped  n/m        n/m         n/m   0         3244   n/m / 151,001
 munising_miu spine I1, grt       c353b9e  GRT, repaired  +31.2 ps   0           +5.0  0         n/m    n/m / 151,074
 munising_miu I1 5 it, signoff    c353b9e  GDS, signoff   +16.3 ps   0           -0.0  0         8654   8,167 / 151,074
+munising_miu spine T1, grt       2e53118  GRT, repaired  +11.6 ps   0           +5.1  0         n/m    n/m / 151,074
+munising_miu spine T1, route     2e53118  route stopped  n/m        n/m         n/m   0         6463   n/m / 151,074
+munising_miu spine J1, grt       2e53118  GRT, repaired  +2.0 ps    0           -0.3  0         n/m    n/m / 151,074
+munising_miu J1 5 it, signoff    2e53118  GDS, signoff   -20.1 ps   -37.9 ps    -1.6  0         5590   8,224 / 151,074
 ===============================  =======  =============  =========  ==========  ====  ========  =====  ======================
 
 n/m: not measured at that stage; n/r: measured but not recorded. The tile's run-6 route row gives the
@@ -136,7 +140,10 @@ and lvs included), whose DRC column is the routing check's count. E2 is H1
 with a 1.566 um channel between the SRAM stack and the east tiles, its
 router stopped after five iterations on six threads. I1 is H1's flow on the
 dispatcher RTL of c353b9e, built and signed off as H1; its hold is -0.5 fs
-at one endpoint.
+at one endpoint. T1 is the floorplan of 2e53118 (a 1.566 um channel between
+the stack and the east tiles) on the tile's early views, its router on seven
+threads; J1 is the same commit built from synthesis on the routed views and
+signed off as I1, with its DRC column the routing check's count.
 
 Records
 =======
