@@ -109,6 +109,7 @@ munising_miu spine T1, grt       2e53118  GRT, repaired  +11.6 ps   0           
 munising_miu spine T1, route     2e53118  route stopped  n/m        n/m         n/m   0         6463   n/m / 151,074
 munising_miu spine J1, grt       2e53118  GRT, repaired  +2.0 ps    0           -0.3  0         n/m    n/m / 151,074
 munising_miu J1 5 it, signoff    2e53118  GDS, signoff   -20.1 ps   -37.9 ps    -1.6  0         5590   8,224 / 151,074
+munising_miu spine T2, route     (draft)  route stopped  n/m        n/m         n/m   0         5326   n/m / 151,074
 ===============================  =======  =============  =========  ==========  ====  ========  =====  ======================
 
 n/m: not measured at that stage; n/r: measured but not recorded. The tile's run-6 route row gives the
@@ -143,7 +144,9 @@ dispatcher RTL of c353b9e, built and signed off as H1; its hold is -0.5 fs
 at one endpoint. T1 is the floorplan of 2e53118 (a 1.566 um channel between
 the stack and the east tiles) on the tile's early views, its router on seven
 threads; J1 is the same commit built from synthesis on the routed views and
-signed off as I1, with its DRC column the routing check's count.
+signed off as I1, with its DRC column the routing check's count. T2 is
+J1's global route detailed-routed again with the grid's M3 via pads
+blocked 7 nm wider, by a script outside the flow.
 
 Records
 =======

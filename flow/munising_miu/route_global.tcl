@@ -66,6 +66,40 @@ foreach inst [$block getInsts] {
     [expr {int($x0)}] [$box yMin] [expr {int($x1)}] [$box yMax]
 }
 
+# Grid via pads on M3. The grid's stacks from the M2 rails to the M5 straps
+# leave M3 pads 34 nm tall, whose short sides need 25 nm to a wire, and the
+# technology LEF gives the router 18 nm there: 2,471 gaps of 21 nm in run J1's
+# column and gaps. Each pad is blocked 7 nm wider on those sides; on J1's
+# global route that left 10 such gaps and 5,326 router violations against
+# 5,257 (trial T2, runs/munising_miu_spine_route.rst section 13).
+set m3 [[ord::get_db_tech] findLayer M3]
+set pad_bloat 7
+set pads [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} continue
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} continue
+      set via [$box getBlockVia]
+      if {$via eq "NULL"} { set via [$box getTechVia] }
+      if {$via eq "NULL"} continue
+      lassign [$box getViaXY] via_x via_y
+      foreach shape [$via getBoxes] {
+        set layer [$shape getTechLayer]
+        if {$layer eq "NULL" || [$layer getName] ne "M3"} continue
+        if {[$shape yMax] - [$shape yMin] > round(0.036 * $dbu)} continue
+        dict set pads [list [expr {$via_x + [$shape xMin]}] [expr {$via_y + [$shape yMin]}] \
+          [expr {$via_x + [$shape xMax]}] [expr {$via_y + [$shape yMax]}]] 1
+      }
+    }
+  }
+}
+foreach pad [dict keys $pads] {
+  lassign $pad x0 y0 x1 y1
+  odb::dbObstruction_create $block $m3 [expr {$x0 - $pad_bloat}] $y0 [expr {$x1 + $pad_bloat}] $y1
+}
+puts "route_global: [dict size $pads] grid via pads on M3 blocked $pad_bloat nm wider"
+
 # The router writes its congestion report only when overflow remains, so a
 # report from an earlier run is removed first.
 file delete -force $::env(FLOW_OUT)/5_1_grt.congestion.rpt
