@@ -451,13 +451,16 @@ def odb_wire_boxes(net):
     """(layer, yMin) of the routed segments of a net's wire."""
     import odb
     boxes = []
-    decoder = odb.dbWireShapeItr()
-    decoder.begin(net.getWire())
-    shape = odb.dbShape()
-    while decoder.next(shape):
-        if shape.isVia():
-            continue
-        boxes.append((shape.getTechLayer().getName(), shape.yMin()))
+    paths = odb.dbWirePathItr()
+    paths.begin(net.getWire())
+    path = odb.dbWirePath()
+    step = odb.dbWirePathShape()
+    while paths.getNextPath(path):
+        while paths.getNextShape(step):
+            shape = step.shape
+            if shape.isVia():
+                continue
+            boxes.append((shape.getTechLayer().getName(), shape.yMin()))
     return boxes
 
 
