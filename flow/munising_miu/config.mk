@@ -82,14 +82,17 @@ munising_miu_MACRO_GDS     := $(FLOW_BUILD)/miu_tile/6_final.gds
 # The first route on the band floorplan stopped after two iterations with
 # 9,504 violations (runs/munising_miu_route.rst).
 munising_miu_ROUTE_THREADS := 12
-# The router stops after five iterations. From there to the seventh G1 went
-# from 5,987 to 5,264 violations, nearly all at the tiles' pin edges, which
-# more iterations have not cleared in any run; five keep the stage to about
-# 45 minutes (runs/munising_miu_spine_route.rst sections 8 to 11).
-munising_miu_DRT_ITERATIONS := 4
-# The ECO passes the routed top on unchanged. Its detailed route on run J1,
-# with the wires of the 678 nets in the router's report and of 140 repaired
-# nets taken off, stood at 518,089 violations at 80% of its first pass when
-# the kernel stopped it at 26 GB (runs/munising_miu_spine_route.rst section
-# 13); on G1 its setup repair had stopped with GRT-0703 (section 8).
+# The router stops after ten iterations. With the pin-edge blocks of the
+# level's global-route hook, run K3 went from 1,223 violations after the
+# fourth to 445 after the tenth, in 65 minutes on 12 threads
+# (runs/munising_miu_spine_route.rst section 14).
+munising_miu_DRT_ITERATIONS := 9
+# The ECO passes the routed top on unchanged. On run K3 it repaired the
+# routed misses on estimates (setup -31.9 to +12.3 ps, hold -5.4 to
+# +5.0 ps) and took off the wires of 176 changed nets and of the 239 nets in
+# the router's report, but its detailed route ended at 11,545 violations
+# after ten iterations, against the route stage's 445, 4,388 of them in the
+# logic column and 4,087 over the SRAM stack, and it moved by less than 30
+# from the fifth iteration on; the cause was not traced
+# (runs/munising_miu_spine_route.rst section 14).
 munising_miu_ECO           := 0

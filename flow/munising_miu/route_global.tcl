@@ -17,17 +17,25 @@
 # runs/munising_miu_spine_route.rst section 2).
 set_global_routing_layer_adjustment M5-M7 0.0
 # Pin edges. Every tile pin is on M6 at the tile's column-side edge, and
-# every SRAM pin on M4 at the SRAM's west edge. Nets that ran along M7 over
-# a tile's pin edge left 949 M7 shorts at the west tiles' edge and 520 at
-# the east tiles' after three router iterations (run F1); with M7 taken from
-# the global router over each tile's edge, from 1.2 um inside the tile to
-# 0.3 um outside, they fell by 29% and 40% (run S24;
-# runs/munising_miu_spine_route.rst sections 5 and 7). M5 is taken the same
-# way over each SRAM's west edge, up to its first M5 supply strap, where
-# nets along M5 crowded the pins' own vias (1,200 M5 and M6 violations at
-# x = 223.5 to 224 um in run F1).
+# every SRAM pin on M4 at the SRAM's west edge. Over each tile, M7 is taken
+# from both routers from pin_edge_m7 inside the tile's pin edge to just
+# outside it, so that every pin is reached along M6 from outside the tile.
+# The global route's view of the tile leaves M6 open 1.2 um inside the pin
+# edge (flow/lib/route_global.tcl); where M7 was open beyond that line, a
+# gcell on it offered both layers, and the detailed router took nets from
+# the pin inward on M2 to M6 through the tile's obstruction and up to M7:
+# in run J1, with M7 taken to 1.2 um inside at global route and 0.6 um at
+# detailed route, 2,174 of the router's 3,248 violations at the east pin
+# edge and 584 of 1,332 at the west one lay 0.6 um inside the tiles, and
+# the wires left there broke M2.S.1 against the tiles' own wires at their
+# core edges (runs/munising_miu_spine_route.rst section 13). 3 um is more
+# than two gcells beyond the M6 opening.
+# M5 is taken the same way over each SRAM's west edge, up to its first M5
+# supply strap, where nets along M5 crowded the pins' own vias.
+set pin_edge_m7 3.0
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+set m7 [[ord::get_db_tech] findLayer M7]
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   set box [$inst getBBox]
@@ -37,34 +45,69 @@ foreach inst [$block getInsts] {
   set x1 [expr {[$box xMax] / double($dbu)}]
   if {[string match miu_tile* $master]} {
     if {[$inst getOrient] in {R0 MX}} {
-      set strip [list [expr {$x1 - 1.2}] $y0 [expr {$x1 + 0.3}] $y1]
+      set strip [list [expr {$x1 - $pin_edge_m7}] $y0 [expr {$x1 + 0.3}] $y1]
+      set keepout [list [expr {$x1 - $pin_edge_m7}] [expr {$x1 + 0.1}]]
     } else {
-      set strip [list [expr {$x0 - 0.3}] $y0 [expr {$x0 + 1.2}] $y1]
+      set strip [list [expr {$x0 - 0.3}] $y0 [expr {$x0 + $pin_edge_m7}] $y1]
+      set keepout [list [expr {$x0 - 0.1}] [expr {$x0 + $pin_edge_m7}]]
     }
     set_global_routing_region_adjustment $strip -layer M7 -adjustment 1.0
+    lassign $keepout k0 k1
+    odb::dbObstruction_create $block $m7 [expr {round($k0 * $dbu)}] [$box yMin] \
+      [expr {round($k1 * $dbu)}] [$box yMax]
   } elseif {[string match fakeram* $master]} {
     set_global_routing_region_adjustment [list [expr {$x0 - 0.3}] $y0 [expr {$x0 + 0.9}] $y1] \
       -layer M5 -adjustment 1.0
   }
 }
-# The detailed router still reached the tile pins through V6 from M7 above
-# them, where pads on neighbouring pin tracks short (526 M7 shorts within
-# the west tiles' pin strip after four iterations of run G1), and jogged on
-# M6 into the tiles' obstruction. M7 is blocked over each tile's pin strip,
-# so that every pin is reached along M6 from outside the tile.
+
+# Pin-edge gcells. The global router's gcells are 0.57 um from the die's
+# origin (the GCELLGRID of the routed databases), and it applies a region
+# adjustment only to the gcells that lie wholly inside the region. The
+# tiles' pin edges fall inside gcells, 0.546 um of which lies in the east
+# tiles at x = 257.094 um and 0.51 um in the west tiles at x = 190.89 um, so
+# the route views' adjustments (flow/lib/route_global.tcl) left those gcells
+# open on every layer of the tiles' obstruction, and the global route ran
+# nets along M3 and M5 in them, where the detailed router finds the tiles'
+# obstruction: 647 and 142 vertical M5 and M3 guides in the east gcell
+# column and 491 and 191 in the west one on run K1's global route. Each such
+# gcell is taken off on every obstructed layer but the pin layer M6, which
+# the route view leaves open 1.2 um inside the edge, over the obstruction's
+# height on that layer (runs/munising_miu_spine_route.rst section 14).
+set gcell 0.57
+set pin_layer M6
+set column_blocks 0
+# The tiles stand on their route views here, which have no obstructions.
+set tile_master [[ord::get_db] findMaster miu_tile]
 foreach inst [$block getInsts] {
   if {![string match miu_tile* [[$inst getMaster] getName]]} continue
   set box [$inst getBBox]
+  set x0 [expr {[$box xMin] / double($dbu)}]
+  set x1 [expr {[$box xMax] / double($dbu)}]
+  set bottom [expr {[$box yMin] / double($dbu)}]
+  set height [expr {([$box yMax] - [$box yMin]) / double($dbu)}]
+  # A region that starts on a gcell's edge leaves the gcell above that edge
+  # open too (run K2: 682 vertical M5 guides in the east column), so each
+  # span ends half a gcell into the gcell on the channel side.
   if {[$inst getOrient] in {R0 MX}} {
-    set x0 [expr {[$box xMax] - 0.6 * $dbu}]
-    set x1 [expr {[$box xMax] + 0.1 * $dbu}]
+    set span [list [expr {$x1 - $pin_edge_m7}] [expr {(ceil($x1 / $gcell - 1e-6) + 0.5) * $gcell}]]
   } else {
-    set x0 [expr {[$box xMin] - 0.1 * $dbu}]
-    set x1 [expr {[$box xMin] + 0.6 * $dbu}]
+    set span [list [expr {(floor($x0 / $gcell + 1e-6) - 0.5) * $gcell}] [expr {$x0 + $pin_edge_m7}]]
   }
-  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M7] \
-    [expr {int($x0)}] [$box yMin] [expr {int($x1)}] [$box yMax]
+  foreach obstruction [$tile_master getObstructions] {
+    set layer [$obstruction getTechLayer]
+    if {$layer eq "NULL" || [$layer getRoutingLevel] == 0 || [$layer getName] eq $pin_layer} continue
+    set y0 [expr {[$obstruction yMin] / double($dbu)}]
+    set y1 [expr {[$obstruction yMax] / double($dbu)}]
+    if {[$inst getOrient] in {MX R180}} {
+      lassign [list [expr {$height - $y1}] [expr {$height - $y0}]] y0 y1
+    }
+    set_global_routing_region_adjustment [list [lindex $span 0] [expr {$bottom + $y0}] \
+      [lindex $span 1] [expr {$bottom + $y1}]] -layer [$layer getName] -adjustment 1.0
+    incr column_blocks
+  }
 }
+puts "route_global: $column_blocks tile obstructions carried over their pin-edge gcells"
 
 # Grid via pads on M3. The grid's stacks from the M2 rails to the M5 straps
 # leave M3 pads 34 nm tall, whose short sides need 25 nm to a wire, and the
