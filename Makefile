@@ -82,10 +82,13 @@ power-sources: munising_miu-pdn
 	MIU_ODB=$(FLOW_BUILD)/munising_miu/2_2_pdn.odb MIU_ODB_NAME="the top's power grid stage (2_2_pdn)" \
 	  MIU_OUT=signoff/munising_miu.power.toml openroad -exit -no_init scripts/power_sources.tcl
 
+# Every check runs even when an earlier one fails.
 floorplan-checks: miu_tile-gds munising_miu-gds
-	python3 scripts/check_floorplan.py miu_tile $(SIGNOFF_TILE_ODB)
-	python3 scripts/check_floorplan.py munising_miu $(SIGNOFF_TOP_ODB)
-	python3 scripts/chain_pins.py $(SIGNOFF_TOP_ODB) $(FLOW_BUILD)/miu_tile/miu_tile.lef
+	status=0; \
+	python3 scripts/check_floorplan.py miu_tile $(SIGNOFF_TILE_ODB) || status=1; \
+	python3 scripts/check_floorplan.py munising_miu $(SIGNOFF_TOP_ODB) || status=1; \
+	python3 scripts/chain_pins.py $(SIGNOFF_TOP_ODB) $(FLOW_BUILD)/miu_tile/miu_tile.lef || status=1; \
+	exit $$status
 
 # ============================================================================
 # Continuous integration

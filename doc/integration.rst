@@ -16,15 +16,16 @@ SRAMs. Jobs enter on the west edge and results leave on the east edge. The
 clock, reset, scan enable, chain input and all scan pins are on the north
 edge over the spine, and the chain output is on the south edge.
 
-The outline is 447.444 x 337.230 um (1.33 : 1), as the Munising-MIU
-specification, section 5.4, derives it and spine run I built it. The macro
-routes on M1 to M7 and leaves M8 and M9 to the chip.
+The outline is 447.984 x 337.230 um (1.33 : 1), as the Munising-MIU
+specification, section 5.4, derives it. The macro routes on M1 to M7 and
+leaves M8 and M9 to the chip.
 
-The figures in these notes name the build that gave them. The last recorded
-sign-off, pass 3, ran on the earlier band floorplan, in which the hub ran
-across the middle of the die between two rows of six tiles, and its figures
-are marked as such. Figures that rest on the SRAM's typical-only timing model
-or on the tile's timing models are estimates.
+The supply straps and the pin map in these notes are those of the build that
+the README names as the top, run K3. Measured figures of timing, the clock
+tree, IR drop and power are not repeated here: the README's table of targets
+gives each of them once, with the run and the commit that measured it.
+Figures that rest on the SRAM's typical-only timing model or on the tile's
+timing models are estimates.
 
 Placement
 =========
@@ -37,7 +38,7 @@ Each copy is placed by the rules below.
 =========================  ====================================================
 Item                       Rule
 =========================  ====================================================
-Outline                    447.444 x 337.230 um, spine run I
+Outline                    447.984 x 337.230 um (specification, section 5.4)
 Orientation                R0 or MY, the same for all copies of one chain
 Placement keep-out         2 um around the outline
 Routing over the macro     M8 and M9 only, because the LEF blocks M1 to M7 over
@@ -118,25 +119,11 @@ clk enters on the north edge over the spine. The insertion delay from the clk
 pin to any flop, tiles included, is at most 600 ps and the skew over all flops
 at most 100 ps, so the GPU can balance its copies against one figure. The
 Liberty models include the insertion delay in their clock arcs, with a source
-latency of 0. The measured figures are listed below. They rest on the routed
-parasitics and are estimates, because the SRAM clock pins load the tree
-through the SRAM's typical-only model.
-
-======  ===================  ==============  ===============================
-Corner  Insertion delay      Skew            Build
-======  ===================  ==============  ===============================
-SS      597.7 to 770.0 ps    172.3 ps        run G1, spine, route unfinished
-TT      not measured         not measured    none
-FF      368.5 to 483.8 ps    115.3 ps        run G1, spine, route unfinished
-======  ===================  ==============  ===============================
-
-The figures are from scripts/clock_latency.py on run G1, whose router was
-stopped after five iterations with 6,737 violations, so they will move once
-the top routes clean. Run F1 read 575.6 to 766.7 ps (skew 191.1 ps) at SS. The tree misses both limits at SS and the skew
-limit at FF: each tile's own flops spread over about 110 ps at SS, and the
-tiles' mean arrival lies 72 to 83 ps after that of the top's registers.
-Sign-off pass 3 on the band floorplan read 764.8 to 930.8 ps (skew
-165.9 ps) at SS.
+latency of 0. The measured insertion delay and skew are those of the README's
+row "Insertion delay / skew", measured at SS and FF by
+scripts/clock_latency.py on routed parasitics. They are estimates, because
+the SRAM clock pins load the tree through the SRAM's typical-only model.
+TT is not measured.
 
 Reset
 =====
@@ -190,19 +177,22 @@ the full height of the core, 0.53 um inside the south and north edges. Over
 the west tiles and over the SRAM stack and the east tiles the pairs stand
 every 5.4 um, with one pair centred on each tile column's middle, and no
 pair stands within 2 um of a tile's pin edge. The logic column between them
-(x = 190.89 to 223.628 um) has a narrower pair 2 um east of the west tiles'
-pin edge and one at its middle. The straps are listed below, with x
-measured from the macro's west edge, 78 of each net.
+runs from x = 190.89 to 222.278 um, the SRAM stack from there to 255.528 um,
+and a 1.566 um channel from there to the east tiles' pin edge at 257.094 um.
+The logic column has a narrower pair 2 um east of the west tiles' pin edge
+and one at its middle. The straps are listed below, with x measured from the
+macro's west edge, 78 of each net (scripts/pin_map.py on the routed top of
+run K3).
 
 =========================  ===========================  ===============  ========
 Part                       Strap centres                k                Width
 =========================  ===========================  ===============  ========
 West tiles, VSS            x = 3.579 + 5.4 k um         0 to 34          0.544 um
 West tiles, VDD            x = 4.251 + 5.4 k um         0 to 34          0.544 um
-Logic column, VSS          x = 193.034 and 207.639 um                    0.288 um
-Logic column, VDD          x = 193.450 and 208.055 um                    0.288 um
-Stack and east tiles, VSS  x = 222.117 + 5.4 k um       0 to 5, 7 to 41  0.544 um
-Stack and east tiles, VDD  x = 222.789 + 5.4 k um       0 to 5, 7 to 41  0.544 um
+Logic column, VSS          x = 193.034 and 207.747 um                    0.288 um
+Logic column, VDD          x = 193.450 and 208.163 um                    0.288 um
+Stack and east tiles, VSS  x = 222.333 + 5.4 k um       0 to 5, 7 to 41  0.544 um
+Stack and east tiles, VDD  x = 223.005 + 5.4 k um       0 to 5, 7 to 41  0.544 um
 =========================  ===========================  ===============  ========
 
 Chip grid
@@ -229,42 +219,30 @@ IR drop
 Static IR drop is at most 2% per rail. The drops of the two levels add, so
 the limit is shared between them as listed below, counted from the feed
 points. The chip's own drop down to the M8 straps is outside these figures.
-The measured drops are estimates, since the SRAMs have a typical model only.
-The top's figure is from run I1, whose router was stopped after five
-iterations. Its M7 pairs over the tiles are 0.544 um wide every 5.4 um, with
-one pair at the middle of each tile column, where sign-off feeds each tile
-supply pin's current. The narrower 0.288 um pairs of run F1 dropped 1.57%
-and 1.72%.
+The measured drops of both levels are those of the README's row "Static IR
+drop"; they are estimates, since the SRAMs have a typical model only.
+Sign-off feeds each tile supply pin's current at the pin's middle, which is
+why one M7 pair stands at the middle of each tile column.
 
-===========================================  =====  ======================  ===============================
-Part                                         Limit  Measured                Build
-===========================================  =====  ======================  ===============================
-Tile, M6 supply pins to its cells            0.6%   0.24%                   sign-off, tile run 10 (3f1101c)
-Top, M7 supply pins to tiles, cells, SRAMs   1.4%   1.03%, worst net        sign-off, run I1 (c353b9e)
+===========================================  =====
+Part                                         Limit
+===========================================  =====
+Tile, M6 supply pins to its cells            0.6%
+Top, M7 supply pins to tiles, cells, SRAMs   1.4%
 Sum                                          2.0%
-===========================================  =====  ======================  ===============================
+===========================================  =====
 
 Power at full load and idle
 ---------------------------
 
 The drop is analysed with the power of the testbench's sustained workload at
 TT. Each SRAM is counted at 2.5 mW on top of its model's own power, 10 mW for
-the four. The power figures are listed below. All are estimates, because the
-SRAMs have a typical model only.
-
-==========================================  =============  ===============================
-Load at TT                                  Power          Build
-==========================================  =============  ===============================
-Whole macro, full load                      228.1 mW       sign-off, run G1 (spine)
-Standard cells of both levels, full load    193.7 mW       sign-off pass 3, band floorplan
-Standard cells of both levels, idle         9.7 mW (5.0%)  sign-off pass 3, band floorplan
-==========================================  =============  ===============================
-
-The idle figure is taken with no job in flight and is limited to 15% of the
-full-load figure. Run G1's whole-macro figure counts each tile at the
-16.24 mW of the tile's own sign-off run and its router was stopped after
-five iterations; the two lines of standard cells are from pass 3 and were
-not measured again on the spine.
+the four. The whole macro's power at full load, which counts each tile at
+the power of the tile's own sign-off run, and the standard cells' power idle
+and at full load are those of the README's rows "Power at full load, TT" and
+"Idle power against full load". All are estimates, because the SRAMs have a
+typical model only. The idle figure is taken with no job in flight and is
+limited to 15% of the full-load figure.
 
 Hand-off views
 ==============
@@ -321,8 +299,8 @@ SDC.
 The Liberty models are estimates. They time the tiles on the tile's
 routed models and the SRAMs on their typical model. The GDS, LEF, netlists,
 SPEF and pin map rest on neither. Each port arc of the models must agree with
-routed timing of the netlists and SPEF within 5 ps or 3%. For the top's
-models this is to be measured on the spine build.
+routed timing of the netlists and SPEF within 5 ps or 3%; the README's row
+"Timing models against routed" gives the result.
 
 Pin map
 -------
@@ -334,19 +312,19 @@ database of the top, whose name and die size it gives in its first line, and
 the script fails on a pin with no shape or a signal pin off the die edge.
 
 The summary below was generated by scripts/pin_map.py from the routed top of
-sign-off pass 3 on the band floorplan (die 413.964 x 397.440 um). The spine
-build places the same pins on the same edges, and its layers per edge are to
-be measured on the spine build.
+run K3 (die 447.984 x 337.230 um).
 
 =====  =====  =====
 Edge   Layer  Pins
 =====  =====  =====
-North  M5       133
-North  M7       384
-South  M5        66
-West   M4       193
-West   M6       193
-East   M6       258
+North  M5       293
+North  M7       224
+South  M5        37
+South  M7        29
+West   M4       167
+West   M6       219
+East   M4       107
+East   M6       151
 =====  =====  =====
 
-The same build has 77 VDD and 77 VSS straps on M7.
+The same build has 78 VDD and 78 VSS straps on M7.

@@ -110,6 +110,12 @@ munising_miu spine T1, route     2e53118  route stopped  n/m        n/m         
 munising_miu spine J1, grt       2e53118  GRT, repaired  +2.0 ps    0           -0.3  0         n/m    n/m / 151,074
 munising_miu J1 5 it, signoff    2e53118  GDS, signoff   -20.1 ps   -37.9 ps    -1.6  0         5590   8,224 / 151,074
 munising_miu spine T2, route     (draft)  route stopped  n/m        n/m         n/m   0         5326   n/m / 151,074
+munising_miu spine K1, grt       (draft)  GRT, repaired  +17.5 ps   0           +2.4  0         n/m    n/m / 151,074
+munising_miu spine K2, grt       (draft)  GRT, repaired  +3.6 ps    0           +3.0  0         n/m    n/m / 151,074
+munising_miu spine K3, grt       f9fe8ff  GRT, repaired  +15.6 ps   0           +4.5  0         n/m    n/m / 151,074
+munising_miu spine K3, route     f9fe8ff  route stopped  n/m        n/m         n/m   0         445    n/m / 151,074
+munising_miu spine K3, ECO       (draft)  ECO            +11.2 ps   0           +4.9  0         11545  n/m / 151,074
+munising_miu K3 10 it, signoff   f9fe8ff  GDS, signoff   -32.1 ps   -32.1 ps    -5.8  0         449    8,222 / 151,074
 ===============================  =======  =============  =========  ==========  ====  ========  =====  ======================
 
 n/m: not measured at that stage; n/r: measured but not recorded. The tile's run-6 route row gives the
@@ -146,7 +152,14 @@ the stack and the east tiles) on the tile's early views, its router on seven
 threads; J1 is the same commit built from synthesis on the routed views and
 signed off as I1, with its DRC column the routing check's count. T2 is
 J1's global route detailed-routed again with the grid's M3 via pads
-blocked 7 nm wider, by a script outside the flow.
+blocked 7 nm wider, by a script outside the flow. K1 to K3 start from J1's tree
+stage with the top's global-route hook changed: K1 takes M7 to 3 um inside
+the tiles' pin edges, K2 and K3 also carry the tiles' obstruction over the
+gcells that hold the pin edges (K3 as committed); K1's and K2's routers were
+stopped in their first iteration. K3's route row is the router's count
+after ten iterations, its ECO row the ECO stage's own timing on extracted
+parasitics and its router's count, and its signoff row a full sign-off run
+with the ECO off, whose DRC column is the routing check's count.
 
 Records
 =======
