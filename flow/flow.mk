@@ -58,7 +58,8 @@ flow_run = $(FLOW_STAGE) --name $(1)-$(2) --stamp $(FLOW_BUILD)/$(1)/$(2).stamp 
 %-floorplan: %-synth
 	@$(call flow_run,$*,floorplan) \
 	  --inputs $(FLOW_BUILD)/$*/1_synth.v $($*_SDC) $(FLOW_LIBRARY) $(FLOW_DIR)/lib/floorplan.tcl \
-	           $(FLOW_DIR)/lib/scan.tcl $(FLOW_DIR)/$*/floorplan.tcl $($*_MACRO_LEFS) $($*_MACRO_LIBS_SS) \
+	           $(FLOW_DIR)/lib/scan.tcl $(FLOW_DIR)/$*/floorplan.tcl $(wildcard $(FLOW_DIR)/$*/straps.tcl) \
+	           $($*_MACRO_LEFS) $($*_MACRO_LIBS_SS) \
 	  --env $(call flow_common,$*) 'FLOW_CORNERS=SS' 'FLOW_SCAN=$($*_SCAN)' \
 	        'FLOW_SIGNAL_LAYERS=$($*_SIGNAL_LAYERS)' 'FLOW_CLOCK_LAYERS=$($*_CLOCK_LAYERS)' \
 	        $(if $($*_MACRO_HALO),'FLOW_MACRO_HALO=$($*_MACRO_HALO)') \
@@ -68,6 +69,7 @@ flow_run = $(FLOW_STAGE) --name $(1)-$(2) --stamp $(FLOW_BUILD)/$(1)/$(2).stamp 
 %-pdn: %-floorplan
 	@$(call flow_run,$*,pdn) \
 	  --inputs $(FLOW_BUILD)/$*/2_1_floorplan.odb $(FLOW_LIBRARY) $(FLOW_DIR)/lib/pdn.tcl $(FLOW_DIR)/$*/pdn.tcl \
+	           $(wildcard $(FLOW_DIR)/$*/straps.tcl) \
 	  --env $(call flow_common,$*) 'FLOW_CORNERS=SS' \
 	  --outputs $(FLOW_BUILD)/$*/2_2_pdn.odb \
 	  -- $(FLOW_OPENROAD) $(FLOW_DIR)/lib/pdn.tcl

@@ -148,22 +148,30 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
-# The top's M6 strap pairs (pdn.tcl) start 1.964 um above the origin of the
-# south tiles beside the gap, every 5.4 um, and the M5 and M7 straps at fixed x; pins keep clear
-# of all of them, so that each pin's wire leaves on its own track.
+# Pins keep 0.1 um clear of the top's supply straps, so that each pin's wire
+# leaves on its own track: of the M6 strap pairs (pdn.tcl), 1.964 um above
+# the origin of the south tiles beside the gap, every 5.4 um, and of the
+# vertical M5 and M7 straps at the positions that straps.tcl derives from the
+# placed tiles and SRAMs, as pdn.tcl draws them.
+source $::env(FLOW_BLOCK_DIR)/straps.tcl
 set m6_strap_first [expr {$south_y + 1.964}]
 proc free_tracks {layer low high} {
   set grid [dict create M4 {0.012 0.048} M5 {0.012 0.048} M6 {0.016 0.064} M7 {0.016 0.064}]
-  set straps [dict create M5 {0.78 2.7 0.312} M6 [list $::m6_strap_first 5.4 0.672] M7 {1.396 5.4 0.704}]
   lassign [dict get $grid $layer] offset pitch
+  set spans {}
+  if {$layer in {M5 M7}} { set spans [straps::spans $::block $layer [expr {$low - 1.0}] [expr {$high + 1.0}]] }
   set tracks {}
   for {set track [expr {int(ceil(($low - $offset) / $pitch))}]} {$offset + $track * $pitch <= $high} {incr track} {
     set at [expr {$offset + $track * $pitch}]
-    if {[dict exists $straps $layer]} {
-      lassign [dict get $straps $layer] start strap_pitch pair
-      set phase [expr {fmod($at - $start + 1000 * $strap_pitch, $strap_pitch)}]
-      if {$phase < $pair + 0.1 || $phase > $strap_pitch - 0.1} continue
+    if {$layer eq "M6"} {
+      set phase [expr {fmod($at - $::m6_strap_first + 1000 * 5.4, 5.4)}]
+      if {$phase < 0.672 + 0.1 || $phase > 5.4 - 0.1} continue
     }
+    set blocked 0
+    foreach span $spans {
+      if {$at > [lindex $span 0] - 0.1 && $at < [lindex $span 1] + 0.1} { set blocked 1; break }
+    }
+    if {$blocked} continue
     lappend tracks [list $at $layer]
   }
   return $tracks

@@ -83,77 +83,29 @@ if {$south_y eq ""} { error "pdn: no south tile (MX) found" }
 set core_south [expr {[[$block getCoreArea] yMin] / double($dbu)}]
 set m6_offset  [expr {fmod($south_y + 1.964 + 0.144 - $core_south + 5.4, 5.4)}]
 
+# Vertical strap positions, shared with the floorplan's pins
+source $::env(FLOW_BLOCK_DIR)/straps.tcl
+
 define_pdn_grid -name top -voltage_domains CORE -pins M7
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.3
+add_pdn_stripe -grid top -layer M5 -width $straps::m5_width -spacing $straps::m5_spacing \
+  -pitch $straps::m5_core_pitch -offset $straps::m5_core_offset
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset $m6_offset
-# M7 pairs. sign-off feeds a macro's current into each of its supply pins
-# at the pin's middle, so over each tile column the pairs stand every 5.4 um
-# with one pair centred on the tiles' middle, at 0.544 um, from the
-# column's west edge to 2 um short of the west tiles' pin edge and from the
-# stack to the east edge. The logic column between them has three pairs of
-# 0.288 um: one 2 um clear of the west tiles' pin edge, one in the middle,
-# and the first pair of the east group at the stack's edge (run F1 dropped
-# 1.57/1.72% with 0.288 um pairs every 5.4 um from the core's west edge, one
-# of them over the west tiles' pins; runs/munising_miu_spine_route.rst).
-# Every pair keeps 2 um from a tile's pin edge, where the nets that leave the
-# pins along M6 change layer. In run G3 the east group's pair 1.4 um short of
-# the east tiles' pins and the column's pair 0.7 um from the west tiles' pins
-# stood beside most of the router's 5,260 violations at the pin edges.
+# M7 pairs, at the positions that straps.tcl derives from the placed tiles
+# and SRAMs (the floorplan's pins keep clear of the same positions). Run F1
+# dropped 1.57/1.72% with 0.288 um pairs every 5.4 um from the core's west
+# edge, one of them over the west tiles' pins, and in run G3 the east group's
+# pair 1.4 um short of the east tiles' pins and the column's pair 0.7 um from
+# the west tiles' pins stood beside most of the router's 5,260 violations at
+# the pin edges (runs/munising_miu_spine_route.rst).
 set m7_core_west [expr {[[$block getCoreArea] xMin] / double($dbu)}]
-set m7_core_east [expr {[[$block getCoreArea] xMax] / double($dbu)}]
-set m7_column_west ""
-set m7_column_east ""
-set m7_west_middle ""
-set m7_east_middle ""
-set m7_east_pins   ""
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  set name [[$inst getMaster] getName]
-  set middle [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-  if {$name eq "miu_tile" && [$inst getOrient] in {R0 MX}} {
-    set x [expr {[$box xMax] / double($dbu)}]
-    if {$m7_column_west eq "" || $x > $m7_column_west} { set m7_column_west $x }
-    set m7_west_middle $middle
-  } elseif {$name eq "miu_tile"} {
-    set m7_east_middle $middle
-    set m7_east_pins [expr {[$box xMin] / double($dbu)}]
-  } elseif {[string match fakeram* $name]} {
-    set x [expr {[$box xMin] / double($dbu)}]
-    if {$m7_column_east eq "" || $x < $m7_column_east} { set m7_column_east $x }
-  }
+foreach group [straps::m7_groups $block] {
+  lassign $group first count width
+  add_pdn_stripe -grid top -layer M7 -width $width -spacing $straps::m7_spacing -pitch $straps::m7_pitch \
+    -offset [format %.3f [expr {$first - $m7_core_west}]] -number_of_straps $count
+  puts [format "pdn: %d M7 pairs of %.3f um from %.3f um" $count $width $first]
 }
-if {$m7_column_west eq "" || $m7_column_east eq "" || $m7_west_middle eq "" || $m7_east_middle eq "" ||
-    $m7_east_pins eq ""} {
-  error "pdn: logic column edges or tile middles not found"
-}
-# A pair of two straps of width w with 0.128 um between them; its first
-# strap's centre lies w/2 + 0.064 um west of the pair's centre.
-proc m7_pairs {centre count width} {
-  set first [expr {$centre - $width / 2.0 - 0.064 - $::m7_core_west}]
-  add_pdn_stripe -grid top -layer M7 -width $width -spacing 0.128 -pitch 5.4 \
-    -offset [format %.3f $first] -number_of_straps $count
-}
-set ::m7_core_west $m7_core_west
-# West tiles: the first pair 2 um inside the core, the last 2 um short of the pins
-set half_wide [expr {0.544 + 0.064}]
-set west_low  [expr {int(ceil(($m7_core_west + 2.0 + $half_wide - $m7_west_middle) / 5.4))}]
-set west_high [expr {int(floor(($m7_column_west - 2.0 - $half_wide - $m7_west_middle) / 5.4))}]
-m7_pairs [expr {$m7_west_middle + 5.4 * $west_low}] [expr {$west_high - $west_low + 1}] 0.544
-# Stack and east tiles: the first pair within 2 um west of the stack
-set east_low  [expr {int(ceil(($m7_column_east - 2.0 + $half_wide - $m7_east_middle) / 5.4))}]
-set stack_high [expr {int(floor(($m7_east_pins - 2.0 - $half_wide - $m7_east_middle) / 5.4))}]
-set tiles_low  [expr {int(ceil(($m7_east_pins + 2.0 + $half_wide - $m7_east_middle) / 5.4))}]
-set east_high [expr {int(floor(($m7_core_east - 2.0 - $half_wide - $m7_east_middle) / 5.4))}]
-m7_pairs [expr {$m7_east_middle + 5.4 * $east_low}] [expr {$stack_high - $east_low + 1}] 0.544
-m7_pairs [expr {$m7_east_middle + 5.4 * $tiles_low}] [expr {$east_high - $tiles_low + 1}] 0.544
-# Logic column
-set column_west_pair [expr {$m7_column_west + 2.0 + 0.288 + 0.064}]
-set column_east_pair [expr {$m7_east_middle + 5.4 * $east_low}]
-m7_pairs $column_west_pair 1 0.288
-m7_pairs [expr {($column_west_pair + $column_east_pair) / 2.0}] 1 0.288
-puts "pdn: M7 pairs over the west tiles [expr {$west_high - $west_low + 1}], over the stack [expr {$stack_high - $east_low + 1}], over the east tiles [expr {$east_high - $tiles_low + 1}], column pairs at [format %.3f $column_west_pair] and [format %.3f [expr {($column_west_pair + $column_east_pair) / 2.0}]] um"
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
@@ -180,7 +132,8 @@ add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch {0.078 0.078}
 # the macro.
 define_pdn_grid -name srams -voltage_domains CORE -macro -cells fakeram7_256x256 -orient {R0 MY} \
   -halo {0.81 0.81 0.81 0.81}
-add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
+add_pdn_stripe -grid srams -layer M5 -width $straps::m5_width -spacing $straps::m5_spacing \
+  -pitch $straps::m5_sram_pitch -offset $straps::m5_sram_offset
 add_pdn_connect -grid srams -layers {M4 M5}
 add_pdn_connect -grid srams -layers {M5 M6}
 add_pdn_connect -grid srams -layers {M6 M7} -cut_pitch {0.078 0.078}
