@@ -127,6 +127,8 @@ flow_run = $(FLOW_STAGE) --name $(1)-$(2) --stamp $(FLOW_BUILD)/$(1)/$(2).stamp 
 	        $(if $($*_GRT_ITERATIONS),'FLOW_GRT_ITERATIONS=$($*_GRT_ITERATIONS)') \
 	        $(if $($*_GRT_NO_NDR),'FLOW_GRT_NO_NDR=$($*_GRT_NO_NDR)') \
 	        $(if $($*_GRT_REPAIR),'FLOW_GRT_REPAIR=$($*_GRT_REPAIR)') \
+	        $(if $($*_GRT_SLEW_MARGIN),'FLOW_GRT_SLEW_MARGIN=$($*_GRT_SLEW_MARGIN)') \
+	        $(if $($*_GRT_SETUP_MARGIN),'FLOW_GRT_SETUP_MARGIN=$($*_GRT_SETUP_MARGIN)') \
 	  --outputs $(FLOW_BUILD)/$*/5_1_grt.odb $(FLOW_BUILD)/$*/5_1_grt.guide \
 	  -- $(FLOW_OPENROAD) $(FLOW_DIR)/lib/route_global.tcl
 

@@ -21,8 +21,12 @@ if {[info exists ::env(FLOW_ECO_EXTRACT)]} {
   exit 0
 }
 
-# A level with FLOW_ECO = 0 passes its routed database on unchanged.
-if {[info exists ::env(FLOW_ECO)] && !$::env(FLOW_ECO)} {
+# A level with FLOW_ECO = 0 passes its routed database on unchanged; with
+# FLOW_ECO = swap it keeps every cell's place and every wire, and repairs
+# by threshold swaps alone (below).
+set eco_mode [expr {[info exists ::env(FLOW_ECO)] ? $::env(FLOW_ECO) : 1}]
+if {$eco_mode ni {0 1 swap}} { error "eco: FLOW_ECO is $eco_mode" }
+if {$eco_mode eq "0"} {
   read_db $out/5_2_route.odb
   puts "eco: skipped for this level (FLOW_ECO = 0), routed database passed on"
   write_db $out/5_3_eco.odb
@@ -107,6 +111,126 @@ report_hold "func before"
 use_mode shift
 report_hold "shift before"
 use_mode func
+
+# ----------------------------------------------------------------------------
+# Threshold swaps (FLOW_ECO = swap)
+# ----------------------------------------------------------------------------
+# A level whose routed database must keep its wires is repaired by swapping
+# cells for their twins of another threshold flavour, which have the same
+# outline and pins: LVT to SLVT on the data paths of setup misses, SLVT to
+# LVT on the data paths of hold misses where the setup slack through the
+# cell leaves room. No cell moves and no wire changes, so the routed
+# parasitics stay valid. Registers, macros and clock-net drivers keep their
+# flavour.
+if {$eco_mode eq "swap"} {
+  set swap_setup_room 20.0
+  proc vt_twin {inst from to} {
+    set name [[$inst getMaster] getName]
+    if {![regexp "^(.*_ASAP7_75t_)${from}\$" $name -> stem]} { return "" }
+    if {[[ord::get_db] findMaster ${stem}${to}] eq "NULL"} { return "" }
+    return ${stem}${to}
+  }
+  proc swappable {inst} {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isSequential] || [$inst isDoNotTouch]} { return 0 }
+    foreach pin [$inst getITerms] {
+      set net [$pin getNet]
+      if {$net ne "NULL" && [$pin isOutputSignal] && [$net getSigType] eq "CLOCK"} { return 0 }
+    }
+    return 1
+  }
+  # Cells driving the data path of each path end, launch register excluded
+  proc data_cells {path_ends} {
+    set cells [dict create]
+    foreach path_end $path_ends {
+      foreach point [get_property $path_end points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "output"} continue
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        if {$inst eq "NULL" || ![swappable $inst]} continue
+        dict set cells [$inst getName] [list $inst [$pin instance]]
+      }
+    }
+    return $cells
+  }
+  proc misses {kind} {
+    return [find_timing_paths -path_delay $kind -group_path_count 1000 -endpoint_path_count 1 -slack_max 0]
+  }
+  proc swap_report {label} {
+    foreach mode {func shift} {
+      use_mode $mode
+      puts [format "eco: %-14s %-5s setup %8.1f ps at %d endpoints, hold %8.1f ps at %d endpoints" $label $mode \
+        [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::endpoint_violation_count max] \
+        [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::endpoint_violation_count min]]
+    }
+    use_mode func
+  }
+  swap_report "before swaps"
+  set swapped [dict create]
+  # Setup: every LVT data cell on a missing path, in both modes, until no
+  # path misses or no such cell is left
+  for {set round 1} {$round <= 10} {incr round} {
+    set cells [dict create]
+    foreach mode {func shift} {
+      use_mode $mode
+      set cells [dict merge $cells [data_cells [misses max]]]
+    }
+    use_mode func
+    set count 0
+    dict for {name cell} $cells {
+      set twin [vt_twin [lindex $cell 0] L SL]
+      if {$twin eq ""} continue
+      replace_cell $name $twin
+      dict set swapped $name $twin
+      incr count
+    }
+    puts "eco: setup round $round, $count cells from LVT to SLVT"
+    if {!$count} break
+  }
+  # Hold: SLVT data cells on a missing path go to LVT where their output's
+  # setup slack, in both modes, exceeds the room
+  for {set round 1} {$round <= 10} {incr round} {
+    set cells [dict create]
+    foreach mode {func shift} {
+      use_mode $mode
+      dict for {name cell} [data_cells [misses min]] {
+        if {[vt_twin [lindex $cell 0] SL L] ne ""} { dict set cells $name $cell }
+      }
+    }
+    set room [dict create]
+    foreach mode {func shift} {
+      use_mode $mode
+      dict for {name cell} $cells {
+        foreach pin [get_pins -of_objects [lindex $cell 1] -filter "direction == output"] {
+          set slack [get_property $pin slack_max]
+          if {$slack eq ""} continue
+          if {![dict exists $room $name] || $slack < [dict get $room $name]} { dict set room $name $slack }
+        }
+      }
+    }
+    use_mode func
+    set count 0
+    dict for {name cell} $cells {
+      if {[dict exists $room $name] && [dict get $room $name] <= $swap_setup_room} continue
+      set twin [vt_twin [lindex $cell 0] SL L]
+      replace_cell $name $twin
+      dict set swapped $name $twin
+      incr count
+    }
+    puts "eco: hold round $round, $count cells from SLVT to LVT"
+    if {!$count} break
+  }
+  puts "eco: [dict size $swapped] cells swapped in all"
+  swap_report "after swaps"
+  use_mode func
+  global_connect
+  set gate_stage eco
+  source $::env(FLOW_DIR)/lib/gate.tcl
+  write_db $out/$eco_out.odb
+  report_stage_timing $eco_out
+  report_cell_counts $out/$eco_out.cells.txt
+  exit 0
+}
 
 # ----------------------------------------------------------------------------
 # Level settings for the incremental route

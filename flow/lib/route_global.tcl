@@ -234,8 +234,16 @@ set repair [expr {[info exists ::env(FLOW_GRT_REPAIR)] ? $::env(FLOW_GRT_REPAIR)
 if {$repair} {
   set scan_enable [get_ports -quiet scan_en]
   if {[llength $scan_enable]} { unset_case_analysis $scan_enable }
-  repair_design
-  repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization $::env(FLOW_MAX_UTIL)
+  # A level may repair with margins over the global route's estimates
+  # (FLOW_GRT_SLEW_MARGIN in percent, FLOW_GRT_SETUP_MARGIN in ps), for nets
+  # that the detailed router lengthens.
+  if {[info exists ::env(FLOW_GRT_SLEW_MARGIN)]} {
+    repair_design -slew_margin $::env(FLOW_GRT_SLEW_MARGIN)
+  } else {
+    repair_design
+  }
+  set setup_margin [expr {[info exists ::env(FLOW_GRT_SETUP_MARGIN)] ? $::env(FLOW_GRT_SETUP_MARGIN) : 0}]
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization $::env(FLOW_MAX_UTIL)
   repair_timing -hold -hold_margin $::env(FLOW_HOLD_MARGIN) -max_utilization $::env(FLOW_MAX_UTIL) \
     -max_buffer_percent 30
   # The functional constraints give scan_en no input delay, so its own paths
