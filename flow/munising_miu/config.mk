@@ -59,7 +59,11 @@ munising_miu_MAX_UTIL      := 100
 munising_miu_CTS_GATES     := placed
 # The top's upper tree is a placed trunk with gate copies (flow/lib/clock_trunk.tcl)
 munising_miu_CTS_TRUNK     := 1
-munising_miu_HOLD_MARGIN   := 5
+# Hold is repaired to 15 ps over the estimates. At 5 ps, run K3 read
+# +4.5 ps after its global-route repair and -5.8 ps at FF on the routed
+# database, at two job inputs into the skid buffer's spare register
+# (runs/munising_miu_spine_route.rst section 14).
+munising_miu_HOLD_MARGIN   := 15
 munising_miu_TOP_LAYER     := M7
 # On the spine with the wider column, 30 extra iterations left 383 gcell
 # edges of overflow where 8 left 1,222 (runs/munising_miu_spine.rst).
@@ -74,6 +78,12 @@ munising_miu_GRT_NO_NDR    := 1
 # with EST-0104 until the level's hook was sourced after the route views'
 # swap (runs/munising_miu_spine_route.rst section 3).
 munising_miu_GRT_REPAIR    := 1
+# Run K3's repair at global route left +15.6 ps of setup, and its routed
+# database missed by 32.1 ps at one job input, where an AO21x1 drives
+# 22.2 fF at 254.5 ps, and by 0.443 ns of slew at scan enable pins against
+# 0.32 ns. The repair at global route works to margins over its estimates.
+munising_miu_GRT_SETUP_MARGIN := 10
+munising_miu_GRT_SLEW_MARGIN  := 20
 munising_miu_MACRO_GDS     := $(FLOW_BUILD)/miu_tile/6_final.gds
 
 # Detailed routing of the top starts from a global route without overflow
@@ -87,12 +97,11 @@ munising_miu_ROUTE_THREADS := 12
 # fourth to 445 after the tenth, in 65 minutes on 12 threads
 # (runs/munising_miu_spine_route.rst section 14).
 munising_miu_DRT_ITERATIONS := 9
-# The ECO passes the routed top on unchanged. On run K3 it repaired the
-# routed misses on estimates (setup -31.9 to +12.3 ps, hold -5.4 to
-# +5.0 ps) and took off the wires of 176 changed nets and of the 239 nets in
-# the router's report, but its detailed route ended at 11,545 violations
-# after ten iterations, against the route stage's 445, 4,388 of them in the
-# logic column and 4,087 over the SRAM stack, and it moved by less than 30
-# from the fifth iteration on; the cause was not traced
+# The ECO keeps the routed top's cells in place and its wires as they are,
+# and repairs what the routed parasitics miss by threshold swaps alone
+# (flow/lib/eco.tcl). The full ECO, on run K3, repaired the routed misses on
+# estimates (setup -31.9 to +12.3 ps, hold -5.4 to +5.0 ps), but its detailed
+# route of the 176 changed nets and the 239 nets in the router's report ended
+# at 11,545 violations after ten iterations, against the route stage's 445
 # (runs/munising_miu_spine_route.rst section 14).
-munising_miu_ECO           := 0
+munising_miu_ECO           := swap
