@@ -143,6 +143,49 @@ foreach pad [dict keys $pads] {
 }
 puts "route_global: [dict size $pads] grid via pads on M3 blocked $pad_bloat nm wider"
 
+# SRAM seams. Each record bit joins the even and the odd bank of its half,
+# which stand one above the other (o1 under e1, e0 under o0), and the
+# bank's write data goes to both, so every such net crosses the seam between
+# the two SRAMs of a pair, at the same pin offset 84 um apart. Run K3's
+# router left 178 violations at y = 250 to 260 um and 38 at 80 to 90 um,
+# beside those seams, and none at the seam between e1 and e0, which no net
+# of a pair crosses. On a trial global route (the tile's early views), M5
+# in the logic column carried 603 vertical guides across y = 245 um against
+# about 610 free tracks, and M7 over the stack 120 of about 400. M5 in the
+# column is derated by a quarter for 20 um on each side of every seam
+# between abutting SRAMs, clear of the pin-edge blocks: on the trial, the
+# column's M5 then carried 455 across y = 245 um, M3 601, M7 426, and the
+# stack's M5 and M7 441 and 144, without overflow after 13 extra iterations
+# (runs/munising_miu_spine_route.rst section 15).
+set seam_window 20.0
+set seam_derate 0.25
+set sram_boxes {}
+set column_west ""
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  set master [[$inst getMaster] getName]
+  if {[string match fakeram* $master]} { lappend sram_boxes [list [$box xMin] [$box yMin] [$box yMax]] }
+  if {[string match miu_tile* $master] && [$inst getOrient] in {R0 MX}} {
+    if {$column_west eq "" || [$box xMax] > $column_west} { set column_west [$box xMax] }
+  }
+}
+if {$column_west eq "" || ![llength $sram_boxes]} { error "route_global: logic column or SRAMs not found" }
+set seams 0
+foreach lower $sram_boxes {
+  foreach upper $sram_boxes {
+    if {[lindex $lower 2] != [lindex $upper 1]} continue
+    set seam [expr {[lindex $lower 2] / double($dbu)}]
+    set x0 [expr {$column_west / double($dbu) + 0.6}]
+    set x1 [expr {[lindex $lower 0] / double($dbu) - 0.4}]
+    set_global_routing_region_adjustment [list $x0 [expr {$seam - $seam_window}] $x1 [expr {$seam + $seam_window}]] \
+      -layer M5 -adjustment $seam_derate
+    puts [format "route_global: M5 derated %.2f from x = %.3f to %.3f um, %.1f um around the SRAM seam at y = %.3f um" \
+      $seam_derate $x0 $x1 $seam_window $seam]
+    incr seams
+  }
+}
+if {$seams != 3} { error "route_global: $seams SRAM seams found, 3 expected" }
+
 # The router writes its congestion report only when overflow remains, so a
 # report from an earlier run is removed first.
 file delete -force $::env(FLOW_OUT)/5_1_grt.congestion.rpt
