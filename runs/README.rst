@@ -116,6 +116,13 @@ munising_miu spine K3, grt       f9fe8ff  GRT, repaired  +15.6 ps   0           
 munising_miu spine K3, route     f9fe8ff  route stopped  n/m        n/m         n/m   0         445    n/m / 151,074
 munising_miu spine K3, ECO       (draft)  ECO            +11.2 ps   0           +4.9  0         11545  n/m / 151,074
 munising_miu K3 10 it, signoff   f9fe8ff  GDS, signoff   -32.1 ps   -32.1 ps    -5.8  0         449    8,222 / 151,074
+munising_miu spine T3, grt       251f5ee  GRT, repaired  -5.2 ps    n/r         +15   0         n/m    n/m / 151,074
+munising_miu spine T3, route     251f5ee  route stopped  n/m        n/m         n/m   0         13662  n/m / 151,074
+munising_miu spine T4, grt       18b704a  GRT, repaired  -15.5 ps   n/r         +14   0         n/m    n/m / 151,074
+munising_miu spine L1, grt       18b704a  GRT, repaired  +11.2 ps   0           +15   0         n/m    8,406 / 151,074
+munising_miu spine L1, route     18b704a  route stopped  n/m        n/m         n/m   0         438    n/m / 151,074
+munising_miu spine L1, ECO       18b704a  ECO, swaps     +5.1 ps    0           +1.5  0         n/m    n/m / 151,074
+munising_miu L1 10 it, signoff   18b704a  GDS, signoff   +5.3 ps    n/r         +1.8  0         n/r    8,406 / 151,074
 ===============================  =======  =============  =========  ==========  ====  ========  =====  ======================
 
 n/m: not measured at that stage; n/r: measured but not recorded. The tile's run-6 route row gives the
@@ -159,7 +166,14 @@ gcells that hold the pin edges (K3 as committed); K1's and K2's routers were
 stopped in their first iteration. K3's route row is the router's count
 after ten iterations, its ECO row the ECO stage's own timing on extracted
 parasitics and its router's count, and its signoff row a full sign-off run
-with the ECO off, whose DRC column is the routing check's count.
+with the ECO off, whose DRC column is the routing check's count. T3 and T4
+are the top from its floorplan on the tile's early views, T3 with the hold
+and repair margins of 251f5ee and T4 with the seam derate of 18b704a added;
+T3's router was stopped after its first iteration. L1 is 18b704a built from
+the top's floorplan on the tile's routed views; its ECO row is the swap
+stage's own timing on extracted parasitics, and its signoff row holds the
+figures that sign-off's record check wrote, whose routing count was not
+read.
 
 Records
 =======

@@ -25,15 +25,15 @@ munising_miu,bench_steady_end_ns,5513.34
 munising_miu,bench_steady_start_ns,2100.35
 munising_miu,bench_sustained_jobs_per_kcycle,187.5
 munising_miu,bench_uncontended_latency_cycles,135
-munising_miu,cell_area_um2,8222.35
+munising_miu,cell_area_um2,8405.75
 munising_miu,core_area_um2,150227
 munising_miu,die_area_um2,151074
 munising_miu,excepted_endpoints,448
 munising_miu,exceptions,3
-munising_miu,hold_slack_ns,-0.005831
+munising_miu,hold_slack_ns,0.001795
 munising_miu,period_ns,1.111
-munising_miu,power_mw,228.49
-munising_miu,setup_slack_ns,-0.032069
+munising_miu,power_mw,228.448
+munising_miu,setup_slack_ns,0.005317
 munising_miu,synth_cells,39835
-munising_miu,timed_endpoints,68955
-munising_miu,wire_length_um,975285
+munising_miu,timed_endpoints,68916
+munising_miu,wire_length_um,984392
