@@ -222,6 +222,15 @@ place_edge [concat res_valid res_ready [bus_bits {res_data[*]}]] east $gap_track
 # over the SRAM stack. The south-west tiles' chain wires run down over the
 # stack and cross the column at their own rows, so that they leave the
 # column's north half, whose vertical layers are the fullest.
+#
+# The two groups are spread separately, the stack's from 0.1 um east of the
+# stack's first M5 strap pair. The global route takes M5 from 0.3 um west
+# of the stack to that pair (route_global.tcl), and the M7 pair at the
+# stack's edge stands in the same strip. Spread over the whole spine, the
+# pins of tile 6's chain stood over that strip and over the column's east
+# end, and their wires turned east along M6 under the north edge to reach
+# the stack: run L1's router left 135 violations there, shorts between
+# scan_in and scan_out nets on M6 at x = 222.8 to 224 um.
 proc tile_chains {tiles} {
   set pins {}
   foreach tile $tiles {
@@ -236,11 +245,15 @@ for {set chain 192} {$chain < 224} {incr chain} {
   lappend top_inputs "scan_in\[$chain\]"
   lappend top_outputs "scan_out\[$chain\]"
 }
-set north_pins [concat [tile_chains {0 1 2}] $top_inputs clk rst_n scan_en cfg_in_valid cfg_in_sop \
-  [bus_bits {cfg_in_data[*]}] $top_outputs [tile_chains {6 7 8 3 4 5 9 10 11}]]
+set column_pins [concat [tile_chains {0 1 2}] $top_inputs clk rst_n scan_en cfg_in_valid cfg_in_sop \
+  [bus_bits {cfg_in_data[*]}] $top_outputs]
+set stack_pins [tile_chains {6 7 8 3 4 5 9 10 11}]
 set spine_low  [expr {$column_west + 0.5}]
+set column_high [expr {$stack_west - 0.5}]
+set stack_low  [expr {$stack_west + $straps::m5_sram_offset + 1.5 * $straps::m5_width + $straps::m5_spacing + 0.1}]
 set spine_high [expr {$east_x - 0.5}]
-place_edge $north_pins north [concat [free_tracks M5 $spine_low $spine_high] [free_tracks M7 $spine_low $spine_high]]
+place_edge $column_pins north [concat [free_tracks M5 $spine_low $column_high] [free_tracks M7 $spine_low $column_high]]
+place_edge $stack_pins north [concat [free_tracks M5 $stack_low $spine_high] [free_tracks M7 $stack_low $spine_high]]
 
 # Each cfg_out pin is south at its cfg_in pin's x and layer, so that the
 # chain runs straight from one copy to the next.
@@ -252,5 +265,6 @@ foreach pin [concat cfg_in_valid cfg_in_sop [bus_bits {cfg_in_data[*]}]] {
   place_pin -pin_name $partner -layer $layer -location [list $x 0.12] \
     -pin_size [list [microns [$box getDX]] 0.240] -force_to_die_boundary
 }
-puts [format "top: job and result pins from %.3f to %.3f um, %d north pins from %.3f to %.3f um" \
-  [expr {$gap_low - $corridor}] [expr {$gap_high + $corridor}] [llength $north_pins] $spine_low $spine_high]
+puts [format "top: job and result pins from %.3f to %.3f um, north pins %d from %.3f to %.3f um and %d from %.3f to %.3f um" \
+  [expr {$gap_low - $corridor}] [expr {$gap_high + $corridor}] [llength $column_pins] $spine_low $column_high \
+  [llength $stack_pins] $stack_low $spine_high]
