@@ -32,6 +32,17 @@ set_global_routing_layer_adjustment M5-M7 0.0
 # than two gcells beyond the M6 opening.
 # M5 is taken the same way over each SRAM's west edge, up to its first M5
 # supply strap, where nets along M5 crowded the pins' own vias.
+#
+# Over the stack, M6 is the only horizontal layer (M4 lies under the SRAMs'
+# obstruction), and every net between the column and the stack or the east
+# tiles crosses the stack's west edge on it. Run L1's router left its M6
+# shorts 0.5 to 1.7 um inside that edge, where the global route had filled
+# M6 in 47 gcell rows. M6 is derated by a quarter from 0.3 um west of each
+# SRAM to 4.2 um inside it, so that the crossings spread over more rows and
+# leave the router room for the vias there (runs/munising_miu_spine_route.rst
+# section 16).
+set stack_edge_m6 4.2
+set stack_edge_m6_derate 0.25
 set pin_edge_m7 3.0
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -58,6 +69,8 @@ foreach inst [$block getInsts] {
   } elseif {[string match fakeram* $master]} {
     set_global_routing_region_adjustment [list [expr {$x0 - 0.3}] $y0 [expr {$x0 + 0.9}] $y1] \
       -layer M5 -adjustment 1.0
+    set_global_routing_region_adjustment [list [expr {$x0 - 0.3}] $y0 [expr {$x0 + $stack_edge_m6}] $y1] \
+      -layer M6 -adjustment $stack_edge_m6_derate
   }
 }
 
