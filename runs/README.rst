@@ -123,6 +123,10 @@ munising_miu spine L1, grt       18b704a  GRT, repaired  +11.2 ps   0           
 munising_miu spine L1, route     18b704a  route stopped  n/m        n/m         n/m   0         438    n/m / 151,074
 munising_miu spine L1, ECO       18b704a  ECO, swaps     +5.1 ps    0           +1.5  0         n/m    n/m / 151,074
 munising_miu L1 10 it, signoff   18b704a  GDS, signoff   +5.3 ps    n/r         +1.8  0         n/r    8,406 / 151,074
+munising_miu spine T5, grt       cdc551d  GRT, repaired  +15.5 ps   n/r         +12   0         n/m    n/m / 151,074
+munising_miu spine T6, grt       cdc551d  GRT, repaired  +0.3 ps    n/r         +7    0         n/m    n/m / 151,074
+munising_miu spine T7, grt       f2a5403  GRT, repaired  +26.0 ps   n/r         +12   0         n/m    n/m / 151,074
+munising_miu spine T8, grt       cdc551d  GRT, overflow  n/m        n/m         n/m   3,210     n/m    n/m / 151,074
 ===============================  =======  =============  =========  ==========  ====  ========  =====  ======================
 
 n/m: not measured at that stage; n/r: measured but not recorded. The tile's run-6 route row gives the
@@ -173,7 +177,11 @@ T3's router was stopped after its first iteration. L1 is 18b704a built from
 the top's floorplan on the tile's routed views; its ECO row is the swap
 stage's own timing on extracted parasitics, and its signoff row holds the
 figures that sign-off's record check wrote, whose routing count was not
-read.
+read. T5 to T8 are the top from its floorplan on
+the tile's early views: T5 is cdc551d, T6 adds M5 derated to 0.6 along the
+stack's west edge and T8 adds it to T7, neither committed, and T7 is the
+flow of f2a5403, whose port-buffer hook and M6 derate T7 ran before the
+commit.
 
 Records
 =======
