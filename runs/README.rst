@@ -127,6 +127,8 @@ munising_miu spine T5, grt       cdc551d  GRT, repaired  +15.5 ps   n/r         
 munising_miu spine T6, grt       cdc551d  GRT, repaired  +0.3 ps    n/r         +7    0         n/m    n/m / 151,074
 munising_miu spine T7, grt       f2a5403  GRT, repaired  +26.0 ps   n/r         +12   0         n/m    n/m / 151,074
 munising_miu spine T8, grt       cdc551d  GRT, overflow  n/m        n/m         n/m   3,210     n/m    n/m / 151,074
+munising_miu spine T7, route     f2a5403  route stopped  n/m        n/m         n/m   0         6872   n/m / 151,074
+munising_miu spine L2, grt       f2a5403  GRT, routed    -205.9 ps  n/r         -34   0         n/m    n/m / 151,074
 ===============================  =======  =============  =========  ==========  ====  ========  =====  ======================
 
 n/m: not measured at that stage; n/r: measured but not recorded. The tile's run-6 route row gives the
@@ -181,7 +183,10 @@ read. T5 to T8 are the top from its floorplan on
 the tile's early views: T5 is cdc551d, T6 adds M5 derated to 0.6 along the
 stack's west edge and T8 adds it to T7, neither committed, and T7 is the
 flow of f2a5403, whose port-buffer hook and M6 derate T7 ran before the
-commit.
+commit. T7's route row is the router's count after its third
+iteration, where the session ended. L2 is f2a5403 built from the top's
+floorplan on the tile's routed views; its row gives the global route before
+repair, whose repair the session's end stopped.
 
 Records
 =======
